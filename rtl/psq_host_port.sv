@@ -262,8 +262,9 @@ module psq_host_port #(
         local_response = 1'b0;
         local_status   = STATUS_ERROR;
         if (packet_begin) begin
-            local_response = !(rx_data_pin inside {CMD_WRITE_REG, CMD_READ_REG,
-                                                   CMD_LOAD, CMD_READ_LOG, CMD_BIST});
+            local_response = !(rx_data_pin == CMD_WRITE_REG || rx_data_pin == CMD_READ_REG ||
+                               rx_data_pin == CMD_LOAD || rx_data_pin == CMD_READ_LOG ||
+                               rx_data_pin == CMD_BIST);
         end else if (receiving && !rx_valid_pin) begin
             local_response = 1'b1;
         end else if (awaiting && vector_in_reset) begin
@@ -301,8 +302,8 @@ module psq_host_port #(
                 started_in_reset <= vector_in_reset;
                 cut_by_reset     <= 1'b0;
                 in_header        <= (rx_data_pin == CMD_LOAD);
-                receiving        <= rx_data_pin inside {CMD_WRITE_REG, CMD_READ_REG,
-                                                        CMD_LOAD, CMD_READ_LOG};
+                receiving        <= rx_data_pin == CMD_WRITE_REG || rx_data_pin == CMD_READ_REG ||
+                                    rx_data_pin == CMD_LOAD || rx_data_pin == CMD_READ_LOG;
                 case (rx_data_pin)
                     CMD_WRITE_REG: nibbles_left <= 5'd10;
                     CMD_READ_REG:  nibbles_left <= 5'd2;
@@ -550,7 +551,11 @@ module psq_host_port #(
                                 log_rd_index    <= command_head[8:0];
                                 log_abandoned   <= 1'b0;
                                 response_status <= STATUS_REFUSED;
-                                exec_state      <= bist_busy ? EXEC_RESPOND : EXEC_LOG;
+                                if (bist_busy) begin
+                                    exec_state <= EXEC_RESPOND;
+                                end else begin
+                                    exec_state <= EXEC_LOG;
+                                end
                             end
                             default: begin
                                 response_status <= bist_allowed ? STATUS_OK : STATUS_REFUSED;
@@ -588,14 +593,20 @@ module psq_host_port #(
                     if (log_rd_done || log_rd_busy) begin
                         response_status <= log_rd_done ? STATUS_OK : STATUS_BUSY;
                         response_long   <= log_rd_done;
-                        exec_state      <= (log_abandoned || host_in_reset) ? EXEC_IDLE
-                                                                            : EXEC_RESPOND;
+                        if (log_abandoned || host_in_reset) begin
+                            exec_state <= EXEC_IDLE;
+                        end else begin
+                            exec_state <= EXEC_RESPOND;
+                        end
                     end
                 end
 
                 EXEC_RESPOND: begin
-                    exec_state <= (response_long && !host_in_reset) ? EXEC_RESPOND_LOW
-                                                                    : EXEC_IDLE;
+                    if (response_long && !host_in_reset) begin
+                        exec_state <= EXEC_RESPOND_LOW;
+                    end else begin
+                        exec_state <= EXEC_IDLE;
+                    end
                 end
 
                 default: begin

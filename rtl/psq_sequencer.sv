@@ -128,6 +128,7 @@ module psq_sequencer #(
     // match block and restore
     logic        match_mode;
     logic [12:0] match_start;
+    logic [12:0] match_start_next;
     logic [12:0] match_target;
     logic [12:0] match_resume;
     logic        epoch;
@@ -607,7 +608,6 @@ module psq_sequencer #(
     // Match block and restore
     // ------------------------------------------------------------------------
     logic        branch_set;
-    logic [12:0] match_start_next;
 
     // The word entering C is compared with the block start ahead of time, so
     // the MSTART check adds no comparator to the error and halt path.
