@@ -2146,6 +2146,7 @@ module zydeco_tb;
             bit        got;
             bit [63:0] data;
             int        polls;
+            int        offset;
 
             test_name = "bist";
             power_on(2000, 10);
@@ -2226,6 +2227,80 @@ module zydeco_tb;
             check_pattern("match chain after BIST", 1'b1);
             check_record(0, 0, "log after BIST");
             check_record(model.fails.size() - 1, model.fails.size() - 1, "log after BIST");
+
+            // rst_n during BIST. March C- runs one operation per cycle, so its
+            // third element, up(r1,w0), starts about 6144 cycles in and moves
+            // one word up every two cycles. Cutting it there leaves all-zero
+            // words below one offset and all-one words from it on, in all four
+            // banks at once. The offset must be odd, since a bank address bit
+            // inverted at every access keeps an even offset's words in place.
+            for (int cut = 0; cut < 3; cut++) begin
+                bist_request(status);
+                check(status == STATUS_OK, $sformatf("BIST to be cut by rst_n answered %0d (OK)", status));
+                bist_active = 1'b1;
+                wait_cycles(6144 + 1402 + 2 * cut);
+                apply_rst_n(100.0);
+                bist_active = 1'b0;
+                wait_calibration("rst_n during BIST");
+                reg_check(REG_BIST_STATUS, 0, 32'h3FF, "rst_n during BIST");
+                reg_check(REG_STATUS, 32'h8, 32'h7FF, "rst_n during BIST");
+                bist_cut_offset(offset);
+                if ((offset % 2) == 1) break;
+            end
+            check((offset % 2) == 1, $sformatf("rst_n cut BIST at an odd word offset (%0d)", offset));
+            bist_cut_banks(offset);
+        endtask
+
+        // Bank 0 is read up to its first all-one word, which is an illegal
+        // opcode.
+        task automatic bist_cut_offset(output int offset);
+            bit [31:0] value;
+            int        polls;
+            bit        zeros;
+
+            own_banks(4'b0000);
+            dump_vectors.delete();
+            dump_mode      = 1'b1;
+            error_possible = 1'b1;
+            reg_write(REG_START_ADDR, 0);
+            control(CONTROL_START);
+            polls = 0;
+            reg_read(REG_STATUS, value);
+            while (value[STATUS_RUNNING] && (polls < 30)) begin
+                wait_cycles(100);
+                reg_read(REG_STATUS, value);
+                polls++;
+            end
+            wait_cycles(40);
+            dump_mode = 1'b0;
+            reg_read(REG_VECTOR_COUNT, value);
+            offset = int'(value);
+            zeros  = 1'b1;
+            foreach (dump_vectors[index]) begin
+                zeros &= (dump_vectors[index] == 40'h0);
+            end
+            check((offset > 0) && (offset < 2048) && (dump_vectors.size() == offset) && zeros,
+                  $sformatf("bank 0 after BIST cut by rst_n: %0d all-zero words issued, %0d on vec_out, %s", offset,
+                            dump_vectors.size(), zeros ? "all zero" : "not all zero"));
+            reg_check(REG_ERROR_CODE, ERR_ILLEGAL_OPCODE, 32'hF, "bank 0 after BIST cut by rst_n");
+            note($sformatf("rst_n cut BIST with %0d words of each bank rewritten by up(r1,w0)", offset));
+            clear_all();
+        endtask
+
+        // The other banks must hold the same words at the same offsets.
+        task automatic bist_cut_banks(input int offset);
+            string what;
+
+            for (int bank = 1; bank < 4; bank++) begin
+                for (int index = 0; index < offset; index++) begin
+                    model.mem[2048 * bank + index] = '0;
+                end
+                model.mem[2048 * bank + offset] = '1;
+                what = $sformatf("bank %0d after BIST cut by rst_n", bank);
+                error_case(what, 2048 * bank, ERR_ILLEGAL_OPCODE);
+                check(model.issued == offset, $sformatf("%s: %0d all-zero words, as in bank 0", what, model.issued));
+                clear_all();
+            end
         endtask
 
         // --------------------------------------------------------------------
@@ -2718,6 +2793,24 @@ module zydeco_tb;
             own_banks(4'b1110);
             run_pattern("pattern after the ret_clk gaps", 1100, 400);
             check_pattern("pattern after the ret_clk gaps");
+
+            // rst_n released while ret_clk is stopped: the return FIFO cannot
+            // start, so calibration and the clock-lost check wait for ret_clk
+            clear_results();
+            ret_running = 1'b0;
+            apply_rst_n(100.0);
+            wait_cycles(300);
+            reg_read(REG_STATUS, value);
+            check(!value[STATUS_CAL_DONE] && !value[STATUS_ERROR_BIT] && (stat_err === 1'b0) && (markers_seen == 0),
+                  $sformatf("rst_n released without ret_clk: STATUS %h, stat_err %b, %0d marker(s) after 300 cycles", value,
+                            stat_err, markers_seen));
+            control(CONTROL_START, STATUS_REFUSED);
+            ret_running = 1'b1;
+            wait_calibration("ret_clk started after rst_n");
+            reg_check(REG_ERROR_CODE, 0, 32'hF, "ret_clk started after rst_n");
+            own_banks(4'b1110);
+            run_pattern("pattern after ret_clk started late", 1100, 400);
+            check_pattern("pattern after ret_clk started late");
 
             // calibration with no marker result
             board_dead = 1'b1;
