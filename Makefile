@@ -16,12 +16,31 @@ export FLOW_HOME PDK_ROOT SDC_FILE
 export BUILD    := $(BUILD)
 export FLOW_DIR := $(CURDIR)/flow
 
+.DEFAULT_GOAL := synth
+
 OPENROAD    := openroad -no_init -threads $(NUM_CORES) -exit
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/common.tcl
 RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: synth floorplan scan pdn global_place place image check-floorplan \
-        check-floorplan-cases ci-flow ci clean-layout
+# A stage is redone when the content of an input changes, not its date. Each
+# source file stands for itself through a digest that is rewritten only when
+# the content changes.
+STAMPS := $(BUILD)/stamps
+stamp   = $(patsubst %,$(STAMPS)/%.sha1,$(1))
+
+$(STAMPS)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
+
+FORCE:
+
+FLOW_COMMON := $(call stamp,flow/settings.tcl flow/libraries.tcl flow/common.tcl)
+SDC_FILES   := $(call stamp,$(SDC_FILE) constraints/common.sdc)
+
+# Stamps are kept between runs.
+.PRECIOUS: $(STAMPS)/%.sha1
+
+.PHONY: FORCE synth floorplan scan pdn global_place place cts route eco final gds report image \
+        check-floorplan check-floorplan-cases ci-flow ci clean-layout
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -31,7 +50,7 @@ SYNTH_OUT  := $(SYNTH_WORK)/results/ihp-sg13g2/zydeco_psq/base/1_2_yosys.v
 
 synth: $(BUILD)/synth/1_synth.v
 
-$(BUILD)/synth/1_synth.v: $(RTL_FILES) flow/config.mk $(SDC_FILE) constraints/common.sdc
+$(BUILD)/synth/1_synth.v: $(call stamp,$(RTL_FILES) flow/config.mk) $(SDC_FILES)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	    WORK_HOME=$(SYNTH_WORK) NUM_CORES=$(NUM_CORES) synth
 	cp $(SYNTH_OUT) $@
@@ -45,25 +64,25 @@ pdn:          $(BUILD)/pdn/4_pdn.odb
 global_place: $(BUILD)/place/5_1_global_place.odb
 place:        $(BUILD)/place/5_place.odb $(BUILD)/reports/place.png
 
-$(BUILD)/floorplan/2_floorplan.odb: $(BUILD)/synth/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD)/floorplan/2_floorplan.odb: $(BUILD)/synth/1_synth.v $(call stamp,flow/floorplan.tcl) $(FLOW_COMMON)
 	mkdir -p $(@D) $(BUILD)/logs
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
 
-$(BUILD)/scan/3_scan.odb: $(BUILD)/floorplan/2_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+$(BUILD)/scan/3_scan.odb: $(BUILD)/floorplan/2_floorplan.odb $(call stamp,flow/scan.tcl) $(FLOW_COMMON)
 	mkdir -p $(@D) $(BUILD)/logs
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log
 
-$(BUILD)/pdn/4_pdn.odb: $(BUILD)/scan/3_scan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(BUILD)/pdn/4_pdn.odb: $(BUILD)/scan/3_scan.odb $(call stamp,flow/pdn.tcl) $(FLOW_COMMON)
 	mkdir -p $(@D) $(BUILD)/logs
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/4_pdn.log
 
-$(BUILD)/place/5_1_global_place.odb: $(BUILD)/pdn/4_pdn.odb flow/global_place.tcl \
-                                     flow/scan_stitch.tcl $(SDC_FILE) $(FLOW_COMMON)
+$(BUILD)/place/5_1_global_place.odb: $(BUILD)/pdn/4_pdn.odb \
+        $(call stamp,flow/global_place.tcl flow/scan_stitch.tcl) $(SDC_FILES) $(FLOW_COMMON)
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/5_1_global_place.log
 
-$(BUILD)/place/5_place.odb: $(BUILD)/place/5_1_global_place.odb flow/place.tcl \
-                            flow/report_place.tcl $(SDC_FILE) $(FLOW_COMMON)
+$(BUILD)/place/5_place.odb: $(BUILD)/place/5_1_global_place.odb \
+        $(call stamp,flow/place.tcl flow/report_place.tcl) $(SDC_FILES) $(FLOW_COMMON)
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/5_place.log
 
@@ -72,7 +91,7 @@ $(BUILD)/place/5_place.odb: $(BUILD)/place/5_1_global_place.odb flow/place.tcl \
 # ------------------------------------------------------------------------------
 image: $(BUILD)/reports/place.png
 
-$(BUILD)/reports/place.png: $(BUILD)/place/5_place.odb flow/layout_shapes.tcl flow/layout_image.py
+$(BUILD)/reports/place.png: $(BUILD)/place/5_place.odb $(call stamp,flow/layout_shapes.tcl flow/layout_image.py)
 	$(OPENROAD) flow/layout_shapes.tcl > $(BUILD)/logs/layout_shapes.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/layout_image.py \
 	    -rd shape_file=$(BUILD)/reports/place_shapes.txt -rd png_file=$@
@@ -99,6 +118,11 @@ check-floorplan-cases: $(CASE_BASE)
 	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CASES)/notch_cell.odb \
 	    > $(CASES)/notch_cell_check.log 2>&1
 	grep "^FAIL  no cell in the notch" $(CASES)/notch_cell_check.log
+	CHECK_ODB=$(CASE_BASE) CASE_ODB=$(CASES)/notch_wire.odb $(OPENROAD) tests/cases/notch_wire.tcl \
+	    > $(CASES)/notch_wire.log 2>&1
+	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CASES)/notch_wire.odb \
+	    > $(CASES)/notch_wire_check.log 2>&1
+	grep "^FAIL  no wire or strap in the notch *3 wire " $(CASES)/notch_wire_check.log
 	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CASE_BASE) \
 	    SETTINGS=tests/cases/wrong_layer_settings.tcl > $(CASES)/wrong_layer_check.log 2>&1
 	grep "^FAIL  signal layers within Metal1-Metal5" $(CASES)/wrong_layer_check.log
@@ -110,18 +134,311 @@ check-floorplan-cases: $(CASE_BASE)
 ci-flow: $(BUILD)/place/5_place.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/place/5_place.odb
 
-# The test command: the function checks of sign-off, the flow through
-# detailed placement with its floorplan check and failing cases, and the early
-# sign-off of the placed database. Global placement leaves cells overlapping
-# the notch's edge until legalization, so the check reads the legal database.
+# The test command: the function checks of sign-off with coverage, the flow
+# through detailed placement with its floorplan check and failing cases, the
+# scan shift and four-state simulations, and the early sign-off of the placed
+# database. Global placement leaves cells overlapping the notch's edge until
+# legalization, so the check reads the legal database.
 SIGNOFF         := signoff run signoff/zydeco_psq.toml -j $(NUM_CORES)
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	$(SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/ci_function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan-cases CASE_BASE=$(BUILD)/place/5_place.odb
+	$(MAKE) --no-print-directory sim-scan SCAN_ODB=$(BUILD)/place/5_place.odb
+	$(MAKE) --no-print-directory sim-four-state
 	$(SIGNOFF) --early $(BUILD)/place/5_place.odb --out build/signoff/ci_early
 
 clean-layout:
-	rm -rf $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/reports $(BUILD)/logs
+	rm -rf $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
+	    $(BUILD)/eco $(BUILD)/final $(BUILD)/reports $(BUILD)/logs
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final database
+# ------------------------------------------------------------------------------
+# The tree is built and balanced at the slow corner alone, since with both
+# corners loaded the arrivals mix them. Repair then loads both corners, and
+# each report is taken one corner a session.
+CORNERS     ?= slow fast
+FLOW_LATE   := $(call stamp,flow/settings.tcl flow/corners.tcl flow/common.tcl)
+export CORNERS
+
+cts:   $(BUILD)/cts/6_cts.odb
+route: $(BUILD)/route/7_route.odb
+eco:   $(BUILD)/eco/8_eco.odb
+final: $(BUILD)/final/final.odb
+gds:   $(BUILD)/final/final.gds
+
+$(BUILD)/cts/6_cts.odb: $(BUILD)/place/5_place.odb $(SDC_FILES) $(FLOW_LATE) \
+        $(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/output_hold.tcl \
+                     flow/report_timing.tcl)
+	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
+	CORNERS=slow $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_0_tree.log
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/logs/6_1_cts.log
+	CORNERS=fast $(OPENROAD) flow/output_hold.tcl 2>&1 | tee $(BUILD)/logs/6_2_output_hold.log
+	$(MAKE) --no-print-directory report STAGE=cts
+
+$(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl) $(SDC_FILES) $(FLOW_LATE)
+	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
+	$(MAKE) --no-print-directory report STAGE=route
+
+# The clock trees are balanced again and timing is repaired on extracted
+# parasitics at the slow corner, and the edited database is routed again.
+# Its hold repair keeps a wider margin, since fast-corner hold after
+# extraction came out 0.08 ns below the global routing estimate.
+ECO_HOLD_MARGIN ?= 0.15
+
+$(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
+        $(call stamp,flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/route.tcl)
+	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
+	EXTRACT_ODB=$< EXTRACT_SPEF=$(@D)/route.spef $(OPENROAD) flow/extract.tcl \
+	    > $(BUILD)/logs/8_0_extract.log 2>&1 || { tail -5 $(BUILD)/logs/8_0_extract.log; exit 1; }
+	CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_1_eco.log
+	ROUTE_INPUT=$(@D)/8_0_edits.odb ROUTE_DIR=$(@D) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco_route.log
+	cp $(@D)/7_route.odb $@
+
+$(BUILD)/final/final.odb: $(BUILD)/eco/8_eco.odb $(call stamp,flow/final.tcl) $(SDC_FILES) $(FLOW_LATE)
+	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/8_final.log
+	$(MAKE) --no-print-directory report STAGE=final
+
+# ------------------------------------------------------------------------------
+# Timing report of a stage, one corner a session
+# ------------------------------------------------------------------------------
+STAGE ?= final
+
+report:
+	for corner in slow fast; do \
+	    STAGE=$(STAGE) CORNERS=$$corner $(OPENROAD) flow/report_timing.tcl \
+	        > $(BUILD)/logs/report_$(STAGE)_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(BUILD)/reports/$(STAGE)_slow.rpt $(BUILD)/reports/$(STAGE)_fast.rpt
+
+# ------------------------------------------------------------------------------
+# GDS with seal ring and fill
+# ------------------------------------------------------------------------------
+# The stream takes every cell from the kit's layouts, the kit's scripts add the
+# seal ring and the metal fill to the top cell, and Activ and GatPoly fill
+# come from a script of our own, since the kit's does not finish on a die this
+# size.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+                RM_IHPSG13_2P_256x32_c2_bm_bist
+KIT_SCRIPTS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+DIE_SIZE     := $(shell sed -n 's/^set die_size *//p' flow/settings.tcl)
+
+GDS_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+             $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+             $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call stamp,flow/gds.py flow/fill_front.py)
+	klayout -zz -r flow/gds.py -rd top=zydeco_psq -rd def_file=$(BUILD)/final/final.def \
+	    -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$(abspath $(GDS_LEFS))" -rd gds_files="$(GDS_CELLS)" \
+	    -rd output=$(BUILD)/final/stream.gds 2>&1 | tee $(BUILD)/logs/9_1_stream.log
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/final/stream.gds \
+	    -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	    -rd output=$(BUILD)/final/sealed.gds 2>&1 | tee $(BUILD)/logs/9_2_sealring.log
+	klayout -zz -r flow/fill_front.py -rd input=$(BUILD)/final/sealed.gds \
+	    -rd output=$(BUILD)/final/front_fill.gds 2>&1 | tee $(BUILD)/logs/9_3_front_fill.log
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ \
+	    $(BUILD)/final/front_fill.gds 2>&1 | tee $(BUILD)/logs/9_4_metal_fill.log
+
+# ==============================================================================
+# Own checks
+# ==============================================================================
+# Sign-off does not flush the scan chains, look for unknown outputs after
+# reset, or measure clock skew, trunk widths and supply current density, so
+# these targets do. Each fails on the bad inputs that check-own-cases runs.
+OWN        ?= build/own
+KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_CELLS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist
+
+.PHONY: sim-scan sim-four-state check-clock check-trunk check-current check-own-cases
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+# Verilator runs the netlist of a layout database in shift mode, with cell
+# models from the kit's Liberty. SRAMs become empty modules, since no chain
+# passes through them. The clock gate and the signal pads, which Liberty
+# gives no function, are modelled in scripts/sim_cells.sv.
+SCAN_ODB    ?= $(BUILD)/place/5_place.odb
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
+SCAN_WORK   ?= $(OWN)/scan/$(basename $(notdir $(SCAN_ODB)))
+
+$(OWN)/scan/cells.v $(OWN)/scan/stubs.v &:
+	mkdir -p $(@D)
+	yosys -q -l $(OWN)/scan/cells.log -p " \
+	    read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	    read_liberty -lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; \
+	    read_liberty -lib $(foreach sram,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib); \
+	    delete =sg13g2_IOPadIn =sg13g2_IOPadOut16mA; \
+	    write_verilog -noattr $(OWN)/scan/cells.v; \
+	    write_verilog -noattr -blackboxes $(OWN)/scan/stubs.v"
+
+sim-scan: $(OWN)/scan/stubs.v
+	mkdir -p $(SCAN_WORK)
+	NETLIST_ODB=$(SCAN_ODB) NETLIST_FILE=$(SCAN_WORK)/netlist.v $(OPENROAD) scripts/write_netlist.tcl \
+	    > $(SCAN_WORK)/netlist.log 2>&1 || { tail -5 $(SCAN_WORK)/netlist.log; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module scan_shift_tb -Mdir $(SCAN_WORK)/obj -o scan_shift \
+	    $(OWN)/scan/cells.v $(OWN)/scan/stubs.v scripts/sim_cells.sv $(SCAN_WORK)/netlist.v \
+	    scripts/scan_shift_tb.sv > $(SCAN_WORK)/build.log 2>&1 || { tail -20 $(SCAN_WORK)/build.log; exit 1; }
+	$(SCAN_WORK)/obj/scan_shift \
+	    +lengths=$$(awk '/^chain/ {printf "%s%d", (n++ ? "," : ""), $$4}' $(SCAN_REPORT)) \
+	    2>&1 | tee $(SCAN_WORK)/shift.log
+
+# ------------------------------------------------------------------------------
+# Four-state simulation after reset
+# ------------------------------------------------------------------------------
+# Icarus runs a copy of the RTL with the kit's SRAM, pad and clock gate
+# models. FOUR_STATE_PATCH names a patch that is applied to the copy first.
+FOUR_STATE_PATCH ?=
+FOUR_STATE_WORK  ?= $(OWN)/four_state
+KIT_SIM_MODELS   := $(foreach sram,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v) \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                    $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+                    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+sim-four-state:
+	mkdir -p $(FOUR_STATE_WORK)
+	tclsh scripts/four_state_sources.tcl $(FOUR_STATE_WORK)/source $(FOUR_STATE_PATCH)
+	iverilog -g2012 -gsupported-assertions -s four_state_tb -o $(FOUR_STATE_WORK)/four_state.vvp \
+	    $(addprefix $(FOUR_STATE_WORK)/source/,$(RTL_FILES)) $(KIT_SIM_MODELS) scripts/four_state_tb.sv \
+	    > $(FOUR_STATE_WORK)/compile.log 2>&1 || { grep -v sorry $(FOUR_STATE_WORK)/compile.log; exit 1; }
+	vvp -n $(FOUR_STATE_WORK)/four_state.vvp 2>&1 | tee $(FOUR_STATE_WORK)/run.log
+	grep -q "^four-state: PASS" $(FOUR_STATE_WORK)/run.log
+
+# ------------------------------------------------------------------------------
+# Vector clock skew and insertion delay
+# ------------------------------------------------------------------------------
+# One session a corner. Parasitics come from CLOCK_SPEF if given, else from
+# extraction on a routed database, else from placement.
+CLOCK_ODB  ?= $(BUILD)/cts/6_cts.odb
+CLOCK_SPEF ?=
+CLOCK_WORK ?= $(OWN)/clock
+
+check-clock:
+	mkdir -p $(CLOCK_WORK)
+	test -f $(CLOCK_ODB)
+	status=0; \
+	for corner in slow fast; do \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_WORK=$(CLOCK_WORK) CORNERS=$$corner \
+	        $(OPENROAD) scripts/check_clock.tcl \
+	        > $(CLOCK_WORK)/$$corner.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|Corner)|Error" $(CLOCK_WORK)/$$corner.log; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Vector clock trunk on the routed database
+# ------------------------------------------------------------------------------
+TRUNK_ODB  ?= $(BUILD)/final/final.odb
+TRUNK_WORK ?= $(OWN)/trunk
+
+check-trunk:
+	mkdir -p $(TRUNK_WORK)
+	test -f $(TRUNK_ODB)
+	TRUNK_ODB=$(TRUNK_ODB) $(OPENROAD) scripts/check_trunk.tcl 2>&1 | tee $(TRUNK_WORK)/check_trunk.log
+
+# ------------------------------------------------------------------------------
+# Supply current density
+# ------------------------------------------------------------------------------
+# Reads the current of every grid resistor from a sign-off run's ir check,
+# on the database that the run analysed.
+CURRENT_DIR  ?= build/signoff/zydeco_psq
+CURRENT_ODB  ?= $(CURRENT_DIR)/layout/final.odb
+TECH_LEF     ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CURRENT_WORK ?= $(OWN)/current
+
+check-current:
+	mkdir -p $(CURRENT_WORK)
+	test -f $(CURRENT_ODB)
+	CURRENT_DIR=$(CURRENT_DIR) CURRENT_ODB=$(CURRENT_ODB) TECH_LEF=$(TECH_LEF) \
+	    $(OPENROAD) scripts/check_current.tcl 2>&1 | tee $(CURRENT_WORK)/check_current.log
+
+# ------------------------------------------------------------------------------
+# Failing cases of the own checks
+# ------------------------------------------------------------------------------
+# Each check must fail on its bad input, for the fault that the input plants:
+# a scan chain with two swapped scan inputs, a register left without reset,
+# a clock without a tree and a sink hung on the pad, a trunk net without its
+# rule, and a grid segment over its current limit.
+CASE_WORK        ?= $(OWN)/cases
+CLOCK_CASE_BASE  ?= $(CLOCK_ODB)
+TRUNK_CASE_BASE  ?= $(TRUNK_ODB)
+CURRENT_CASE_ODB ?= $(BUILD)/place/5_place.odb
+
+check-own-cases:
+	mkdir -p $(CASE_WORK)
+	CASE_BASE=$(SCAN_ODB) SCAN_REPORT=$(SCAN_REPORT) CASE_ODB=$(CASE_WORK)/scan_swapped_si.odb \
+	    $(OPENROAD) tests/cases/scan_swapped_si.tcl > $(CASE_WORK)/scan_swapped_si.log 2>&1
+	! $(MAKE) --no-print-directory sim-scan SCAN_ODB=$(CASE_WORK)/scan_swapped_si.odb \
+	    SCAN_WORK=$(CASE_WORK)/scan > $(CASE_WORK)/sim_scan.log 2>&1
+	grep "^FAIL  chain  3 " $(CASE_WORK)/sim_scan.log
+
+	! $(MAKE) --no-print-directory sim-four-state FOUR_STATE_WORK=$(CASE_WORK)/four_state \
+	    FOUR_STATE_PATCH=tests/cases/fail_seen_without_reset.patch > $(CASE_WORK)/sim_four_state.log 2>&1
+	grep -m 1 "^FAIL .*: stat_fail$$" $(CASE_WORK)/sim_four_state.log
+
+	! $(MAKE) --no-print-directory check-clock CLOCK_ODB=$(BUILD)/place/5_place.odb \
+	    CLOCK_WORK=$(CASE_WORK)/clock_placed > $(CASE_WORK)/check_clock_placed.log 2>&1
+	grep -m 1 "^FAIL  clock tree below the pad" $(CASE_WORK)/check_clock_placed.log
+	CASE_BASE=$(CLOCK_CASE_BASE) CASE_ODB=$(CASE_WORK)/clock_sink_on_pad.odb \
+	    $(OPENROAD) tests/cases/clock_sink_on_pad.tcl > $(CASE_WORK)/clock_sink_on_pad.log 2>&1
+	! $(MAKE) --no-print-directory check-clock CLOCK_ODB=$(CASE_WORK)/clock_sink_on_pad.odb \
+	    CLOCK_WORK=$(CASE_WORK)/clock_sink_on_pad > $(CASE_WORK)/check_clock_sink.log 2>&1
+	grep -m 1 "^FAIL  clock tree below the pad *1 sinks" $(CASE_WORK)/check_clock_sink.log
+
+	CASE_BASE=$(TRUNK_CASE_BASE) CASE_ODB=$(CASE_WORK)/trunk_without_ndr.odb \
+	    $(OPENROAD) tests/cases/trunk_without_ndr.tcl > $(CASE_WORK)/trunk_without_ndr.log 2>&1
+	! $(MAKE) --no-print-directory check-trunk TRUNK_ODB=$(CASE_WORK)/trunk_without_ndr.odb \
+	    TRUNK_WORK=$(CASE_WORK)/trunk > $(CASE_WORK)/check_trunk.log 2>&1
+	grep "^FAIL  non-default rule on every trunk net *1 without" $(CASE_WORK)/check_trunk.log
+
+	! $(MAKE) --no-print-directory check-current CURRENT_DIR=tests/cases/current_over_limit \
+	    CURRENT_ODB=$(CURRENT_CASE_ODB) CURRENT_WORK=$(CASE_WORK)/current > $(CASE_WORK)/check_current.log 2>&1
+	grep "^FAIL  VDD TopMetal1 straps" $(CASE_WORK)/check_current.log
+	@echo "every own check fails on its bad input"
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+# Rebuilds the GDS from the sources, then runs the sign-off command and every
+# own check on the final database. Each check runs even when an earlier one
+# fails, and the summary lists the verdict of each.
+FINAL_ODB   := $(BUILD)/final/final.odb
+OWN_SUMMARY := $(OWN)/summary.txt
+
+.PHONY: signoff
+
+signoff: $(BUILD)/final/final.gds
+	mkdir -p $(OWN)
+	status=0; \
+	$(SIGNOFF) --out build/signoff/zydeco_psq 2>&1 | tee $(OWN)/signoff.log || status=1; \
+	: > $(OWN_SUMMARY); \
+	for check in "check-floorplan CHECK_ODB=$(FINAL_ODB)" "sim-scan SCAN_ODB=$(FINAL_ODB)" \
+	             sim-four-state "check-clock CLOCK_ODB=$(FINAL_ODB)" check-trunk check-current \
+	             check-own-cases; do \
+	    name=$${check%% *}; \
+	    if $(MAKE) --no-print-directory $$check > $(OWN)/$$name.log 2>&1; then \
+	        echo "PASS  $$check" | tee -a $(OWN_SUMMARY); \
+	    else \
+	        echo "FAIL  $$check" | tee -a $(OWN_SUMMARY); status=1; \
+	    fi; \
+	done; \
+	tail -1 $(OWN)/signoff.log; \
+	exit $$status

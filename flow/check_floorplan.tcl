@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl  Placed design against floorplan and scan targets
+# check_floorplan.tcl  Layout against floorplan and scan targets
 # ============================================================================
 
 source $::env(SETTINGS)
@@ -65,11 +65,12 @@ judge "database core box" \
 # Utilization over the L
 # ----------------------------------------------------------------------------
 # Standard cells and macros over the L, against the 52% the L is sized for.
+# Fill cells take the rest of the rows once routed and do not count.
 set l_area [expr {$width * $height - ($core_right - $notch_left) * ($core_top - $notch_bottom)}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isCore]} {
+    if {[$master isBlock] || ([$master isCore] && [$master getType] ne "CORE_SPACER")} {
         set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 }
@@ -98,25 +99,122 @@ foreach row [$block getRows] {
 }
 judge "no row in the notch" [expr {[llength $rows] == 0}] [lrange $rows 0 4]
 
-set shapes 0
+# Routed shapes of a net as {layer x0 y0 x1 y1}, decoded from its wire.
+# A segment reaches half its width past each end unless the point carries
+# its own extension, and a via is listed on its top layer. Virtual wires
+# are no metal and are left out.
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer    NULL
+    set rule     NULL
+    set virtual  0
+    set previous {}
+    while {1} {
+        set opcode [$decoder next]
+        switch $opcode {
+            0 - 1 - 2 - 3 {
+                # path, junction, short or virtual wire
+                set layer    [$decoder getLayer]
+                set rule     NULL
+                set virtual  [expr {$opcode == 3}]
+                set previous {}
+            }
+            11 {
+                # non-default rule
+                set rule [$decoder getRule]
+            }
+            4 - 5 {
+                # point, with or without extension
+                if {$opcode == 5} {
+                    lassign [$decoder getPoint_ext] x y extension
+                } else {
+                    lassign [$decoder getPoint] x y
+                    set extension -1
+                }
+                if {$rule ne "NULL" && [$rule getLayer] eq $layer} {
+                    set half [expr {[$rule getWidth] / 2}]
+                } else {
+                    set half [expr {[$layer getWidth] / 2}]
+                }
+                if {[llength $previous] > 0 && !$virtual && $previous ne [list $x $y]} {
+                    lassign $previous px py
+                    set start [expr {$previous_extension >= 0 ? $previous_extension : $half}]
+                    set end   [expr {$extension >= 0 ? $extension : $half}]
+                    if {$px > $x || $py > $y} {
+                        lassign [list $x $y $end $px $py $start] x0 y0 reach0 x1 y1 reach1
+                    } else {
+                        lassign [list $px $py $start $x $y $end] x0 y0 reach0 x1 y1 reach1
+                    }
+                    if {$y0 == $y1} {
+                        lappend shapes [list [$layer getName] \
+                            [expr {$x0 - $reach0}] [expr {$y0 - $half}] [expr {$x1 + $reach1}] [expr {$y1 + $half}]]
+                    } else {
+                        lappend shapes [list [$layer getName] \
+                            [expr {$x0 - $half}] [expr {$y0 - $reach0}] [expr {$x1 + $half}] [expr {$y1 + $reach1}]]
+                    }
+                }
+                set previous           [list $x $y]
+                set previous_extension $extension
+            }
+            6 - 7 {
+                # block or tech via
+                set via                [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                set layer              [$decoder getLayer]
+                set previous           [$decoder getPoint]
+                set previous_extension -1
+                lassign $previous x y
+                set box                [$via getBBox]
+                lappend shapes [list [[$via getTopLayer] getName] \
+                    [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+            8 {
+                # A patch's offsets are read from the wire itself, since the
+                # decoder's getRect takes references, which Tcl cannot pass.
+                lassign [$decoder getPoint] x y
+                set index [$decoder getJunctionId]
+                lappend shapes [list [$layer getName] \
+                    [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+                    [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+            }
+            12 {
+                break
+            }
+        }
+    }
+    $decoder -delete
+    return $shapes
+}
+
+# Straps are the special wires of every net, supply or not.
+set straps {}
+set wires  {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[in_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-                incr shapes
+                if {[$box isVia]} {
+                    lappend straps "[$net getName]:via"
+                } else {
+                    lappend straps "[$net getName]:[[$box getTechLayer] getName]"
+                }
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[in_notch [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                incr shapes
-            }
+    foreach shape [wire_shapes $net] {
+        if {[in_notch {*}[lrange $shape 1 4]]} {
+            lappend wires "[$net getName]:[lindex $shape 0]"
         }
     }
 }
-judge "no wire or strap in the notch" [expr {$shapes == 0}] "$shapes shapes"
+judge "no wire or strap in the notch" [expr {[llength $straps] + [llength $wires] == 0}] \
+    "[llength $wires] wire and [llength $straps] strap shapes [lrange [lsort -unique [concat $wires $straps]] 0 4]"
 
 set blocked 0
 foreach blockage [$block getBlockages] {
@@ -354,7 +452,7 @@ foreach {clock count} $scan_chains {
 }
 judge "chains planned per clock" [expr {$planned eq [dict create vclk 8 rclk 1 hclk 2]}] $planned
 
-# Loads of a net, seen through the buffers that repair inserts
+# Loads of a net, seen through the buffers and delay cells that repair inserts
 proc loads_through_buffers {net} {
     set loads {}
     set nets [list $net]
@@ -365,7 +463,8 @@ proc loads_through_buffers {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            if {[string match sg13g2_buf* [[$inst getMaster] getName]]
+                || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             } else {
                 lappend loads $iterm
@@ -476,12 +575,9 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [layer_index [[$shape getTechLayer] getName]] > [layer_index Metal5]} {
-                lappend stray_signal [$net getName]
-            }
+    foreach shape [wire_shapes $net] {
+        if {[layer_index [lindex $shape 0]] > [layer_index Metal5]} {
+            lappend stray_signal "[$net getName]:[lindex $shape 0]"
         }
     }
 }

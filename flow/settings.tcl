@@ -31,6 +31,35 @@ set rail_layer     Metal1
 set signal_layers  {Metal2 Metal5}
 set clock_layers   {Metal2 Metal5}
 set place_density  0.60
+set channel_width  50.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's Liberty limits every net to a fanout of 8, clock nets too.
+set cts_cluster_size        8
+set cts_cluster_diameter    60.0
+set cts_macro_cluster_size  4
+set cts_buffer_distance     300.0
+set hold_margin             0.04
+
+# Every branch is brought to within balance_window of the latest sink, in
+# buffer steps of about balance_step, and the output registers to within
+# output_clock_window of each other.
+set balance_buffer          sg13g2_buf_2
+set balance_macro_buffer    sg13g2_buf_8
+set balance_window          0.40
+set balance_step            0.15
+set balance_rounds          12
+set output_clock_window     0.15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set routing_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_ratio_margin  30
+set antenna_rounds        2
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,128 @@
+# ============================================================================
+# cts.tcl  Clock trees and their balance at the slow corner
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(BUILD)/place/5_place.odb
+read_constraints $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# Each macro's BIST_EN selects between its two clock pins, so both must see
+# the same edge. The tree builder would put them on different leaves, so the
+# BIST clock pins leave the net while it runs and join their CLK pin's leaf
+# net after it. Macro leaves of four keep those nets within the fanout limit.
+set bist_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach port {A B} {
+        set clock [$inst findITerm ${port}_CLK]
+        set bist  [$inst findITerm ${port}_BIST_CLK]
+        if {$clock eq "NULL"} {
+            continue
+        }
+        if {[$clock getNet] ne [$bist getNet]} {
+            utl::error FLW 40 "[$inst getName]: ${port}_BIST_CLK is not on the net of ${port}_CLK"
+        }
+        lappend bist_clocks $bist $clock
+        $bist disconnect
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The trunk gets its rule with the routing, since repair stops on clock nets
+# that carry one (ODB-0445).
+clock_tree_synthesis -sink_clustering_enable \
+    -sink_clustering_size          $cts_cluster_size \
+    -sink_clustering_max_diameter  $cts_cluster_diameter \
+    -macro_clustering_size         $cts_macro_cluster_size \
+    -distance_between_buffers      $cts_buffer_distance \
+    -repair_clock_nets \
+    -apply_ndr none
+
+foreach {bist clock} $bist_clocks {
+    $bist connect [$clock getNet]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/clock_balance.tcl
+set balance_prefix clock_balance
+
+# ----------------------------------------------------------------------------
+# Clock gate outputs
+# ----------------------------------------------------------------------------
+# A clock gate is a weak cell, and the tree builder puts the first buffer of
+# its subtree among the gated flip-flops, up to 300 um away. After routing
+# that wire cost a gate 1.3 ns where placement parasitics gave 0.35 ns, so the
+# buffer moves next to its gate, and a gate that drives flip-flops directly
+# gets a buffer there of its own.
+set forward_gate [sta::sta_to_db_inst [get_cells -filter "ref_name == sg13g2_slgcp_1" u_core.u_vector_pipe.u_clock_out.*]]
+set moved 0
+set added 0
+foreach inst [$block getInsts] {
+    if {![string match *gcp* [[$inst getMaster] getName]] || $inst eq $forward_gate} {
+        continue
+    }
+    set net   [[$inst findITerm GCLK] getNet]
+    set loads [clock_loads $net]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+        $first setLocation {*}[$inst getLocation]
+        incr moved
+    } else {
+        delay_terms $net $loads $balance_macro_buffer [$inst getLocation]
+        incr added
+    }
+}
+puts "Clock gate outputs: $moved first buffers moved to their gate, $added buffers added"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# The tree builder puts the clock gates and SRAMs on a tree of their own, and
+# a gate adds its own delay and subtree, so branches end up to 1.5 ns apart.
+# Each tree is walked from its pad, and wherever every sink below a net
+# arrives before the window under the latest sink, and stays inside it when
+# delayed, a buffer of the driver's size goes in at that net. Each round
+# delays whole subtrees, the highest first. Legalizing the new buffers moves
+# arrivals by up to 0.13 ns, so balance and legalization alternate until the
+# spread holds.
+unset_timing_derate
+set clock_pads {u_pad_vclk u_pad_ret_clk u_pad_host_clk}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach pad $clock_pads {
+        balance_clock $pad
+    }
+    balance_outputs
+    detailed_placement
+    estimate_parasitics -placement
+    set widest 0.0
+    foreach pad $clock_pads {
+        set widest [expr {max($widest, [clock_spread $pad])}]
+    }
+    if {$widest <= $balance_window + 0.05} {
+        break
+    }
+}
+
+global_connect
+check_placement -verbose
+write_db $::env(BUILD)/cts/6_0_tree.odb

@@ -1,0 +1,126 @@
+# ============================================================================
+# eco.tcl  Clock balance and timing repair on the routed database
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
+set balance_prefix clock_eco
+
+read_db $::env(BUILD)/route/7_route.odb
+read_constraints $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timer against extraction
+# ----------------------------------------------------------------------------
+# Placement parasitics put long trunk wires up to 0.5 ns late and weak
+# drivers on coupled nets early, so the tree balanced on them spread again
+# once routed. Each sink's arrival is taken from the extracted database, and
+# the difference to the placement estimate is kept as its offset while the
+# new buffers are placed and timed on estimates. Arrivals carry the late
+# derate, which scales them all alike.
+set clock_pads {u_pad_vclk u_pad_ret_clk u_pad_host_clk}
+
+proc tree_sinks {net} {
+    set sinks {}
+    foreach term [clock_loads $net] {
+        if {[is_sink $term]} {
+            lappend sinks $term
+        } elseif {[output_net [$term getInst]] ne "NULL"} {
+            lappend sinks {*}[tree_sinks [output_net [$term getInst]]]
+        }
+    }
+    return $sinks
+}
+
+set sinks [output_terms]
+foreach pad $clock_pads {
+    lappend sinks {*}[tree_sinks [[[$block findInst $pad] findITerm p2c] getNet]]
+}
+
+# Extraction rewrites the router's patches, which the detailed router then
+# cannot read, so the parasitics come from a session of their own.
+read_spef $::env(BUILD)/eco/route.spef
+puts [format "Routed, extracted: worst setup slack %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+set extracted {}
+foreach term $sinks {
+    dict set extracted [$term getName] [sink_arrival $term]
+}
+foreach pad $clock_pads {
+    clock_spread $pad
+}
+
+estimate_parasitics -placement
+foreach term $sinks {
+    dict set arrival_offset [$term getName] \
+        [expr {[dict get $extracted [$term getName]] - [sink_arrival $term]}]
+}
+
+# ----------------------------------------------------------------------------
+# Delay buffers
+# ----------------------------------------------------------------------------
+remove_fillers
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach pad $clock_pads {
+    balance_clock $pad
+}
+balance_outputs
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Extraction gave some long nets of weak gates several times the capacitance
+# that global routing had estimated, and setup at the slow corner failed by
+# up to 1.7 ns on them. Slew, capacitance and setup are repaired with the
+# extracted parasitics of every net that the ECO has not touched.
+read_spef $::env(BUILD)/eco/route.spef
+puts [format "Before repair: worst setup slack %.3f ns, TNS %.3f ns" \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 20
+puts [format "After repair: worst setup slack %.3f ns, TNS %.3f ns" \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+
+# Only new and resized cells are legalized.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+puts "ECO: [llength $changed] new or resized cells"
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+# An incremental detailed route of the ECO left over 10,000 spacing faults
+# and shorts after two passes, so every signal wire goes and the routing
+# stage runs again on this database.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_connect
+write_db $::env(BUILD)/eco/8_0_edits.odb

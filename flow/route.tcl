@@ -1,0 +1,182 @@
+# ============================================================================
+# route.tcl  Global routing, antennas, fill cells and detailed routing
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/common.tcl
+
+# The ECO stage routes its own database again, into a folder of its own.
+set input     [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$::env(BUILD)/cts/6_cts.odb"}]
+set route_dir [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "$::env(BUILD)/route"}]
+set report    [file join $::env(BUILD) reports [file tail $route_dir]]
+set margin    [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : $hold_margin}]
+
+read_db $input
+read_constraints $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+proc report_slack {label} {
+    puts [format "%s: worst setup slack %.3f ns, TNS %.3f ns, worst hold slack %.3f ns" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    report_checks -path_delay min_max -format end -group_path_count 3
+}
+
+# ----------------------------------------------------------------------------
+# Vector clock trunk
+# ----------------------------------------------------------------------------
+# Every net of the vclk tree from the pad down to the inputs of the leaf
+# buffers and clock gates, that is every net that drives no flip-flop or SRAM
+# clock pin, is trunk. The nets below a clock gate serve only its own group of
+# flip-flops and keep the default rule. With the rule on them too, global
+# routing overflowed in the window's part of the east region and took the
+# rule off nets of its own choice (GRT-0273).
+set block   [ord::get_db_block]
+if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -width {*2} -spacing {*2}
+}
+set trunk   {}
+set visited {}
+set pending [list [[[$block findInst u_pad_vclk] findITerm p2c] getNet]]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited $net]} {
+        continue
+    }
+    dict set visited $net 1
+    set leaf 0
+    foreach term [$net getITerms] {
+        set master [[$term getInst] getMaster]
+        if {![$term isInputSignal] || [$master isPad] || [$master isCover]} {
+            continue
+        }
+        if {[$master isBlock] || [$master isSequential]} {
+            if {![string match *gcp* [$master getName]]} {
+                set leaf 1
+            }
+        } else {
+            foreach output [[$term getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    if {!$leaf} {
+        lappend trunk $net
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+puts "vclk trunk: [llength $trunk] nets on the rule clock_trunk"
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Metal2 is held back most, since its crowding slows detailed routing.
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file ${report}_congestion.rpt -verbose
+
+foreach net $trunk {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        utl::error FLW 51 "global routing took the trunk rule off [$net getName]"
+    }
+}
+
+estimate_parasitics -global_routing
+report_slack "Global routing"
+
+# ----------------------------------------------------------------------------
+# Repair with global routing parasitics
+# ----------------------------------------------------------------------------
+# Routes around the macros and the kept-free channels run far longer than the
+# placement estimate, so slew, capacitance and setup are repaired again. With
+# both corners loaded the forwarded clock's latency mixes them, which shows
+# about 4 ns of false setup and hold misses on the outputs. They are left out
+# here and judged in the reports of one corner.
+set_false_path -to [get_ports {vec_out[*] stat_*}]
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin $margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${report}_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_slack "Global routing after repair"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Rerouting a net that carries the trunk rule stops the global router
+# (GRT-0183, heap underflow), so the trunk leaves the rule while antennas are
+# repaired and takes it back for detailed routing.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net $trunk {
+    $net setNonDefaultRule NULL
+}
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+foreach net $trunk {
+    $net setNonDefaultRule $trunk_rule
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Fill cells
+# ----------------------------------------------------------------------------
+# Plain fill only: decap cells break M1.b beside some cells.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_db $route_dir/7_1_global_route.odb
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+detailed_route -output_drc ${report}_drc.rpt \
+    -verbose 1
+
+write_db $route_dir/7_2_detail_route.odb
+
+# Each round of repair reroutes the changed nets, with the trunk off its rule
+# while the diodes go in, as before global routing's repair. The diodes are
+# legalized among the other cells, so the fill cells leave first.
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+    foreach net $trunk {
+        $net setNonDefaultRule NULL
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_ratio_margin
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    foreach net $trunk {
+        $net setNonDefaultRule $trunk_rule
+    }
+    detailed_route -output_drc ${report}_drc.rpt \
+        -verbose 1
+}
+check_antennas -report_file ${report}_antennas.rpt
+
+if {![design_is_routed -verbose]} {
+    utl::error FLW 50 "unrouted nets after detailed routing"
+}
+
+write_db $route_dir/7_route.odb
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $route_dir/7_route.spef
+read_spef $route_dir/7_route.spef
+report_slack "Detailed routing, extracted"
