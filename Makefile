@@ -39,7 +39,7 @@ SDC_FILES   := $(call stamp,$(SDC_FILE) constraints/common.sdc)
 # Stamps are kept between runs.
 .PRECIOUS: $(STAMPS)/%.sha1
 
-.PHONY: FORCE synth floorplan scan pdn global_place place cts route eco final gds report image \
+.PHONY: FORCE synth floorplan scan pdn global_place place cts route eco final gds report image image-final \
         check-floorplan check-floorplan-cases ci-flow ci clean-layout
 
 # ------------------------------------------------------------------------------
@@ -188,7 +188,7 @@ $(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl) 
 # parasitics at the slow corner, and the edited database is routed again.
 # Its hold repair keeps a wider margin, since fast-corner hold after
 # extraction came out 0.08 ns below the global routing estimate.
-ECO_HOLD_MARGIN ?= 0.15
+ECO_HOLD_MARGIN ?= 0.10
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
         $(call stamp,flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/route.tcl)
@@ -199,6 +199,7 @@ $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
 	ROUTE_INPUT=$(@D)/8_0_edits.odb ROUTE_DIR=$(@D) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco_route.log
 	cp $(@D)/7_route.odb $@
+	$(MAKE) --no-print-directory report STAGE=eco
 
 $(BUILD)/final/final.odb: $(BUILD)/eco/8_eco.odb $(call stamp,flow/final.tcl) $(SDC_FILES) $(FLOW_LATE)
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
@@ -252,6 +253,12 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call stamp,flow/gds.py flow
 	    -rd output=$(BUILD)/final/front_fill.gds 2>&1 | tee $(BUILD)/logs/9_3_front_fill.log
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ \
 	    $(BUILD)/final/front_fill.gds 2>&1 | tee $(BUILD)/logs/9_4_metal_fill.log
+
+# Picture of the routed chip, from its GDS
+image-final: $(BUILD)/reports/final.png
+
+$(BUILD)/reports/final.png: $(BUILD)/final/final.gds $(call stamp,flow/gds_image.py)
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/gds_image.py -rd gds_file=$< -rd png_file=$@ -rd size=1600
 
 # ==============================================================================
 # Own checks

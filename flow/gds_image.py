@@ -29,10 +29,11 @@ for name, layer, datatype, color in layers:
     properties.name = name
     properties.fill_color = color
     properties.frame_color = color
-    properties.dither_pattern = 1
-    properties.width = 0
+    properties.dither_pattern = 0
+    properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 
 view.max_hier()
 view.zoom_fit()
+view.update_content()
 view.save_image(png_file, int(size), int(size))

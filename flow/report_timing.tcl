@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
 
 set stage     $::env(STAGE)
-set databases {cts cts/6_cts.odb route route/7_route.odb final final/final.odb}
-set spefs     {cts {} route route/7_route.spef final final/final.spef}
+set databases {cts cts/6_cts.odb route route/7_route.odb eco eco/8_eco.odb final final/final.odb}
+set spefs     {cts {} route route/7_route.spef eco eco/7_route.spef final final/final.spef}
 
 read_db $::env(BUILD)/[dict get $databases $stage]
 read_constraints $::env(SDC_FILE)

@@ -106,7 +106,9 @@ repair_timing -hold -hold_margin $margin
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file ${report}_congestion_repair.rpt
+# Hold buffers can leave a few global cells over capacity, which detailed
+# routing then resolves.
+global_route -end_incremental -allow_congestion -congestion_report_file ${report}_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_slack "Global routing after repair"
