@@ -91,22 +91,23 @@ repair_timing -setup -repair_tns 100 -max_passes 20
 puts [format "After repair: worst setup slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 
-# Only new and resized cells are legalized.
+# Only new and resized cells are legalized. The others keep their status,
+# so that macros and pads stay fixed.
 set changed {}
+set status  {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
         && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        dict set status $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     } else {
         lappend changed $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
 }
 check_placement -verbose
 puts "ECO: [llength $changed] new or resized cells"

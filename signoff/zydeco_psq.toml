@@ -6,10 +6,14 @@ include = "signoff/zydeco_psq.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's build folder; -D build=FOLDER judges another
+[vars]
+build = "build/zydeco_psq"
+
 [files]
-synth = "build/zydeco_psq/synth/1_synth.v"
-odb   = "build/zydeco_psq/final/final.odb"
-gds   = "build/zydeco_psq/final/final.gds"
+synth = "$build/synth/1_synth.v"
+odb   = "$build/final/final.odb"
+gds   = "$build/final/final.gds"
 
 # ------------------------------------------------------------------------------
 # Corners, with the pad ring's Liberty
