@@ -34,10 +34,13 @@ read quite differently:
 3. Sign-off verdict
 ===================
 
-The table below lists every check that failed. All others passed, among
-them bench and gatesim on both netlists (memory BIST on all eight macros
-included), equivalence, crossings, coverage, mutants, the power grid,
-placement, antennas, power on the peak-load workload and static drop.
+The run ended in ``SIGNOFF FAIL`` after 2 h 16 min: 23 checks passed, and
+routing, DRC, LVS, slack, clocks, electrical and record failed. The table
+lists the failing items. Among the passed checks are bench and gatesim on
+both netlists (memory BIST on all eight macros included), equivalence, rtl,
+crossings, coverage, mutants (27 of 30, 20 of 20), the power grid,
+placement, antennas, power on the peak-load workload (121.91 mW) and static
+drop.
 
 ===========  ===============================================================
 Check        Failing items
@@ -52,6 +55,12 @@ clocks       clock-pin slew at the typical corner 260 ps against 150 ps,
              57 of 5,064 pins, on long leaf nets of ``sg13g2_buf_16``
 routing      VDD to VSS short on TopMetal1 at (1333.98, 2894.52) um;
              72 signal ports above Metal5, which are the bond pads
+lvs          the same supply short
+drc          TV2.b 359 and TV2.a 104 at the pad straps' TopVia2 arrays;
+             Slt.c 9 on TopMetal2 and 3 on TopMetal1; TM2.b 1; metal fill
+             density under 25% in 15 windows of 800 um; Activ density
+             under 35% over the die
+record       runs/signoff.csv has no row yet
 ===========  ===============================================================
 
 4. Diagnosis

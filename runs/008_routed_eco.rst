@@ -98,3 +98,7 @@ the ECO had locked the unchanged cells around legalization and then set
 every locked cell to placed, macros and pads included (381 cells). The ECO
 now restores each cell's own status; a rerun of its edit step left none
 unfixed. The trunk check and the scan shift simulation passed.
+
+Run 008b repeated the routing, grid, placement and macro checks on the final
+database made with the extended cut (commit db32d7f): no short is left, the
+grid passes, and only the bond-pad ports remain above Metal5.

@@ -23,8 +23,11 @@ Run records are in runs/. Run 007 is the first full `signoff run` (every
 check, modes `func`, `shift` and `mbist`, slow, typical and fast corners,
 extracted parasitics) on the flow of commit ecc6d19 without the routed ECO
 stage. Run 008 adds that stage (commit 8902855) and ran every sign-off check
-but the RTL-only ones and DRC and LVS, which run 007 covers. The design is
-not signed off; signoff/pending lists every miss with its figure.
+but the RTL-only ones and DRC and LVS, which run 007 covers; run 008b
+checked routing, grid, placement and macros again after the pad strap fix. The design is
+not signed off: run 007 ended in SIGNOFF FAIL (23 checks passed; routing,
+DRC, LVS, slack, clocks, electrical and record failed), and signoff/pending
+lists every miss with its figure.
 
 | Target | Required | Result | Run |
 |--------|----------|--------|-----|
@@ -45,7 +48,7 @@ not signed off; signoff/pending lists every miss with its figure.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 007 |
 | Coverage | 90% of lines and branches | passed | 007 |
 | Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`) | 007, 008 |
-| GDS with seal ring and fill | DRC and LVS clean | LVS: one VDD-VSS short, since removed; DRC not finished in run 007 | 007 |
+| GDS with seal ring and fill | DRC and LVS clean | LVS: one VDD-VSS short, the pad strap short (cut back since, not rerun); DRC: 463 TopVia2 markers at the pad straps, 12 slot and 1 spacing markers on the top metals, fill density low in 15 windows and Activ density globally | 007 |
 
 ## Status
 
@@ -72,12 +75,13 @@ Open, each with its figure in signoff/pending:
   after the ECO (run 008).
 - Slew, capacitance and clock-pin slew misses, and fanout 16 on eight clock
   buffers under the compare unit's gates (run 008).
-- DRC: run 007's deck had not finished; its finished parts show TopVia2
-  spacing and size markers where the pad straps' via arrays meet the ring's
-  own, slot rules on the top metals and 15 fill density windows.
-- Supply shorts where pad straps cross the other net's mesh stripes (runs
-  007 and 008). The final stage now cuts those stripes back; this is not yet
-  measured by a full run.
+- DRC (run 007): TopVia2 spacing and size markers where the pad straps'
+  via arrays meet the ring's own, slot rules on straps and rails over 30 um
+  wide, metal fill density under the deck's minimum in 15 windows of
+  800 um, and global Activ density under 35%.
+- LVS found the supply short where pad straps cross the other net's mesh
+  stripes (run 007). The final stage now cuts those stripes back, and the
+  routing check of run 008b finds no short; LVS has not run again.
 - The ECO left macros and pads unfixed in run 008 (floorplan check); the ECO
   now restores each cell's status.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
