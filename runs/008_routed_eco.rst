@@ -97,7 +97,9 @@ The floorplan check on the ECO database failed one item, ``macros legal``:
 the ECO had locked the unchanged cells around legalization and then set
 every locked cell to placed, macros and pads included (381 cells). The ECO
 now restores each cell's own status; a rerun of its edit step left none
-unfixed. The trunk check and the scan shift simulation passed.
+unfixed. The trunk check and the scan shift simulation passed, and current
+density at 1.25 times the workload reached 86% of half the DC limit on a
+VSS Metal1 rail (power 123.63 mW, static drop passed).
 
 Run 008b repeated the routing, grid, placement and macro checks on the final
 database made with the extended cut (commit db32d7f): no short is left, the

@@ -41,8 +41,8 @@ lists every miss with its figure.
 | `vclk` skew | 0.6 ns, slow and fast | 0.512 ns slow, 0.448 ns fast | 008 |
 | `vclk` insertion delay, pad to sink | 3.5 ns | 2.659 ns slow, 1.482 ns fast | 008 |
 | O registers to forwarded clock gate | within 0.3 ns | 0.304 ns slow, 0.248 ns fast | 008 |
-| Static IR drop at peak load | 1.6% per rail | passed (sign-off `ir`) | 007 |
-| Current density at 1.25 x peak | half the LEF's DC limit | worst 61% of it, a VDD Metal1 rail | 007 |
+| Static IR drop at peak load | 1.6% per rail | passed (sign-off `ir`) at 123.6 mW | 007, 008 |
+| Current density at 1.25 x peak | half the LEF's DC limit | worst 86% of it, a VSS Metal1 rail (61% in run 007) | 008 |
 | `vclk` trunk | twice minimum width and spacing | every trunk net on the rule, no narrow segment | 007, 008 |
 | Scan | every chain shifts | all 11 chains pass the shift simulation of the final netlist | 007, 008 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 007 |
