@@ -50,7 +50,7 @@ clock, with ideal clocks:
     clock uncertainty -0.330, output external delay -5.000          required 5.781
     slack (MET)                                                               0.346
 
-The placed setup slack meets the milestone's bar of no worse than -0.56 ns
+The placed setup slack meets the trial placement's bar of no worse than -0.56 ns
 (5% of the period). The next-address decision, which the plan named as the
 hardest path, had about 7 ns to spare after synthesis (about 2.3 ns of logic
 from the C register to the bank address pins).
