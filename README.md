@@ -11,7 +11,7 @@ level, `zydeco_psq`, with 98 pads and eight SRAMs.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture shows the routed chip of run 008, drawn from its GDS by
+The picture shows the routed chip of run 008b, drawn from its GDS by
 `make image-final`: the seal ring, the pad ring with its bond pads, the
 TopMetal core ring and mesh, the four banks and the east macros under their
 Metal5 grids, and the empty north-east notch of the L-shaped core. The placed
