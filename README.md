@@ -23,11 +23,11 @@ Run records are in runs/. Run 007 is the first full `signoff run` (every
 check, modes `func`, `shift` and `mbist`, slow, typical and fast corners,
 extracted parasitics) on the flow of commit ecc6d19 without the routed ECO
 stage. Run 008 adds that stage (commit 8902855) and ran every sign-off check
-but the RTL-only ones and DRC and LVS, which run 007 covers; run 008b
-checked routing, grid, placement and macros again after the pad strap fix. The design is
-not signed off: run 007 ended in SIGNOFF FAIL (23 checks passed; routing,
-DRC, LVS, slack, clocks, electrical and record failed), and signoff/pending
-lists every miss with its figure.
+but the RTL-only ones and DRC and LVS, which run 007 covers. Run 008b
+checked routing, grid, placement and macros again after the pad strap fix.
+The design is not signed off: run 007 ended in SIGNOFF FAIL (23 checks
+passed; routing, DRC, LVS, slack, clocks, electrical and record failed), and
+signoff/pending lists every miss with its figure.
 
 | Target | Required | Result | Run |
 |--------|----------|--------|-----|
