@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000                       # ceiling: twice the planned 31,000
+cells = 36000                       # ceiling: twice the corrected estimate of 18,000
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -101,3 +101,9 @@ output_pct = [0.0, 20.0]
 [[goal]]
 figure = "bench_mvectors_per_s"
 min    = 90.0
+
+# The outline that 52% utilization over the L gives for the frozen RTL's
+# 2.94 mm2 of standard cells and SRAM, with a 370 um pad ring on each side
+[[goal]]
+figure = "die_area_um2"
+max    = 10640000
