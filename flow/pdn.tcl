@@ -62,11 +62,43 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # and join the TopMetal1 straps above.
 define_pdn_grid -name sram -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0} \
     -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 24.0 -offset 6.0 -spacing 10.0
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 24.0 -offset 6.0 -spacing 9.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# East region straps
+# ----------------------------------------------------------------------------
+# The east region has one pad pair of its own, so its straps are widened in
+# place, TopMetal1 over its whole width and TopMetal2 east of the bank cluster.
+lassign [core_outline] core_left core_bottom core_right core_top notch_left notch_bottom
+set east_left  [expr {round(($core_left + 1730.0) * $dbu)}]
+set east_top   [expr {round($notch_bottom * $dbu)}]
+set extra      [expr {round(($east_width - $strap_width) / 2.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "TopMetal1" && [$box xMin] >= $east_left && [$box yMax] <= $east_top} {
+                odb::dbSBox_create $swire [$box getTechLayer] \
+                    [expr {[$box xMin] - $extra}] [$box yMin] \
+                    [expr {[$box xMax] + $extra}] [$box yMax] STRIPE
+            }
+            if {$layer eq "TopMetal2" && [$box xMax] > $east_left && [$box yMax] <= $east_top} {
+                odb::dbSBox_create $swire [$box getTechLayer] \
+                    [expr {max([$box xMin], $east_left)}] [expr {[$box yMin] - $extra}] \
+                    [$box xMax] [expr {[$box yMax] + $extra}] STRIPE
+            }
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Pad connections
@@ -80,8 +112,8 @@ proc box_of {shape} {
     return [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
 }
 
-set dbu        [$block getDbUnitsPerMicron]
-set top_via    [[ord::get_db_tech] findVia TopVia2EWNS]
+set tech       [ord::get_db_tech]
+set top_via    [$tech findVia TopVia2EWNS]
 set via_pitch  [expr {round(2.5 * $dbu)}]
 
 proc overlap_box {a b} {
@@ -91,21 +123,107 @@ proc overlap_box {a b} {
                  [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
 }
 
-# Fill a box with TopVia2 cuts, one enclosure clear of its edges.
-proc add_top_vias {swire box} {
-    global top_via via_pitch dbu
-    lassign $box x0 y0 x1 y1
-    set margin [expr {round(1.0 * $dbu)}]
-    for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $via_pitch} {
-        for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $via_pitch} {
-            odb::dbSBox_create $swire $top_via $x $y STRIPE
+proc box_layers {box} {
+    if {![$box isVia]} {
+        return [list [[$box getTechLayer] getName]]
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    set layers {}
+    foreach shape [$via getBoxes] {
+        lappend layers [[$shape getTechLayer] getName]
+    }
+    return $layers
+}
+
+# pdngen's own TopVia2 arrays, where a ring rail meets a mesh stripe
+set grid_top_vias {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && "TopVia2" in [box_layers $box]} {
+                lappend grid_top_vias [box_of $box]
+            }
         }
     }
 }
 
+# Fill a box with TopVia2 cuts, one enclosure clear of its edges. A cut
+# that would come within the cut spacing of one of pdngen's arrays is left
+# out, since two arrays over one overlap merge into cuts of the wrong size.
+proc add_top_vias {swire box} {
+    global top_via via_pitch dbu grid_top_vias
+    lassign $box x0 y0 x1 y1
+    set margin [expr {round(1.0 * $dbu)}]
+    set clear  [expr {round((0.45 + 1.06) * $dbu)}]
+    set nearby {}
+    foreach via $grid_top_vias {
+        lassign $via vx0 vy0 vx1 vy1
+        if {$vx0 < $x1 + $clear && $x0 - $clear < $vx1 && $vy0 < $y1 + $clear && $y0 - $clear < $vy1} {
+            lappend nearby $via
+        }
+    }
+    for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $via_pitch} {
+        for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $via_pitch} {
+            set free 1
+            foreach via $nearby {
+                lassign $via vx0 vy0 vx1 vy1
+                if {$x > $vx0 - $clear && $x < $vx1 + $clear && $y > $vy0 - $clear && $y < $vy1 + $clear} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                odb::dbSBox_create $swire $top_via $x $y STRIPE
+            }
+        }
+    }
+}
+
+# Intervals of [lo hi] less a band
+proc cut_interval {intervals lo hi} {
+    set kept {}
+    foreach interval $intervals {
+        lassign $interval a b
+        if {$hi <= $a || $lo >= $b} {
+            lappend kept $interval
+            continue
+        }
+        if {$lo > $a} {
+            lappend kept [list $a $lo]
+        }
+        if {$hi < $b} {
+            lappend kept [list $hi $b]
+        }
+    }
+    return $kept
+}
+
+# Mesh stripes of both nets on the TopMetal layers
+set mesh_stripes {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"} {
+                lappend mesh_stripes [list [[$box getTechLayer] getName] [box_of $box]]
+            }
+        }
+    }
+}
+
+# A strap is two pieces of at most 27.5 um, since metal wider than 30 um
+# would need slits (Slt.c), and each piece keeps 5 um, the wide-metal
+# spacing, from any mesh stripe that runs beside or through it. Stripes of
+# the other net then pass between the pieces to the outer rail.
+set piece_width [expr {round(27.5 * $dbu)}]
+set strap_gap   [expr {round(5.0 * $dbu)}]
+set min_piece   [expr {round(8.0 * $dbu)}]
+
 lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-set tech [ord::get_db_tech]
 set pad_swires {}
+set pieces     0
 foreach {net_name pad_master pin_start} {VDD sg13g2_IOPadVdd 141.5 VSS sg13g2_IOPadVss 160.0} {
     set net   [$block findNet $net_name]
     set swire [odb::dbSWire_create $net ROUTED]
@@ -168,53 +286,88 @@ foreach {net_name pad_master pin_start} {VDD sg13g2_IOPadVdd 141.5 VSS sg13g2_IO
         } else {
             set strap_layer TopMetal2
         }
-        odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}$strap STRIPE
-        if {$strap_layer ne $rail_layer} {
-            add_top_vias $swire [overlap_box $strap $rail]
-        }
-        if {$net_name eq "VSS" && $strap_layer eq "TopMetal2"} {
-            add_top_vias $swire [overlap_box $strap $pin]
-        }
-    }
-}
 
-# ----------------------------------------------------------------------------
-# East region straps
-# ----------------------------------------------------------------------------
-# The east region has one pad pair of its own, so its straps are widened in
-# place, TopMetal1 over its whole width and TopMetal2 east of the bank cluster.
-lassign [core_outline] core_left core_bottom core_right core_top notch_left notch_bottom
-set east_left  [expr {round(($core_left + 1730.0) * $dbu)}]
-set east_top   [expr {round($notch_bottom * $dbu)}]
-set extra      [expr {round(($east_width - $strap_width) / 2.0 * $dbu)}]
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    foreach swire [$net getSWires] {
-        if {$swire in $pad_swires} {
-            continue
+        # Pieces across the strap: x for an upright strap, y for a level one
+        lassign $strap sx0 sy0 sx1 sy1
+        set upright [expr {$side in {south north}}]
+        if {$upright} {
+            set across [list $sx0 $sx1]
+        } else {
+            set across [list $sy0 $sy1]
         }
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+        lassign $across a0 a1
+        set intervals [list [list $a0 [expr {$a0 + $piece_width}]] [list [expr {$a1 - $piece_width}] $a1]]
+        foreach stripe $mesh_stripes {
+            lassign $stripe layer box
+            lassign $box bx0 by0 bx1 by1
+            if {$layer ne $strap_layer || ($by1 - $by0 > $bx1 - $bx0) != $upright} {
                 continue
             }
-            set layer [[$box getTechLayer] getName]
-            if {$layer eq "TopMetal1" && [$box xMin] >= $east_left && [$box yMax] <= $east_top} {
-                odb::dbSBox_create $swire [$box getTechLayer] \
-                    [expr {[$box xMin] - $extra}] [$box yMin] \
-                    [expr {[$box xMax] + $extra}] [$box yMax] STRIPE
-            }
-            if {$layer eq "TopMetal2" && [$box xMax] > $east_left && [$box yMax] <= $east_top} {
-                odb::dbSBox_create $swire [$box getTechLayer] \
-                    [expr {max([$box xMin], $east_left)}] [expr {[$box yMin] - $extra}] \
-                    [$box xMax] [expr {[$box yMax] + $extra}] STRIPE
+            if {$upright && $by0 < $sy1 && $sy0 < $by1} {
+                set intervals [cut_interval $intervals [expr {$bx0 - $strap_gap}] [expr {$bx1 + $strap_gap}]]
+            } elseif {!$upright && $bx0 < $sx1 && $sx0 < $bx1} {
+                set intervals [cut_interval $intervals [expr {$by0 - $strap_gap}] [expr {$by1 + $strap_gap}]]
             }
         }
+        set made 0
+        foreach interval $intervals {
+            lassign $interval lo hi
+            if {$hi - $lo < $min_piece} {
+                continue
+            }
+            if {$upright} {
+                set piece [list $lo $sy0 $hi $sy1]
+            } else {
+                set piece [list $sx0 $lo $sx1 $hi]
+            }
+            odb::dbSBox_create $swire [$tech findLayer $strap_layer] {*}$piece STRIPE
+            if {$strap_layer ne $rail_layer} {
+                add_top_vias $swire [overlap_box $piece $rail]
+            }
+            if {$net_name eq "VSS" && $strap_layer eq "TopMetal2"} {
+                add_top_vias $swire [overlap_box $piece $pin]
+            }
+            incr made
+        }
+        if {$made == 0} {
+            utl::error FLW 61 "[$inst getName]: mesh stripes leave no room for its strap"
+        }
+        incr pieces $made
     }
 }
+puts "Pad straps: $pieces pieces"
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# The two nets must not meet on a TopMetal layer
+set top_shapes {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+                lappend top_shapes [list $net_name [[$box getTechLayer] getName] {*}[box_of $box]]
+            }
+        }
+    }
+}
+set shorts 0
+foreach a $top_shapes {
+    lassign $a net_a layer_a ax0 ay0 ax1 ay1
+    if {$net_a ne "VDD"} {
+        continue
+    }
+    foreach b $top_shapes {
+        lassign $b net_b layer_b bx0 by0 bx1 by1
+        if {$net_b eq "VSS" && $layer_a eq $layer_b && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+            puts "Short on $layer_a at ([expr {max($ax0, $bx0) / double($dbu)}], [expr {max($ay0, $by0) / double($dbu)}])"
+            incr shorts
+        }
+    }
+}
+if {$shorts > 0} {
+    utl::error FLW 62 "$shorts VDD-VSS overlaps in the grid"
+}
 check_supply_pins
 check_power_grid -net VDD -dont_require_terminals -floorplanning
 check_power_grid -net VSS -dont_require_terminals -floorplanning
