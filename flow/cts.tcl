@@ -49,6 +49,7 @@ clock_tree_synthesis -sink_clustering_enable \
     -sink_clustering_max_diameter  $cts_cluster_diameter \
     -macro_clustering_size         $cts_macro_cluster_size \
     -distance_between_buffers      $cts_buffer_distance \
+    -branching_point_buffers_distance $cts_branch_distance \
     -repair_clock_nets \
     -apply_ndr none
 
@@ -61,6 +62,40 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock_balance.tcl
 set balance_prefix clock_balance
+
+# ----------------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------------
+# The tree builder left some leaf buffers up to 250 um from their flip-flops,
+# which gave those clock pins over 200 ps of slew at the typical corner. Such
+# a buffer moves to the centre of its sinks, and legalization follows with
+# the balance below.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set net [output_net $inst]
+    set xs {}
+    set ys {}
+    foreach term [clock_loads $net] {
+        set box [[$term getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set box [$inst getBBox]
+    set reach [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$reach > $cts_leaf_reach * [$block getDbUnitsPerMicron]} {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        incr moved
+    }
+}
+puts "Leaf buffers: $moved moved to their sinks"
 
 # ----------------------------------------------------------------------------
 # Clock gate outputs

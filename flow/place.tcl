@@ -34,7 +34,7 @@ set mode_pins [list [get_ports test_mode] \
 foreach pin $mode_pins {
     unset_case_analysis $pin
 }
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
 foreach pin $mode_pins {
     set_case_analysis 0 $pin
 }

@@ -33,6 +33,12 @@ set clock_layers   {Metal2 Metal5}
 set place_density  0.60
 set channel_width  50.0
 
+# The kit's Liberty allows 2.5 ns of slew, so repair alone left weak buffers
+# on wires of up to 2 mm. Longer wires get repeaters, and slew and
+# capacitance keep a margin for the detours around the macros.
+set max_wire_length 400
+set repair_margin   20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -41,6 +47,8 @@ set cts_cluster_size        8
 set cts_cluster_diameter    60.0
 set cts_macro_cluster_size  4
 set cts_buffer_distance     300.0
+set cts_branch_distance     50.0
+set cts_leaf_reach          40.0
 set hold_margin             0.04
 
 # Every branch is brought to within balance_window of the latest sink, in
@@ -60,6 +68,14 @@ set routing_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_ratio_margin  30
 set antenna_rounds        2
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Routed patches
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics keeps these margins, since the nets that a
+# patch routes again come out of detailed routing a little longer.
+set setup_patch_margin    0.10
+set hold_patch_margin     0.05
 
 # ----------------------------------------------------------------------------
 # Scan
