@@ -179,31 +179,55 @@ $(BUILD)/cts/6_cts.odb: $(BUILD)/place/5_place.odb $(SDC_FILES) $(FLOW_LATE) \
 	CORNERS=fast $(OPENROAD) flow/output_hold.tcl 2>&1 | tee $(BUILD)/logs/6_2_output_hold.log
 	$(MAKE) --no-print-directory report STAGE=cts
 
-$(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl) $(SDC_FILES) $(FLOW_LATE)
+# Each corner's parasitics come from one nominal extraction with the
+# capacitance scaled, as sign-off's do.
+extract = EXTRACT_ODB=$(1) EXTRACT_DIR=$(2) EXTRACT_CORNERS="$(3)" $(OPENROAD) flow/extract.tcl \
+              > $(BUILD)/logs/$(4).log 2>&1 || { tail -5 $(BUILD)/logs/$(4).log; exit 1; }
+
+$(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl flow/extract.tcl) $(SDC_FILES) \
+        $(FLOW_LATE)
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
+	$(call extract,$@,$(@D),slow fast,7_1_extract)
 	$(MAKE) --no-print-directory report STAGE=route
 
-# The clock trees are balanced again and timing is repaired on extracted
-# parasitics at the slow corner, and the edited database is routed again.
+# The clock trees are balanced again and timing is repaired on the slow
+# corner's extracted parasitics, and the edited database is routed again.
 # Its hold repair keeps a wider margin, since fast-corner hold after
-# extraction came out 0.08 ns below the global routing estimate.
+# extraction came out 0.08 ns below the global routing estimate. Patches on
+# the routed database then repair setup at the slow corner and hold at the
+# fast one in every mode, each on its own extraction, and route only the
+# nets they touch.
 ECO_HOLD_MARGIN ?= 0.10
+ECO_MODES       := func shift mbist
+
+patch = PATCH_STEP=$(1) PATCH_MODE=$(2) CORNERS=$(3) PATCH_INPUT=$(4) PATCH_SPEF=$(5) PATCH_OUTPUT=$(6) \
+            $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/logs/$(7).log
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
-        $(call stamp,flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/route.tcl)
+        $(call stamp,flow/extract.tcl flow/eco.tcl flow/eco_patch.tcl flow/clock_balance.tcl flow/route.tcl \
+                     $(patsubst %,constraints/%.sdc,$(ECO_MODES)))
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
-	EXTRACT_ODB=$< EXTRACT_SPEF=$(@D)/route.spef $(OPENROAD) flow/extract.tcl \
-	    > $(BUILD)/logs/8_0_extract.log 2>&1 || { tail -5 $(BUILD)/logs/8_0_extract.log; exit 1; }
 	CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_1_eco.log
 	ROUTE_INPUT=$(@D)/8_0_edits.odb ROUTE_DIR=$(@D) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco_route.log
-	cp $(@D)/7_route.odb $@
+	mkdir -p $(@D)/rerouted $(@D)/setup $(patsubst %,$(@D)/hold_%,$(ECO_MODES))
+	$(call extract,$(@D)/7_route.odb,$(@D)/rerouted,slow,8_3_extract)
+	$(call patch,setup,func,slow,$(@D)/7_route.odb,$(@D)/rerouted/slow.spef,$(@D)/8_4_setup.odb,8_4_setup)
+	$(call extract,$(@D)/8_4_setup.odb,$(@D)/setup,fast,8_5_extract)
+	$(call patch,hold,func,fast,$(@D)/8_4_setup.odb,$(@D)/setup/fast.spef,$(@D)/8_6_hold_func.odb,8_6_hold_func)
+	$(call extract,$(@D)/8_6_hold_func.odb,$(@D)/hold_func,fast,8_7_extract)
+	$(call patch,hold,shift,fast,$(@D)/8_6_hold_func.odb,$(@D)/hold_func/fast.spef,$(@D)/8_8_hold_shift.odb,8_8_hold_shift)
+	$(call extract,$(@D)/8_8_hold_shift.odb,$(@D)/hold_shift,fast,8_9_extract)
+	$(call patch,hold,mbist,fast,$(@D)/8_8_hold_shift.odb,$(@D)/hold_shift/fast.spef,$@,8_10_hold_mbist)
+	$(call extract,$@,$(@D),slow fast,8_11_extract)
 	$(MAKE) --no-print-directory report STAGE=eco
 
-$(BUILD)/final/final.odb: $(BUILD)/eco/8_eco.odb $(call stamp,flow/final.tcl) $(SDC_FILES) $(FLOW_LATE)
+$(BUILD)/final/final.odb: $(BUILD)/eco/8_eco.odb $(call stamp,flow/final.tcl flow/extract.tcl) $(SDC_FILES) \
+        $(FLOW_LATE)
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/8_final.log
+	$(call extract,$@,$(@D),slow typ fast,8_final_extract)
 	$(MAKE) --no-print-directory report STAGE=final
 
 # ------------------------------------------------------------------------------

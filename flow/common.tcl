@@ -134,3 +134,44 @@ proc check_constrained {} {
         utl::error FLW 21 "$unconstrained unconstrained endpoints"
     }
 }
+
+# Delay cells in front of each output pad whose hold misses, one a round, at
+# the core edge beside the pad. The repairer leaves paths that end behind a
+# pad alone (RSZ-0064). The refresh command times the new nets.
+proc repair_output_hold {ports margin prefix refresh} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [core_outline] core_left core_bottom core_right core_top
+    set inset 8.0
+    for {set round 1} {$round <= 4} {incr round} {
+        set added 0
+        foreach port $ports {
+            set path [lindex [find_timing_paths -to $port -path_delay min] 0]
+            if {$path eq "" || [get_property $path slack] >= $margin} {
+                continue
+            }
+            set pad_pin ""
+            foreach term [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+                if {[string match sg13g2_IOPadOut* [[[$term getInst] getMaster] getName]]} {
+                    set pad_pin [[$term getInst] findITerm c2p]
+                }
+            }
+            if {$pad_pin eq ""} {
+                continue
+            }
+            set box [$pad_pin getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_left + $inset), $core_right - $inset)}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_bottom + $inset), $core_top - $inset)}]
+            set name ${prefix}_[string map {[ _ ] _} [get_full_name $port]]_$round
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$pad_pin getNet] getName] \
+                -load_pins [list [$pad_pin getName]] -location [list $x $y] \
+                -buffer_name $name -net_name $name
+            incr added
+        }
+        if {$added == 0} {
+            break
+        }
+        puts "Output hold round $round: $added delay cells"
+        eval $refresh
+    }
+}

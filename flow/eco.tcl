@@ -45,8 +45,9 @@ foreach pad $clock_pads {
 }
 
 # Extraction rewrites the router's patches, which the detailed router then
-# cannot read, so the parasitics come from a session of their own.
-read_spef $::env(BUILD)/eco/route.spef
+# cannot read, so the parasitics come from a session of their own, at the
+# slow corner's maximum RC.
+read_spef $::env(BUILD)/route/slow.spef
 puts [format "Routed, extracted: worst setup slack %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 set extracted {}
 foreach term $sinks {
@@ -82,12 +83,13 @@ balance_outputs
 # Extraction gave some long nets of weak gates several times the capacitance
 # that global routing had estimated, and setup at the slow corner failed by
 # up to 1.7 ns on them. Slew, capacitance and setup are repaired with the
-# extracted parasitics of every net that the ECO has not touched.
-read_spef $::env(BUILD)/eco/route.spef
+# extracted parasitics of every net that the ECO has not touched, with a
+# margin for the nets that are routed differently the second time.
+read_spef $::env(BUILD)/route/slow.spef
 puts [format "Before repair: worst setup slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 20
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -setup -setup_margin $setup_patch_margin -repair_tns 100 -max_passes 20
 puts [format "After repair: worst setup slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 

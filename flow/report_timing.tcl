@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 set stage     $::env(STAGE)
 set databases {cts cts/6_cts.odb route route/7_route.odb eco eco/8_eco.odb final final/final.odb}
-set spefs     {cts {} route route/7_route.spef eco eco/7_route.spef final final/final.spef}
+set spefs     [list cts {} route route/$corners.spef eco eco/$corners.spef final final/$corners.spef]
 
 read_db $::env(BUILD)/[dict get $databases $stage]
 read_constraints $::env(SDC_FILE)
@@ -16,7 +16,7 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # The tree is timed with placement estimates, routed stages with the
-# extracted parasitics that their own stage wrote.
+# corner's extracted parasitics.
 if {[dict get $spefs $stage] eq ""} {
     estimate_parasitics -placement
 } else {

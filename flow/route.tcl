@@ -100,7 +100,7 @@ report_slack "Global routing"
 # about 4 ns of false setup and hold misses on the outputs. They are left out
 # here and judged in the reports of one corner.
 set_false_path -to [get_ports {vec_out[*] stat_*}]
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $margin
 
@@ -173,12 +173,3 @@ if {![design_is_routed -verbose]} {
 }
 
 write_db $route_dir/7_route.odb
-
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $route_dir/7_route.spef
-read_spef $route_dir/7_route.spef
-report_slack "Detailed routing, extracted"
