@@ -463,7 +463,7 @@ signoff: $(BUILD)/final/final.gds
 	: > $(OWN_SUMMARY); \
 	for check in "check-floorplan CHECK_ODB=$(FINAL_ODB)" "sim-scan SCAN_ODB=$(FINAL_ODB)" \
 	             sim-four-state "check-clock CLOCK_ODB=$(FINAL_ODB)" check-trunk check-current \
-	             check-own-cases; do \
+	             check-pinout check-own-cases check-pinout-case handoff; do \
 	    name=$${check%% *}; \
 	    if $(MAKE) --no-print-directory $$check > $(OWN)/$$name.log 2>&1; then \
 	        echo "PASS  $$check" | tee -a $(OWN_SUMMARY); \
@@ -473,3 +473,6 @@ signoff: $(BUILD)/final/final.gds
 	done; \
 	tail -1 $(OWN)/signoff.log; \
 	exit $$status
+
+# Hand-off views, pinout and power figures
+include flow/handoff.mk

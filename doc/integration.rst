@@ -1,0 +1,325 @@
+.. ============================================================================
+.. integration.rst  Zydeco-PSQ integration notes
+.. ============================================================================
+
+===============================
+Zydeco-PSQ integration notes
+===============================
+
+1. Design
+=========
+
+Zydeco-PSQ is the pattern sequencer chip of a 12-channel digital tester, in
+IHP SG13G2 at 90 MHz. It drives 40 bits of vector data with a forwarded clock
+to the pin electronics, takes 12 pass/fail bits back on a return bus with its
+own clock, and is configured through a 4-bit host port at 50 MHz. The die is
+3.24 x 3.24 mm with 98 pads: 72 signal pads, six ``VDD``/``VSS`` pairs and
+seven ``IOVDD``/``IOVSS`` pairs. Function, registers and host packets are
+defined in the Zydeco-PSQ specification and the Zydeco-PSQ interface; pads,
+their numbers and bond-pad centres are listed in the Zydeco-PSQ pad list.
+Power, static drop and current density are reported in the Zydeco-PSQ power
+report.
+
+The design is not signed off. Section 10 lists what is open.
+
+2. Hand-off views
+=================
+
+``make handoff`` builds every view from the committed scripts and the final
+layout database into the hand-off folder of the build (``handoff/``), with a
+SHA-256 list of the files. The views are listed below.
+
+=================================  ==========================================
+File                               Content
+=================================  ==========================================
+``zydeco_psq.gds``                 final layout with seal ring and fill, a
+                                   copy of the flow's GDS
+``zydeco_psq.lef``                 abstract: die outline, the 70 um bond
+                                   pads on TopMetal2 as pins (76 ports; each
+                                   supply net has one port per pad), and
+                                   every layer's shapes as obstructions
+``lib/zydeco_psq_<corner>.lib``    timing models of mode ``func`` at
+                                   ``slow`` (1.08 V, 125 C), ``typ``
+                                   (1.20 V, 25 C) and ``fast`` (1.32 V,
+                                   -40 C, SRAM views at -55 C)
+``zydeco_psq.v``                   netlist without supply pins, fillers,
+                                   decaps, corners, supply pads and bond
+                                   pads
+``zydeco_psq.pg.v``                netlist with supply pins and every
+                                   instance
+``spef/zydeco_psq_<corner>.spef``  parasitics at the three corners
+``sdc/zydeco_psq_<mode>.sdc``      constraints of ``func``, ``shift`` and
+                                   ``mbist`` as read on the final database,
+                                   with propagated clocks
+``pinout.rst``                     the pad list, generated from the same
+                                   database
+=================================  ==========================================
+
+Each timing model is written in a session of its own, from the routed
+database with that corner's parasitics. The model times every port against
+the clock pad of its interface: ``vec_out``, ``stat_*`` and ``vec_clk_out``
+as clock-to-output arcs from ``vclk``, ``ret_in`` against ``ret_clk`` and the
+host port against ``host_clk``. The skew between ``vec_out`` and the
+forwarded clock at the pins is the difference of their arcs. The model
+leaves out the forwarded clock's generated clock and the scan data pins'
+checks, which would otherwise time ``vec_clk_out`` against itself and the
+scan-in pads against ``vclk``. Its supply pins appear as plain inputs.
+
+The parasitics come from one nominal extraction with the kit's reference
+rules and the technology LEF's cut resistances. The capacitance is scaled by
+1.12 for ``slow`` and 0.88 for ``fast``, as in sign-off.
+
+3. Supplies and pads
+====================
+
+The chip has two supply domains. The voltages below are those of the kit's
+libraries at the timing corners.
+
+=========  ===========  =======  ============  ======================  ==========================
+Net        Use          Nominal  Timed at      Pad cell                Pads
+=========  ===========  =======  ============  ======================  ==========================
+``VDD``    core         1.20 V   1.08, 1.32 V  ``sg13g2_IOPadVdd``     12, 21, 40, 48, 68, 90
+``VSS``    core ground  0 V                    ``sg13g2_IOPadVss``     11, 20, 41, 49, 69, 89
+``IOVDD``  pad drivers  3.3 V    3.0, 3.6 V    ``sg13g2_IOPadIOVdd``   6, 26, 34, 54, 62, 79, 82
+``IOVSS``  pad ground   0 V                    ``sg13g2_IOPadIOVss``   5, 25, 35, 55, 63, 80, 81
+=========  ===========  =======  ============  ======================  ==========================
+
+Each core supply pad sits beside its ground pad: two pairs on the south
+side, two on the west, one on the north and one on the east. The I/O pairs
+are two on the south, two on the west, one on the east, and one on each of
+the north and east sites facing the notch (section 9). The core pads feed a
+TopMetal1/TopMetal2 core ring and a mesh over the core (Zydeco-PSQ
+specification, section 11). Every supply pad must be bonded, since the grid
+was analysed with all six core pairs feeding it.
+
+4. Power-up and reset
+=====================
+
+4.1 Sequence
+------------
+
+The specification sets no order between the core and I/O supplies. Both
+resets are asserted asynchronously and released through a two-stage
+synchronizer in each domain that they reset, so each domain needs its clock
+running for the release to take effect. Each reset must be held low for at
+least 100 ns. The sequence below brings the chip up.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Supplies up with ``rst_n`` and ``host_rst_n`` low and ``test_mode`` low.
+2     ``vclk`` at 90 MHz and ``host_clk`` at 50 MHz. ``vec_clk_out`` runs
+      with ``vclk`` during reset, so the board's ``ret_clk`` can start from
+      it.
+3     ``rst_n`` high. Once the return FIFO has started, the chip calibrates
+      the round trip by itself (one marker vector) and sets ``CAL_DONE``.
+4     ``host_rst_n`` high. The first packet that starts on or after the third
+      ``host_clk`` rising edge after the release is executed.
+5     The host reads STATUS until ``CAL_DONE`` is set, loads banks and
+      writes START.
+====  ==========================================================================
+
+The two resets are independent and may be released in either order. A
+packet that starts while the vector domain is still in reset is answered
+IN_RESET. Calibration needs the board to return all twelve bits set for the
+marker vector (``vec_out = 40'hF_924924924``, timing set 15), so the board's
+timing set 15 must strobe every channel outside its data eye. The measured
+round trip D must lie in 8 to 239 cycles, or error ``CALIBRATION`` is raised
+and START is refused.
+
+4.2 Each reset alone
+--------------------
+
+The pins respond to each reset alone as listed below.
+
+=================  ==================================  ==================================
+Pins               ``rst_n`` low                       ``host_rst_n`` low
+=================  ==================================  ==================================
+``vec_out``        idle vector ``40'h0_FFFF_FFFFF``    unchanged, a running pattern
+                   at once                             keeps running
+``vec_clk_out``    keeps running                       keeps running
+``stat_*``         0                                   unchanged
+``host_tx_*``      the host port keeps running: a      ``host_tx_valid`` 0, a response
+                   packet in progress is answered      in progress is cut, a packet in
+                   ERROR, later ones IN_RESET until    progress gets no response
+                   the release is seen in ``hclk``
+other effect       every vector-domain register        bank loader and fail-log reader
+                   returns to its reset value; the     stop; registers and banks are
+                   round trip is calibrated again      untouched
+                   after the release
+=================  ==================================  ==================================
+
+In test mode both resets bypass their synchronizers and act directly on
+every flip-flop they reset.
+
+5. Clocks
+=========
+
+The clock pads are listed below. The constraints give every clock a 50% duty
+cycle, and timing was run with that duty cycle only.
+
+============  ======  ===========  ======================================
+Pad           Clock   Frequency    Relation
+============  ======  ===========  ======================================
+``vclk``      vclk    90 MHz       reference of the chip
+``ret_clk``   rclk    90 MHz       derived by the board from
+                                   ``vec_clk_out``; any phase, timed as
+                                   asynchronous to ``vclk``
+``host_clk``  hclk    50 MHz       asynchronous to ``vclk``
+============  ======  ===========  ======================================
+
+Every clock carries 0.33 ns of setup and 0.05 ns of hold uncertainty in
+every mode, and timing is derated by 0.95 (early) and 1.05 (late). The board
+clocks' jitter must fit within the setup uncertainty. Every input, clocks
+included, was timed with 0.5 ns edges at its pad. The ``vclk`` tree's
+insertion delay, pad to sink, is 2.659 ns at the slow and 1.482 ns at the
+fast corner (run 008). In shift mode every clock pad runs at 20 MHz.
+
+6. Interfaces at the board
+==========================
+
+The budgets below are the constraints at the pins, against the rising edge
+of the clock named. Every minimum delay is 0 ns.
+
+==========================  ===============  ======  =========  =====  ===================================
+Ports                       Clock at pin     Max     Direction  Load   Meaning at the board
+==========================  ===============  ======  =========  =====  ===================================
+``vec_out[39:0]``           ``vec_clk_out``  5.0 ns  output     5 pF   capture on the rising forwarded
+                                                                       clock; setup plus board skew up to
+                                                                       5.0 ns, hold up to 0 ns
+``stat_run``,               ``vec_clk_out``  5.5 ns  output     5 pF   as ``vec_out``, setup up to 5.5 ns
+``stat_fail``,
+``stat_err``
+``vec_clk_out``                                      output     5 pF   forwarded ``vclk``
+``ret_in[11:0]``            ``ret_clk``      4.4 ns  input             launched from the rising
+                                                                       ``ret_clk``, valid at the pins
+                                                                       0 to 4.4 ns after it
+``host_rx_data[3:0]``,      ``host_clk``     10 ns   input             launched from the rising
+``host_rx_valid``                                                      ``host_clk``, valid 0 to 10 ns
+                                                                       after it
+``host_tx_data[3:0]``,      ``host_clk``     10 ns   output     10 pF  capture on the next rising
+``host_tx_valid``                                                      ``host_clk``; setup up to 10 ns,
+                                                                       hold up to 0 ns
+``rst_n``, ``host_rst_n``   asynchronous             input             low for at least 100 ns
+``test_mode``               static                   input             held for a whole test
+==========================  ===============  ======  =========  =====  ===================================
+
+The output bus leaves on the south (``vec_out[19:0]``) and west
+(``vec_out[39:20]``, ``vec_clk_out``) sides, the return bus and status pins
+on the east, and the host port, resets and ``test_mode`` on the north. The
+host sends a packet only after the response to the previous one has ended.
+Results must return a fixed number of ``vclk`` cycles after their vector
+left, since the round trip is measured once after each ``rst_n``. The chip
+issues a vector in every cycle while the round trip stays within the 48
+entries of the in-flight window (register ``CONFIG``).
+
+7. Test mode and scan
+=====================
+
+Scan uses mux-D flip-flops in eleven chains, stitched by clock domain with
+no lockup latches, on functional pads. ``test_mode`` is held at 1 for the
+whole test, and ``host_rx_valid`` is the scan enable: 1 shifts, 0 captures.
+Both resets are held high while shifting. Clock gates take the scan enable
+on their test pin, so they are open during shift. The chains and their pads
+are listed below, with the lengths of the final netlist of run 008.
+
+=====  ============  ===========  ==========================  ==========================
+Chain  Clock pad     Flip-flops   Scan in, pad                Scan out, pad
+=====  ============  ===========  ==========================  ==========================
+0      ``vclk``      559          ``ret_in[0]``, 64           ``vec_out[0]``, 31
+1      ``vclk``      559          ``ret_in[1]``, 65           ``vec_out[1]``, 32
+2      ``vclk``      559          ``ret_in[2]``, 66           ``vec_out[2]``, 33
+3      ``vclk``      559          ``ret_in[3]``, 67           ``vec_out[3]``, 36
+4      ``vclk``      559          ``ret_in[4]``, 70           ``vec_out[4]``, 37
+5      ``vclk``      559          ``ret_in[5]``, 71           ``vec_out[5]``, 38
+6      ``vclk``      559          ``ret_in[6]``, 73           ``vec_out[6]``, 39
+7      ``vclk``      553          ``ret_in[7]``, 74           ``vec_out[7]``, 42
+8      ``ret_clk``   128          ``ret_in[8]``, 75           ``vec_out[8]``, 43
+9      ``host_clk``  235          ``host_rx_data[0]``, 95     ``host_tx_data[0]``, 87
+10     ``host_clk``  235          ``host_rx_data[1]``, 94     ``host_tx_data[1]``, 86
+=====  ============  ===========  ==========================  ==========================
+
+Shift runs at 20 MHz on all three clock pads, with their rising edges
+together, as the ``shift`` constraints time it, so a full load of the
+longest chain takes 559 cycles (27.95 us). A scan-in bit is taken on the
+rising edge of its chain's clock, and the scan outputs change after it.
+Every chain shifted correctly in the simulation of the final netlist (runs
+007 and 008). Shift is the only test-mode timing mode in sign-off. Capture
+with ``test_mode`` at 1 has no constraints of its own, and the project
+delivers no test patterns.
+
+8. Memory BIST
+==============
+
+BIST runs March C- on all eight SRAMs at once through their BIST ports, on
+``vclk`` at 90 MHz, and is driven through the host port. The run takes about
+20,500 ``vclk`` cycles (about 228 us). It overwrites every macro, so the
+banks must be loaded again afterwards. The steps are listed below, with the
+packets as nibbles in the order sent.
+
+====  ================================  ===========================================
+Step  Packet                            Response and action
+====  ================================  ===========================================
+1     ``2 02`` (READ_REG STATUS)        ``RUNNING`` and ``WINDOW_BUSY`` must read
+                                        0 and no LOAD be active, or BIST is
+                                        refused
+2     ``5`` (BIST)                      ``0`` (OK) starts the run, ``2``
+                                        (REFUSED) changes nothing
+3     ``2 0D`` (READ_REG BIST_STATUS)   repeated while bit 9 (BUSY) is set
+4                                       bit 8 (DONE) set; bits 7:0 hold a fail bit
+                                        per macro
+====  ================================  ===========================================
+
+The fail bits are banks 0 to 3 (bits 3:0), fail log 0 and 1 (bits 5:4) and
+checkpoint 0 and 1 (bits 7:6). A passing run reads ``0 00000100``. A failing
+run also raises error ``BIST_FAIL`` (code 11), which sets ``stat_err`` until
+CONTROL.CLEAR or the next START. While BIST runs, the pins show the idle
+vector, ``stat_run`` stays low, and START, CALIBRATE, LOAD and READ_LOG are
+refused. BIST passed on all eight macros in the gate-level simulation of the
+final netlist (runs 007 and 008). Timing mode ``mbist`` covers the macros'
+BIST ports at 90 MHz.
+
+9. North-east notch
+===================
+
+The core is an L. Its north-east notch, 833.28 x 835.38 um at x 2036.64 to
+2869.92 um and y 2033.64 to 2869.02 um from the die's lower-left corner, is
+kept empty for the next revision's time-interval measurement circuit. It
+holds no cell, wire or strap, and the row below it is left empty too. The
+layout database carries a routing obstruction over it on every routing
+layer, and the floorplan check confirmed no cell, wire or strap inside it
+(run 007). The pad sites facing it (pads 79 to 82) carry only an
+``IOVDD``/``IOVSS`` pair on each of the east and north sides. In the
+abstract the notch lies under the die's obstructions like the rest of the
+chip.
+
+10. Open items at hand-off
+==========================
+
+The design is not signed off. The sign-off's list of open items
+(signoff/pending) holds the misses below at hand-off, and this table is
+replaced by that list at release.
+
+=====================  ===================================================================  ====
+Item                   Figure and cause                                                     Run
+=====================  ===================================================================  ====
+setup                  -1.065 ns at the slow corner with maximum RC, 12 endpoints           008
+hold                   -0.082 ns at the fast corner (2 endpoints), -0.050 ns at the slow    008
+                       corner into the fail-log SRAM (5 endpoints)
+output hold            -0.033 ns on ``vec_out`` in ``func``, -0.137 ns on the scan-out      008
+                       pad ``vec_out[8]`` in ``shift``, fast corner
+electrical             54 slew and 32 capacitance misses at the slow corner; fanout 16 on   008
+                       8 clock buffers under the compare unit's clock gates
+clock-pin slew         221 ps at the typical corner against 150 ps, 65 of 5,064 pins        008
+O-register window      O registers and the forwarded clock's gate 0.304 ns apart at the     008
+                       slow corner against 0.3 ns
+routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    008
+                       signal routing above Metal5; no signal wire lies above Metal5
+LVS                    the VDD to VSS pad strap short, cut back since; LVS not run again    007
+DRC                    463 TopVia2 markers at the pad straps, 12 slot and 1 spacing         007
+                       markers on the top metals, fill density low in 15 windows and
+                       Activ density low over the die
+macros fixed           the ECO left macros and pads unfixed; fixed in the flow since,       008
+                       not yet in a full run
+run record             the sign-off record is not written yet                               none
+=====================  ===================================================================  ====
