@@ -191,36 +191,29 @@ $(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl f
 	$(call extract,$@,$(@D),slow fast,7_1_extract)
 	$(MAKE) --no-print-directory report STAGE=route
 
-# The clock trees are balanced again and timing is repaired on the slow
-# corner's extracted parasitics, and the edited database is routed again.
-# Its hold repair keeps a wider margin, since fast-corner hold after
-# extraction came out 0.08 ns below the global routing estimate. Patches on
-# the routed database then repair setup at the slow corner and hold at the
-# fast one in every mode, each on its own extraction, and route only the
-# nets they touch.
+# The clock trees are balanced again, setup and slew are repaired on the
+# slow corner's extracted parasitics, and hold on the fast corner's in every
+# mode, each mode in a session of its own. The edited database is then routed
+# again. Its own hold repair keeps a wider margin, since fast-corner hold
+# after extraction came out 0.08 ns below the global routing estimate.
 ECO_HOLD_MARGIN ?= 0.10
 ECO_MODES       := func shift mbist
 
-patch = PATCH_STEP=$(1) PATCH_MODE=$(2) CORNERS=$(3) PATCH_INPUT=$(4) PATCH_SPEF=$(5) PATCH_OUTPUT=$(6) \
-            $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/logs/$(7).log
+eco_hold = HOLD_MODE=$(1) CORNERS=fast HOLD_INPUT=$(2) HOLD_OUTPUT=$(3) \
+               $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_1_hold_$(1).log
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
-        $(call stamp,flow/extract.tcl flow/eco.tcl flow/eco_patch.tcl flow/clock_balance.tcl flow/route.tcl \
+        $(call stamp,flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/clock_balance.tcl flow/route.tcl \
                      $(patsubst %,constraints/%.sdc,$(ECO_MODES)))
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
-	CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_1_eco.log
-	ROUTE_INPUT=$(@D)/8_0_edits.odb ROUTE_DIR=$(@D) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_0_eco.log
+	$(call eco_hold,func,$(@D)/8_0_edits.odb,$(@D)/8_1_hold_func.odb)
+	$(call eco_hold,shift,$(@D)/8_1_hold_func.odb,$(@D)/8_1_hold_shift.odb)
+	$(call eco_hold,mbist,$(@D)/8_1_hold_shift.odb,$(@D)/8_1_hold_mbist.odb)
+	ROUTE_INPUT=$(@D)/8_1_hold_mbist.odb ROUTE_DIR=$(@D) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco_route.log
-	mkdir -p $(@D)/rerouted $(@D)/setup $(patsubst %,$(@D)/hold_%,$(ECO_MODES))
-	$(call extract,$(@D)/7_route.odb,$(@D)/rerouted,slow,8_3_extract)
-	$(call patch,setup,func,slow,$(@D)/7_route.odb,$(@D)/rerouted/slow.spef,$(@D)/8_4_setup.odb,8_4_setup)
-	$(call extract,$(@D)/8_4_setup.odb,$(@D)/setup,fast,8_5_extract)
-	$(call patch,hold,func,fast,$(@D)/8_4_setup.odb,$(@D)/setup/fast.spef,$(@D)/8_6_hold_func.odb,8_6_hold_func)
-	$(call extract,$(@D)/8_6_hold_func.odb,$(@D)/hold_func,fast,8_7_extract)
-	$(call patch,hold,shift,fast,$(@D)/8_6_hold_func.odb,$(@D)/hold_func/fast.spef,$(@D)/8_8_hold_shift.odb,8_8_hold_shift)
-	$(call extract,$(@D)/8_8_hold_shift.odb,$(@D)/hold_shift,fast,8_9_extract)
-	$(call patch,hold,mbist,fast,$(@D)/8_8_hold_shift.odb,$(@D)/hold_shift/fast.spef,$@,8_10_hold_mbist)
-	$(call extract,$@,$(@D),slow fast,8_11_extract)
+	cp $(@D)/7_route.odb $@
+	$(call extract,$@,$(@D),slow fast,8_3_extract)
 	$(MAKE) --no-print-directory report STAGE=eco
 
 $(BUILD)/final/final.odb: $(BUILD)/eco/8_eco.odb $(call stamp,flow/final.tcl flow/extract.tcl) $(SDC_FILES) \

@@ -1,0 +1,62 @@
+# ============================================================================
+# eco_hold.tcl  Hold repair of one mode at the fast corner
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/common.tcl
+
+set mode $::env(HOLD_MODE)
+
+read_db $::env(HOLD_INPUT)
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The ECO has taken every signal wire off, so the nets it left alone keep
+# the fast corner's extraction of the first routing, and new nets are timed
+# on placement estimates.
+estimate_parasitics -placement
+read_spef $::env(BUILD)/route/fast.spef
+puts [format "Hold, $mode: worst slack %.3f ns, TNS %.3f ns" \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Each mode has its own hold paths: shift times the scan chains and the
+# scan-out pads, mbist the controller's paths into the SRAMs.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_output_hold [all_outputs] $eco_hold_margin eco_hold_$mode {}
+
+# Only new and resized cells are legalized, and every other cell keeps its
+# status, so that macros and pads stay fixed.
+set status {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    } else {
+        incr changed
+    }
+}
+detailed_placement
+dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+}
+check_placement -verbose
+puts [format "Hold, $mode: %d new or resized cells, worst slack %.3f ns" $changed \
+    [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+write_db $::env(HOLD_OUTPUT)
