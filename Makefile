@@ -199,7 +199,7 @@ $(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl f
 ECO_HOLD_MARGIN ?= 0.10
 ECO_MODES       := func shift mbist
 
-eco_hold = HOLD_MODE=$(1) CORNERS=fast HOLD_INPUT=$(2) HOLD_OUTPUT=$(3) \
+eco_hold = HOLD_MODE=$(1) CORNERS=fast HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INPUT=$(2) HOLD_OUTPUT=$(3) \
                $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_1_hold_$(1).log
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \

@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
 
-set mode $::env(HOLD_MODE)
+set mode   $::env(HOLD_MODE)
+set margin $::env(HOLD_MARGIN)
 
 read_db $::env(HOLD_INPUT)
 set_dont_use $dont_use_cells
@@ -34,8 +35,8 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_output_hold [all_outputs] $eco_hold_margin eco_hold_$mode {}
+repair_timing -hold -hold_margin $margin
+repair_output_hold [all_outputs] $margin eco_hold_$mode {}
 
 # Only new and resized cells are legalized, and every other cell keeps its
 # status, so that macros and pads stay fixed.

@@ -70,12 +70,12 @@ set antenna_rounds        2
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
-# ECO
+# Routed patches
 # ----------------------------------------------------------------------------
-# Repair on extracted parasitics keeps these margins, since every net is
-# routed again after it.
-set eco_setup_margin      0.10
-set eco_hold_margin       0.10
+# Repair on extracted parasitics keeps these margins, since the nets that a
+# patch routes again come out of detailed routing a little longer.
+set setup_patch_margin    0.10
+set hold_patch_margin     0.05
 
 # ----------------------------------------------------------------------------
 # Scan
