@@ -192,25 +192,27 @@ $(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl f
 	$(MAKE) --no-print-directory report STAGE=route
 
 # The clock trees are balanced again, setup and slew are repaired on the
-# slow corner's extracted parasitics, and hold on the fast corner's in every
-# mode, each mode in a session of its own. The edited database is then routed
-# again. Its own hold repair keeps a wider margin, since fast-corner hold
+# slow corner's extracted parasitics, and hold in every mode with both
+# corners loaded, each mode in a session of its own, then the outputs' hold
+# at the fast corner alone. The edited database is then routed again. Its own hold repair keeps a wider margin, since fast-corner hold
 # after extraction came out 0.08 ns below the global routing estimate.
 ECO_HOLD_MARGIN ?= 0.10
 ECO_MODES       := func shift mbist
 
-eco_hold = HOLD_MODE=$(1) CORNERS=fast HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INPUT=$(2) HOLD_OUTPUT=$(3) \
-               $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/8_1_hold_$(1).log
+eco_hold = HOLD_MODE=$(1) CORNERS="$(2)" HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) \
+               $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $(4))).log
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
         $(call stamp,flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/clock_balance.tcl flow/route.tcl \
                      $(patsubst %,constraints/%.sdc,$(ECO_MODES)))
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_0_eco.log
-	$(call eco_hold,func,$(@D)/8_0_edits.odb,$(@D)/8_1_hold_func.odb)
-	$(call eco_hold,shift,$(@D)/8_1_hold_func.odb,$(@D)/8_1_hold_shift.odb)
-	$(call eco_hold,mbist,$(@D)/8_1_hold_shift.odb,$(@D)/8_1_hold_mbist.odb)
-	ROUTE_INPUT=$(@D)/8_1_hold_mbist.odb ROUTE_DIR=$(@D) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(call eco_hold,func,slow fast,$(@D)/8_0_edits.odb,$(@D)/8_1_hold_func.odb)
+	$(call eco_hold,shift,slow fast,$(@D)/8_1_hold_func.odb,$(@D)/8_1_hold_shift.odb)
+	$(call eco_hold,mbist,slow fast,$(@D)/8_1_hold_shift.odb,$(@D)/8_1_hold_mbist.odb)
+	$(call eco_hold,func,fast,$(@D)/8_1_hold_mbist.odb,$(@D)/8_1_outputs_func.odb)
+	$(call eco_hold,shift,fast,$(@D)/8_1_outputs_func.odb,$(@D)/8_1_outputs_shift.odb)
+	ROUTE_INPUT=$(@D)/8_1_outputs_shift.odb ROUTE_DIR=$(@D) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco_route.log
 	cp $(@D)/7_route.odb $@
 	$(call extract,$@,$(@D),slow fast,8_3_extract)

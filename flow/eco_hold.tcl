@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_hold.tcl  Hold repair of one mode at the fast corner
+# eco_hold.tcl  Hold repair of one mode before the ECO's reroute
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
@@ -19,24 +19,33 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # The ECO has taken every signal wire off, so the nets it left alone keep
-# the fast corner's extraction of the first routing, and new nets are timed
-# on placement estimates.
+# each corner's extraction of the first routing, and new nets are timed on
+# placement estimates.
 estimate_parasitics -placement
-read_spef $::env(BUILD)/route/fast.spef
-puts [format "Hold, $mode: worst slack %.3f ns, TNS %.3f ns" \
+foreach corner $corners {
+    read_spef -corner $corner $::env(BUILD)/route/$corner.spef
+}
+puts [format "Hold, $mode, $corners: worst slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Each mode has its own hold paths: shift times the scan chains and the
-# scan-out pads, mbist the controller's paths into the SRAMs.
+# scan-out pads, mbist the controller's paths into the SRAMs. Hold is
+# repaired with both corners loaded, so that no delay cell breaks setup at
+# the slow one. With both loaded the forwarded clock's latency mixes them,
+# so the outputs are repaired in a session of the fast corner alone.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-repair_timing -hold -hold_margin $margin
-repair_output_hold [all_outputs] $margin eco_hold_$mode {}
+if {[llength $corners] > 1} {
+    set_false_path -hold -to [all_outputs]
+    repair_timing -hold -hold_margin $margin
+} else {
+    repair_output_hold [all_outputs] $margin eco_hold_$mode {}
+}
 
 # Only new and resized cells are legalized, and every other cell keeps its
 # status, so that macros and pads stay fixed.
@@ -57,7 +66,7 @@ dict for {inst placement} $status {
     $inst setPlacementStatus $placement
 }
 check_placement -verbose
-puts [format "Hold, $mode: %d new or resized cells, worst slack %.3f ns" $changed \
-    [expr {[sta::worst_slack_cmd min] * 1e9}]]
+puts [format "Hold, $mode, $corners: %d new or resized cells, worst hold slack %.3f ns, worst setup slack %.3f ns" \
+    $changed [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::worst_slack_cmd max] * 1e9}]]
 
 write_db $::env(HOLD_OUTPUT)
