@@ -243,7 +243,8 @@ report:
 # The stream takes every cell from the kit's layouts, the kit's scripts add the
 # seal ring and the metal fill to the top cell, and Activ and GatPoly fill
 # come from a script of our own, since the kit's does not finish on a die this
-# size.
+# size. The kit's metal fill sits on a fixed grid that misses the gaps
+# between rails and routed wires, so a finer pass of our own follows it.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS        := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
@@ -260,7 +261,10 @@ GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.g
              $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-$(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call stamp,flow/gds.py flow/fill_front.py)
+ROW_ORIGIN := $(shell sed -n 's/^set core_origin *{[0-9.]* \([0-9.]*\)}/\1/p' flow/settings.tcl)
+ROW_HEIGHT := $(shell sed -n 's/^set row_height *//p' flow/settings.tcl)
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call stamp,flow/gds.py flow/fill_front.py flow/fill_metal.py)
 	klayout -zz -r flow/gds.py -rd top=zydeco_psq -rd def_file=$(BUILD)/final/final.def \
 	    -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lef_files="$(abspath $(GDS_LEFS))" -rd gds_files="$(GDS_CELLS)" \
@@ -270,8 +274,10 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb $(call stamp,flow/gds.py flow
 	    -rd output=$(BUILD)/final/sealed.gds 2>&1 | tee $(BUILD)/logs/9_2_sealring.log
 	klayout -zz -r flow/fill_front.py -rd input=$(BUILD)/final/sealed.gds \
 	    -rd output=$(BUILD)/final/front_fill.gds 2>&1 | tee $(BUILD)/logs/9_3_front_fill.log
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(BUILD)/final/kit_fill.gds \
 	    $(BUILD)/final/front_fill.gds 2>&1 | tee $(BUILD)/logs/9_4_metal_fill.log
+	klayout -zz -r flow/fill_metal.py -rd input=$(BUILD)/final/kit_fill.gds -rd output=$@ \
+	    -rd row_origin=$(ROW_ORIGIN) -rd row_height=$(ROW_HEIGHT) 2>&1 | tee $(BUILD)/logs/9_5_fine_fill.log
 
 # Picture of the routed chip, from its GDS
 image-final: $(BUILD)/reports/final.png

@@ -14,17 +14,31 @@ ACTIV_FILL   = (1, 22)
 GATPOLY_FILL = (5, 22)
 EDGE_SEAL    = (39, 0)
 
-# One tile, in microns: an Activ square, then two GatPoly bars 1.1 um away
-# (GFil.d), and 1.1 um again to the next tile's square. Rows are 1.0 um apart
-# (AFil.b) and bars 0.8 um (GFil.c).
-TILE         = (10.8, 5.0)
-ACTIV_BOX    = (0.0, 0.0, 4.6, 4.0)
-GATPOLY_BARS = [(5.7, 0.0, 9.7, 1.4), (5.7, 2.2, 9.7, 3.6)]
+# Every tile is an Activ block crossed by a GatPoly bar, as in the kit's own
+# fill pattern, with the bar 0.3 um past the block's edges (GFil.j 0.18).
+# Blocks stand 1.0 um apart (AFil.b) and bars 0.9 um end to end (GFil.c
+# 0.8). Without this fill the die holds about 28% Activ, so the large tile
+# is dense (56% Activ, 23% GatPoly) to bring it above the 35% minimum. The
+# free area lies mostly in the notch and the ring, where no 800 um window
+# gets near the 65% maximum. The small tile takes what the large one leaves
+# at edges and in narrow gaps.
+LARGE_TILE = {
+    "pitch":   (5.0, 5.0),
+    "activ":   (0.5, 0.6, 4.5, 4.1),
+    "gatpoly": (1.8, 0.3, 3.2, 4.4),
+}
+SMALL_TILE = {
+    "pitch":   (3.0, 3.2),
+    "activ":   (0.5, 0.8, 2.5, 2.4),
+    "gatpoly": (1.1, 0.5, 1.9, 2.7),
+}
 
 # Every rule from fill to a cell's own shapes is 1.5 um or less (AFil.c, d,
-# i, GFil.d, e), and fill stays as far inside the seal ring.
+# i, GFil.d, e), and fill stays as far inside the seal ring. Between the two
+# tile sizes, 1.0 um keeps both layers' fill spacing.
 CELL_CLEARANCE = 1.5
 SEAL_CLEARANCE = 5.0
+TILE_MARGIN    = 1.0
 
 layout = pya.Layout()
 layout.read(input)
@@ -51,36 +65,44 @@ for polygon in seal.merged().each():
 if inside.is_empty():
     raise RuntimeError("no seal ring in the layout")
 
+# Vias from the DEF carry no front-end layers, so they do not block fill.
 die = top.bbox()
 cells = pya.Region()
 for instance in top.each_inst():
     bounds = instance.bbox()
-    if bounds.width() < die.width() / 2:
+    if bounds.width() < die.width() / 2 and not instance.cell.name.startswith("VIA_"):
         cells.insert(bounds)
 
 region = inside.sized(-microns(SEAL_CLEARANCE)) - cells.merged().sized(microns(CELL_CLEARANCE))
+region.merge()
 
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
-tile = layout.create_cell("fill_front_tile")
-tile.shapes(layout.layer(*ACTIV_FILL)).insert(box(ACTIV_BOX))
-for bar in GATPOLY_BARS:
-    tile.shapes(layout.layer(*GATPOLY_FILL)).insert(box(bar))
-
 holder = layout.create_cell("fill_front_holder")
-holder.fill_region(region, tile.cell_index(), box((0.0, 0.0) + TILE), pya.Point(0, 0))
+for name, tile in (("large", LARGE_TILE), ("small", SMALL_TILE)):
+    cell = layout.create_cell(f"fill_front_{name}")
+    cell.shapes(layout.layer(*ACTIV_FILL)).insert(box(tile["activ"]))
+    cell.shapes(layout.layer(*GATPOLY_FILL)).insert(box(tile["gatpoly"]))
+
+    footprint = box((0.0, 0.0) + tile["pitch"])
+    left = pya.Region()
+    holder.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0), left,
+                       pya.Vector(microns(TILE_MARGIN), microns(TILE_MARGIN)))
+    region = left
 
 # The fill goes into the top cell as plain shapes, and the flattened tile
-# cell goes with its last instance.
+# cells go with their last instances.
 holder.flatten(True)
-tiles = holder.shapes(layout.layer(*ACTIV_FILL)).size()
 for layer in (ACTIV_FILL, GATPOLY_FILL):
     index = layout.layer(*layer)
     top.shapes(index).insert(holder.shapes(index))
+activ = pya.Region(holder.shapes(layout.layer(*ACTIV_FILL)))
+large = activ.with_bbox_width(box(LARGE_TILE["activ"]).width(), inverse=False).count()
 holder.delete()
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
 layout.write(output, options)
-print(f"[INFO] {tiles} fill tiles in {region.area() * dbu * dbu / 1e6:.3f} mm2 free of cells")
+print(f"[INFO] {large} large and {activ.count() - large} small fill tiles, "
+      f"{activ.area() * dbu * dbu / 1e6:.3f} mm2 of Activ")
