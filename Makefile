@@ -194,9 +194,9 @@ $(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl f
 # The clock trees are balanced again, setup and slew are repaired on the
 # slow corner's extracted parasitics, and hold in every mode with both
 # corners loaded, each mode in a session of its own, then the outputs' hold
-# at the fast corner alone. The edited database is then routed again. Its own hold repair keeps a wider margin, since fast-corner hold
-# after extraction came out 0.08 ns below the global routing estimate.
-ECO_HOLD_MARGIN ?= 0.10
+# at the fast corner alone, with a margin of 0.05 ns. The edited database
+# is then routed again without repair of its own.
+ECO_HOLD_MARGIN ?= 0.05
 ECO_MODES       := func shift mbist
 
 eco_hold = HOLD_MODE=$(1) CORNERS="$(2)" HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) \
@@ -212,7 +212,7 @@ $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
 	$(call eco_hold,mbist,slow fast,$(@D)/8_1_hold_shift.odb,$(@D)/8_1_hold_mbist.odb)
 	$(call eco_hold,func,fast,$(@D)/8_1_hold_mbist.odb,$(@D)/8_1_outputs_func.odb)
 	$(call eco_hold,shift,fast,$(@D)/8_1_outputs_func.odb,$(@D)/8_1_outputs_shift.odb)
-	ROUTE_INPUT=$(@D)/8_1_outputs_shift.odb ROUTE_DIR=$(@D) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ROUTE_INPUT=$(@D)/8_1_outputs_shift.odb ROUTE_DIR=$(@D) ROUTE_REPAIR=0 \
 	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco_route.log
 	cp $(@D)/7_route.odb $@
 	$(call extract,$@,$(@D),slow fast,8_3_extract)

@@ -98,20 +98,25 @@ report_slack "Global routing"
 # placement estimate, so slew, capacitance and setup are repaired again. With
 # both corners loaded the forwarded clock's latency mixes them, which shows
 # about 4 ns of false setup and hold misses on the outputs. They are left out
-# here and judged in the reports of one corner.
-set_false_path -to [get_ports {vec_out[*] stat_*}]
-repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
-repair_timing -setup -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin $margin
+# here and judged in the reports of one corner. The ECO's reroute skips this
+# repair: its edits were made on extracted parasitics, and repair on global
+# routing estimates there filled the window to 68% and congested it.
+set repair [expr {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : 1}]
+if {$repair} {
+    set_false_path -to [get_ports {vec_out[*] stat_*}]
+    repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+    repair_timing -setup -repair_tns 100 -max_passes 20
+    repair_timing -hold -hold_margin $margin
 
-global_route -start_incremental
-detailed_placement
-# Hold buffers can leave a few global cells over capacity, which detailed
-# routing then resolves.
-global_route -end_incremental -allow_congestion -congestion_report_file ${report}_congestion_repair.rpt
+    global_route -start_incremental
+    detailed_placement
+    # Hold buffers can leave a few global cells over capacity, which detailed
+    # routing then resolves.
+    global_route -end_incremental -allow_congestion -congestion_report_file ${report}_congestion_repair.rpt
 
-estimate_parasitics -global_routing
-report_slack "Global routing after repair"
+    estimate_parasitics -global_routing
+    report_slack "Global routing after repair"
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
