@@ -107,8 +107,11 @@ in every mode and corner), the flow's extracted timing equals sign-off's,
 the floorplan check passes 60 of 60 items on the final database (macros
 legal and fixed after the ECO), and the pad list matches the database. The
 kit's TopVia1, TopVia2, TopMetal1 and TopMetal2 rule tables on the GDS of
-this run (``run_drc.py --table ... --disable_extra_rules``) report no
-marker. Sign-off's grid, placement, macros and antenna checks pass.
+this run (``run_drc.py --table ... --disable_extra_rules``, 5 min) and the
+kit's density check (``run_drc.py --density_only``, 21 min) report no
+marker. Sign-off's grid, placement, macros and antenna checks pass, and its
+routing check finds no short; only the bond-pad ports above Metal5 remain
+there, under their pending row.
 
 4. The ECO's reroute
 ====================

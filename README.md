@@ -54,7 +54,7 @@ figure.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 007 |
 | Coverage | 90% of lines and branches | passed | 007 |
 | Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`) | 007, 008 |
-| GDS with seal ring and fill | DRC and LVS clean | the kit's TopVia and TopMetal tables find no marker on run 009's GDS; the kit's density check finds none with the new fill on run 008b's GDS; sign-off's DRC and LVS of run 009 not finished | 009 |
+| GDS with seal ring and fill | DRC and LVS clean | the kit's TopVia and TopMetal rule tables and its density check find no marker on run 009's GDS; sign-off's routing check finds no short; sign-off's DRC and LVS of run 009 not finished | 009 |
 
 ## Status
 
