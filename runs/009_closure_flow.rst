@@ -111,7 +111,8 @@ this run (``run_drc.py --table ... --disable_extra_rules``, 5 min) and the
 kit's density check (``run_drc.py --density_only``, 21 min) report no
 marker. Sign-off's grid, placement, macros and antenna checks pass, and its
 routing check finds no short; only the bond-pad ports above Metal5 remain
-there, under their pending row.
+there, under their pending row. Sign-off's LVS of the GDS, with seal ring
+and fill, passes (53 min); the supply short of run 007 is gone.
 
 4. The ECO's reroute
 ====================
@@ -154,8 +155,8 @@ corners.
 5. Not run or not finished
 ==========================
 
-Sign-off's ``drc`` and ``lvs`` of this run had not finished when the record
-was written, and ``rtl``, ``mutants``, ``bench``, ``coverage``, ``gatesim``
+Sign-off's ``drc`` of this run had not finished when the record was
+written, and ``rtl``, ``mutants``, ``bench``, ``coverage``, ``gatesim``
 and ``equiv`` were not run on it (the RTL is unchanged since run 007, and
 ``make ci`` runs the first four). ``check-current`` and ``check-trunk`` were
 not run. The next step is to keep the ECO's edits out of the window's

@@ -25,7 +25,7 @@ check, modes `func`, `shift` and `mbist`, slow, typical and fast corners,
 extracted parasitics), on the flow of commit ecc6d19 without the routed ECO
 stage. Run 009 is the flow of commits cd84ea7 to 0371dfd rebuilt from the
 floorplan, with sign-off's layout, timing, clock and electrical checks on
-its final database; its DRC and LVS had not finished when this was
+its final database, LVS included; its DRC had not finished when this was
 written. The design is not signed off: run 009's ECO reroute detoured nets
 and clock nets in the window, and signoff/pending lists every miss with its
 figure.
@@ -54,7 +54,7 @@ figure.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 007 |
 | Coverage | 90% of lines and branches | passed | 007 |
 | Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`) | 007, 008 |
-| GDS with seal ring and fill | DRC and LVS clean | the kit's TopVia and TopMetal rule tables and its density check find no marker on run 009's GDS; sign-off's routing check finds no short; sign-off's DRC and LVS of run 009 not finished | 009 |
+| GDS with seal ring and fill | DRC and LVS clean | LVS clean (sign-off `lvs`, 26 of 26 items); the kit's TopVia and TopMetal rule tables and its density check find no marker on run 009's GDS; sign-off's DRC of run 009 not finished | 009 |
 
 ## Status
 
@@ -82,7 +82,7 @@ Open, each with its figure in signoff/pending:
   slew, skew, insertion delay, port skew and slew and capacitance all miss
   there. The routed database before the ECO read -1.002 ns of setup.
 - The O-register window misses at both corners (run 009).
-- Sign-off's DRC and LVS have not run to the end on the new grid and fill.
+- Sign-off's DRC has not run to the end on the new grid and fill; LVS of run 009 is clean.
 - runs/signoff.csv is not recorded, and `make signoff` has not been run
   end to end from a clean checkout.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
