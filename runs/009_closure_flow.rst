@@ -152,6 +152,27 @@ routing, but -5.8 ns of setup in the window after global routing's repair,
 which found 3,206 hold endpoints on global routing parasitics at both
 corners.
 
+Run 009c then routed the hold sessions' database of run 009b again with
+the reroute's own repair left out (commit 2a9ad24, the flow as it now
+stands). Global routing still needed 33 extra passes, against 12 for the
+first routing, and the window's clocks still came out late, so the detour
+is in the routing of the ECO's database itself and not only in the
+repair's extra cells. Sign-off (``--only parasitics,slack,clocks,electrical``):
+
+=====================================  ===============  ===============
+Figure (sign-off)                      run 009          run 009c
+=====================================  ===============  ===============
+setup, slow corner                     -9.620 ns        -0.905 ns
+hold, slow corner                      -1.158 ns        -2.130 ns
+hold, fast corner                      -1.116 ns        -1.848 ns
+output hold, fast corner               +0.055 ns        +0.046 ns
+output setup, slow corner              met              -0.213 ns
+latest vclk sink, slow (flow report)   5.165 ns         6.139 ns
+clock-pin slew, typical corner         1,336 ps         1,467 ps
+slew / capacitance misses, slow        33 / 7           26 / 5
+largest clock buffer fanout            6                6
+=====================================  ===============  ===============
+
 5. Not run or not finished
 ==========================
 
@@ -159,6 +180,7 @@ Sign-off's ``drc`` of this run had not finished when the record was
 written, and ``rtl``, ``mutants``, ``bench``, ``coverage``, ``gatesim``
 and ``equiv`` were not run on it (the RTL is unchanged since run 007, and
 ``make ci`` runs the first four). ``check-current`` and ``check-trunk`` were
-not run. The next step is to keep the ECO's edits out of the window's
-crowded rows, or to give the window room at placement, before the ECO is
-run again.
+not run, nor the own checks on run 009c. The next step is to find why the
+window's clock nets detour after the ECO (the balance buffers it places
+among the window's rows, or the legalization that moves them) and to give
+the window room at placement, before the ECO is run again.

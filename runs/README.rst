@@ -28,4 +28,5 @@ Run  Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell a
 007  ecc6d19  GDS, full sign-off  -1.564  -11.61  -0.069   0         0    601,415 (52.6% L)  007
 008  8902855  routed ECO, GDS     -1.065  -5.025  -0.137   0         0    618,070 (52.9% L)  008
 009  fda2f97  ECO, GDS, part      -9.620  -146.6  -1.180   1-3       0    -- (54.7% L)       009
+009c 2a9ad24  ECO reroute, timing -0.905  -5.836  -2.130   0         0    --                 009
 ===  =======  ==================  ======  ======  =======  ========  ===  =================  ======

@@ -26,15 +26,17 @@ extracted parasitics), on the flow of commit ecc6d19 without the routed ECO
 stage. Run 009 is the flow of commits cd84ea7 to 0371dfd rebuilt from the
 floorplan, with sign-off's layout, timing, clock and electrical checks on
 its final database, LVS included; its DRC had not finished when this was
-written. The design is not signed off: run 009's ECO reroute detoured nets
-and clock nets in the window, and signoff/pending lists every miss with its
-figure.
+written. Run 009c is the flow of commit 2a9ad24, which this repository
+holds, from run 009's ECO edits on: its timing, clock and electrical
+figures are sign-off's. The design is not signed off: the ECO's reroute
+detours nets and clock nets in the window, and signoff/pending lists every
+miss with its figure.
 
 | Target | Required | Result | Run |
 |--------|----------|--------|-----|
-| Vector clock | 90 MHz, slow corner, OCV 5%, uncertainty 0.33 ns | setup -9.620 ns on 70 endpoints in the window after the ECO's reroute; -1.002 ns on the routed database before the ECO (flow) | 009 |
-| Hold | met at every corner | -1.180 ns, 284 endpoints at the fast corner, window stage registers | 009 |
-| Output hold | met in every mode | +0.055 ns at the fast corner, every mode | 009 |
+| Vector clock | 90 MHz, slow corner, OCV 5%, uncertainty 0.33 ns | setup -0.905 ns on 13 endpoints (-9.620 ns in run 009, whose reroute still repaired on global routing); -1.002 ns on the routed database before the ECO (flow) | 009c |
+| Hold | met at every corner | -2.130 ns slow, -1.848 ns fast, 1,160 endpoints at the window's stage registers behind late clocks | 009c |
+| Output hold | met in every mode | +0.046 ns at the fast corner, every mode | 009c |
 | Flow against sign-off | flow slack within 50 ps | setup and hold within 1 ps at the slow and fast corners | 009 |
 | Issue rate at peak load | at least 90 Mvectors/s | 90.001 Mvectors/s (`test=workload`) | 007 |
 | Branch latency, R0 to output registers | at most 8 cycles | 7 cycles in every decision of every run | 005 |
@@ -46,7 +48,7 @@ figure.
 | `vclk` insertion delay, pad to sink | 3.5 ns | 4.666 ns slow, 2.946 ns fast (2.659 ns slow in run 008) | 009 |
 | O registers to forwarded clock gate | within 0.3 ns | 0.486 ns slow, 0.329 ns fast | 009 |
 | Clock buffer fanout | at most 8 | 6 at most, every mode and corner (16 in run 008) | 009 |
-| Clock-pin slew, typical corner | 150 ps | 1,336 ps on 308 pins in the window (221 ps in run 008) | 009 |
+| Clock-pin slew, typical corner | 150 ps | 1,467 ps on 196 pins in the window (221 ps in run 008) | 009c |
 | Static IR drop at peak load | 1.6% per rail | passed (sign-off `ir`) at 123.6 mW | 007, 008 |
 | Current density at 1.25 x peak | half the LEF's DC limit | worst 86% of it, a VSS Metal1 rail | 007, 008 |
 | `vclk` trunk | twice minimum width and spacing | every trunk net on the rule, no narrow segment | 007, 008 |
@@ -77,10 +79,10 @@ their failing cases.
 
 Open, each with its figure in signoff/pending:
 
-- The ECO's reroute (run 009) routed nets and clock nets in the window up
-  to 4 mm long, where global routing had overflowed. Setup, hold, clock-pin
-  slew, skew, insertion delay, port skew and slew and capacitance all miss
-  there. The routed database before the ECO read -1.002 ns of setup.
+- The ECO's reroute routes nets and clock nets in the window up to 4 mm
+  long (runs 009 and 009c). Hold, clock-pin slew, skew, insertion delay,
+  port skew, removal, slew and capacitance miss there, and setup by
+  0.905 ns. The routed database before the ECO read -1.002 ns of setup.
 - The O-register window misses at both corners (run 009).
 - Sign-off's DRC has not run to the end on the new grid and fill; LVS of run 009 is clean.
 - runs/signoff.csv is not recorded, and `make signoff` has not been run
