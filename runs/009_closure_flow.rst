@@ -2,9 +2,9 @@
 .. 009_closure_flow.rst  Grid, tree, parasitics, ECO and fill changes
 .. ============================================================================
 
-=====================================================
+===========================================================
 Run 009: closure changes and a rebuild from the floorplan
-=====================================================
+===========================================================
 
 1. What was run
 ===============

@@ -15,18 +15,18 @@ included. From run 006 on, timing is on extracted parasitics with propagated
 clocks, and hold is the worst of the three corners; DRC counts the detailed
 router's markers. A dash marks a figure that the stage does not produce yet.
 
-===  =======  ==================  ======  ======  =======  ========  ===  =================  ======
-Run  Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell area um2      Record
-===  =======  ==================  ======  ======  =======  ========  ===  =================  ======
-001  0a3c22f  synthesis, 3 sizes  --      --      --       --        --   --                 001
-002  5e60a46  detailed placement  +0.346  0.000   --       --        --   495,037 (50.7% L)  002
-003  scratch  global placement    -1.3    --      --       --        --   --                 003
-004  0292ae0  detailed placement  +0.020  0.000   --       --        --   495,182 (50.7% L)  004
-004  9df64a2  detailed placement  +0.296  0.000   --       --        --   495,738 (50.7% L)  004
-005  9df64a2  bench, mutants      --      --      --       --        --   --                 005
-006  6cc656e  clock tree, routed  -0.59   --      --       0         0    --                 006
-007  ecc6d19  GDS, full sign-off  -1.564  -11.61  -0.069   0         0    601,415 (52.6% L)  007
-008  8902855  routed ECO, GDS     -1.065  -5.025  -0.137   0         0    618,070 (52.9% L)  008
-009  fda2f97  ECO, GDS, part      -9.620  -146.6  -1.180   1-3       0    -- (54.7% L)       009
-009c 2a9ad24  ECO reroute, timing -0.905  -5.836  -2.130   0         0    --                 009
-===  =======  ==================  ======  ======  =======  ========  ===  =================  ======
+====  =======  ==================  ======  ======  =======  ========  ===  =================  ======
+Run   Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell area um2      Record
+====  =======  ==================  ======  ======  =======  ========  ===  =================  ======
+001   0a3c22f  synthesis, 3 sizes  --      --      --       --        --   --                 001
+002   5e60a46  detailed placement  +0.346  0.000   --       --        --   495,037 (50.7% L)  002
+003   scratch  global placement    -1.3    --      --       --        --   --                 003
+004   0292ae0  detailed placement  +0.020  0.000   --       --        --   495,182 (50.7% L)  004
+004   9df64a2  detailed placement  +0.296  0.000   --       --        --   495,738 (50.7% L)  004
+005   9df64a2  bench, mutants      --      --      --       --        --   --                 005
+006   6cc656e  clock tree, routed  -0.59   --      --       0         0    --                 006
+007   ecc6d19  GDS, full sign-off  -1.564  -11.61  -0.069   0         0    601,415 (52.6% L)  007
+008   8902855  routed ECO, GDS     -1.065  -5.025  -0.137   0         0    618,070 (52.9% L)  008
+009   fda2f97  ECO, GDS, part      -9.620  -146.6  -1.180   1-3       0    -- (54.7% L)       009
+009c  2a9ad24  ECO reroute         -0.905  -5.836  -2.130   --        0    --                 009
+====  =======  ==================  ======  ======  =======  ========  ===  =================  ======
