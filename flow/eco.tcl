@@ -89,7 +89,7 @@ read_spef $::env(BUILD)/route/slow.spef
 puts [format "Before repair: worst setup slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
-repair_timing -setup -setup_margin $setup_patch_margin -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 20
 puts [format "After repair: worst setup slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 

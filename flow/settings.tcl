@@ -70,12 +70,11 @@ set antenna_rounds        2
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
-# Routed patches
+# ECO
 # ----------------------------------------------------------------------------
-# Repair on extracted parasitics keeps these margins, since the nets that a
-# patch routes again come out of detailed routing a little longer.
-set setup_patch_margin    0.10
-set hold_patch_margin     0.05
+# Setup repair on extracted parasitics keeps this margin, since every net is
+# routed again after it. The hold margin is the make variable ECO_HOLD_MARGIN.
+set eco_setup_margin      0.10
 
 # ----------------------------------------------------------------------------
 # Scan
