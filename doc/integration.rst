@@ -298,28 +298,26 @@ chip.
 
 The design is not signed off. The sign-off's list of open items
 (signoff/pending) holds the misses below at hand-off, and this table is
-replaced by that list at release.
+replaced by that list at release. Output hold is met in every mode, and
+LVS of the GDS with seal ring and fill is clean (run 009).
 
 =====================  ===================================================================  ====
 Item                   Figure and cause                                                     Run
 =====================  ===================================================================  ====
-setup                  -1.065 ns at the slow corner with maximum RC, 12 endpoints           008
-hold                   -0.082 ns at the fast corner (2 endpoints), -0.050 ns at the slow    008
-                       corner into the fail-log SRAM (5 endpoints)
-output hold            -0.033 ns on ``vec_out`` in ``func``, -0.137 ns on the scan-out      008
-                       pad ``vec_out[8]`` in ``shift``, fast corner
-electrical             54 slew and 32 capacitance misses at the slow corner; fanout 16 on   008
-                       8 clock buffers under the compare unit's clock gates
-clock-pin slew         221 ps at the typical corner against 150 ps, 65 of 5,064 pins        008
-O-register window      O registers and the forwarded clock's gate 0.304 ns apart at the     008
-                       slow corner against 0.3 ns
-routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    008
+setup                  -0.905 ns at the slow corner, 13 endpoints                           009c
+hold                   -2.130 ns at the slow and -1.848 ns at the fast corner, at window    009c
+                       stage registers behind clocks that the ECO's reroute detours
+output setup           -0.213 ns on ``host_tx_data[3]`` at the slow corner                  009c
+removal                -0.349 ns at the fast corner, 4 window stage registers               009c
+electrical             26 slew and 5 capacitance misses at the slow corner; clock buffer    009c
+                       fanout within 8
+clock-pin slew         1,467 ps at the typical corner against 150 ps, 196 of 5,064 pins     009c
+port skew              ``vclk`` port registers up to 1.750 ns from the mean against 0.5 ns  009c
+vclk skew, insertion   2.171 ns skew and 4.666 ns insertion at the slow corner              009
+O-register window      0.486 ns at the slow corner against 0.3 ns                           009
+routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    009
                        signal routing above Metal5; no signal wire lies above Metal5
-LVS                    the VDD to VSS pad strap short, cut back since; LVS not run again    007
-DRC                    463 TopVia2 markers at the pad straps, 12 slot and 1 spacing         007
-                       markers on the top metals, fill density low in 15 windows and
-                       Activ density low over the die
-macros fixed           the ECO left macros and pads unfixed; fixed in the flow since,       008
-                       not yet in a full run
+DRC                    sign-off's DRC not finished on the new grid and fill; the kit's      009
+                       TopVia and TopMetal tables and its density check find no marker
 run record             the sign-off record is not written yet                               none
 =====================  ===================================================================  ====
