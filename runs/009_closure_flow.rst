@@ -105,7 +105,8 @@ Closed by this run: output hold passes in every mode and corner, every
 clock buffer drives at most 8 loads (sign-off's electrical fanout items pass
 in every mode and corner), the flow's extracted timing equals sign-off's,
 the floorplan check passes 60 of 60 items on the final database (macros
-legal and fixed after the ECO), and the pad list matches the database. The
+legal and fixed after the ECO), the pad list matches the database, and all
+11 scan chains shift in the simulation of the final netlist. The
 kit's TopVia1, TopVia2, TopMetal1 and TopMetal2 rule tables on the GDS of
 this run (``run_drc.py --table ... --disable_extra_rules``, 5 min) and the
 kit's density check (``run_drc.py --density_only``, 21 min) report no

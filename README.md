@@ -52,7 +52,7 @@ miss with its figure.
 | Static IR drop at peak load | 1.6% per rail | passed (sign-off `ir`) at 123.6 mW | 007, 008 |
 | Current density at 1.25 x peak | half the LEF's DC limit | worst 86% of it, a VSS Metal1 rail | 007, 008 |
 | `vclk` trunk | twice minimum width and spacing | every trunk net on the rule, no narrow segment | 007, 008 |
-| Scan | every chain shifts | all 11 chains pass the shift simulation of the final netlist | 007, 008 |
+| Scan | every chain shifts | all 11 chains pass the shift simulation of the final netlist | 007, 008, 009 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 007 |
 | Coverage | 90% of lines and branches | passed | 007 |
 | Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`) | 007, 008 |
