@@ -119,7 +119,7 @@ sign-off and is needed to run the tests.
 
 `NUM_CORES` sets the thread count (4 by default); placement differs between
 thread counts, so figures are compared at one count. A stage is redone when
-the content of one of its inputs changes. `make ci` took 10 min 12 s on a
-clean checkout of commit fda2f97. The layout runs used seven threads and took
+the content of one of its inputs changes. `make ci` took 11 min 41 s on a
+clean checkout of commit da30ea7. The layout runs used seven threads and took
 about two hours from synthesis to GDS; sign-off takes over an hour more.
 Make `build/` a link to a folder outside the checkout before long runs.
