@@ -120,6 +120,8 @@ sign-off and is needed to run the tests.
 `NUM_CORES` sets the thread count (4 by default); placement differs between
 thread counts, so figures are compared at one count. A stage is redone when
 the content of one of its inputs changes. `make ci` took 11 min 41 s on a
-clean checkout of commit da30ea7. The layout runs used seven threads and took
-about two hours from synthesis to GDS; sign-off takes over an hour more.
+clean checkout of commit da30ea7. Run 009 used eight threads: about 70 min
+from the floorplan to the routed database, 75 min for the ECO and 30 min
+for the GDS with fill. Sign-off's LVS took 53 min and its DRC over two
+hours in run 007.
 Make `build/` a link to a folder outside the checkout before long runs.
