@@ -195,7 +195,8 @@ $(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl f
 # slow corner's extracted parasitics, and hold in every mode with both
 # corners loaded, each mode in a session of its own, then the outputs' hold
 # at the fast corner alone, with a margin of 0.05 ns. The edited database
-# is then routed again without repair of its own.
+# is then routed again without repair of its own, on the first routing's
+# global routes for every net whose pins are unchanged.
 ECO_HOLD_MARGIN ?= 0.05
 ECO_MODES       := func shift mbist
 
@@ -204,6 +205,7 @@ eco_hold = HOLD_MODE=$(1) CORNERS="$(2)" HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INP
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
         $(call stamp,flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/clock_balance.tcl flow/route.tcl \
+                     flow/net_pins.tcl \
                      $(patsubst %,constraints/%.sdc,$(ECO_MODES)))
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_0_eco.log
@@ -212,7 +214,7 @@ $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
 	$(call eco_hold,mbist,slow fast,$(@D)/8_1_hold_shift.odb,$(@D)/8_1_hold_mbist.odb)
 	$(call eco_hold,func,fast,$(@D)/8_1_hold_mbist.odb,$(@D)/8_1_outputs_func.odb)
 	$(call eco_hold,shift,fast,$(@D)/8_1_outputs_func.odb,$(@D)/8_1_outputs_shift.odb)
-	ROUTE_INPUT=$(@D)/8_1_outputs_shift.odb ROUTE_DIR=$(@D) ROUTE_REPAIR=0 \
+	ROUTE_INPUT=$(@D)/8_1_outputs_shift.odb ROUTE_DIR=$(@D) ROUTE_REPAIR=0 ROUTE_PINS=$(@D)/routed_pins.txt \
 	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco_route.log
 	cp $(@D)/7_route.odb $@
 	$(call extract,$@,$(@D),slow fast,8_3_extract)

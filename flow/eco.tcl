@@ -9,6 +9,10 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 set balance_prefix clock_eco
 
 read_db $::env(BUILD)/route/7_route.odb
+# The reroute keeps the first routing's global routes of every net whose
+# pins the ECO leaves as they are.
+source $::env(FLOW_DIR)/net_pins.tcl
+write_net_pins $::env(BUILD)/eco/routed_pins.txt
 read_constraints $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
@@ -117,13 +121,7 @@ puts "ECO: [llength $changed] new or resized cells"
 # ----------------------------------------------------------------------------
 # Wires
 # ----------------------------------------------------------------------------
-# An incremental detailed route of the ECO left over 10,000 spacing faults
-# and shorts after two passes, so every signal wire goes and the routing
-# stage runs again on this database.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+# The wires stay until the reroute, which finds the nets whose pins the ECO
+# has changed by the list written above.
 global_connect
 write_db $::env(BUILD)/eco/8_0_edits.odb

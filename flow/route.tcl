@@ -80,7 +80,41 @@ puts "vclk trunk: [llength $trunk] nets on the rule clock_trunk"
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file ${report}_congestion.rpt -verbose
+if {[info exists ::env(ROUTE_PINS)]} {
+    # The ECO's database keeps the first routing's wires and global routes.
+    # A fresh global routing of the whole database detoured the window's
+    # clock nets by up to 4 mm, so only the nets whose pins the ECO changed,
+    # and its new nets, lose their wires and are routed again, around the
+    # wires of the others. Detailed routing then routes every net again
+    # within its global route.
+    source $::env(FLOW_DIR)/net_pins.tcl
+    set changed [changed_nets $::env(ROUTE_PINS)]
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+    }
+    global_route -congestion_report_file ${report}_congestion.rpt -verbose
+    set unguided 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [llength [$net getGuides]] == 0
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unguided
+        }
+    }
+    if {$unguided > 0} {
+        utl::error FLW 52 "$unguided nets have no global route after the ECO's global routing"
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO global routing: [llength $changed] nets routed again"
+} else {
+    global_route -congestion_report_file ${report}_congestion.rpt -verbose
+}
 
 foreach net $trunk {
     if {[$net getNonDefaultRule] eq "NULL"} {
@@ -88,8 +122,12 @@ foreach net $trunk {
     }
 }
 
-estimate_parasitics -global_routing
-report_slack "Global routing"
+# The ECO's global routing holds only the nets that it routed; its timing
+# is read after extraction.
+if {![info exists ::env(ROUTE_PINS)]} {
+    estimate_parasitics -global_routing
+    report_slack "Global routing"
+}
 
 # ----------------------------------------------------------------------------
 # Repair with global routing parasitics
@@ -125,12 +163,16 @@ if {$repair} {
 # (GRT-0183, heap underflow), so the trunk leaves the rule while antennas are
 # repaired and takes it back for detailed routing.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach net $trunk {
-    $net setNonDefaultRule NULL
-}
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
-foreach net $trunk {
-    $net setNonDefaultRule $trunk_rule
+# The ECO's global routing holds only the nets that it routed, so its
+# antennas are repaired after detailed routing alone.
+if {![info exists ::env(ROUTE_PINS)]} {
+    foreach net $trunk {
+        $net setNonDefaultRule NULL
+    }
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+    foreach net $trunk {
+        $net setNonDefaultRule $trunk_rule
+    }
 }
 check_placement -verbose
 
