@@ -453,7 +453,8 @@ check-own-cases:
 # ==============================================================================
 # Rebuilds the GDS from the sources, then runs the sign-off command and every
 # own check on the final database. Each check runs even when an earlier one
-# fails, and the summary lists the verdict of each.
+# fails, and the summary lists the verdict of each. The sign-off run writes
+# its figures to runs/signoff.csv.
 FINAL_ODB   := $(BUILD)/final/final.odb
 OWN_SUMMARY := $(OWN)/summary.txt
 
@@ -462,7 +463,7 @@ OWN_SUMMARY := $(OWN)/summary.txt
 signoff: $(BUILD)/final/final.gds
 	mkdir -p $(OWN)
 	status=0; \
-	$(SIGNOFF) --out build/signoff/zydeco_psq 2>&1 | tee $(OWN)/signoff.log || status=1; \
+	$(SIGNOFF) --record --out build/signoff/zydeco_psq 2>&1 | tee $(OWN)/signoff.log || status=1; \
 	: > $(OWN_SUMMARY); \
 	for check in "check-floorplan CHECK_ODB=$(FINAL_ODB)" "sim-scan SCAN_ODB=$(FINAL_ODB)" \
 	             sim-four-state "check-clock CLOCK_ODB=$(FINAL_ODB)" check-trunk check-current \
