@@ -359,10 +359,13 @@ sim-four-state:
 # ------------------------------------------------------------------------------
 # Vector clock skew and insertion delay
 # ------------------------------------------------------------------------------
-# One session a corner. Parasitics come from CLOCK_SPEF if given, else from
-# extraction on a routed database, else from placement.
-CLOCK_ODB  ?= $(BUILD)/cts/6_cts.odb
-CLOCK_SPEF ?=
+# One session a corner. Parasitics come from CLOCK_SPEF_DIR/CORNER.spef if
+# given (the flow's extraction at that corner), else from the one file
+# CLOCK_SPEF, else from nominal extraction on a routed database, else from
+# placement.
+CLOCK_ODB      ?= $(BUILD)/cts/6_cts.odb
+CLOCK_SPEF     ?=
+CLOCK_SPEF_DIR ?=
 CLOCK_WORK ?= $(OWN)/clock
 
 check-clock:
@@ -370,7 +373,8 @@ check-clock:
 	test -f $(CLOCK_ODB)
 	status=0; \
 	for corner in slow fast; do \
-	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_WORK=$(CLOCK_WORK) CORNERS=$$corner \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	    CLOCK_WORK=$(CLOCK_WORK) CORNERS=$$corner \
 	        $(OPENROAD) scripts/check_clock.tcl \
 	        > $(CLOCK_WORK)/$$corner.log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL|Corner)|Error" $(CLOCK_WORK)/$$corner.log; \
@@ -466,7 +470,7 @@ signoff: $(BUILD)/final/final.gds
 	$(SIGNOFF) --record --out build/signoff/zydeco_psq 2>&1 | tee $(OWN)/signoff.log || status=1; \
 	: > $(OWN_SUMMARY); \
 	for check in "check-floorplan CHECK_ODB=$(FINAL_ODB)" "sim-scan SCAN_ODB=$(FINAL_ODB)" \
-	             sim-four-state "check-clock CLOCK_ODB=$(FINAL_ODB)" check-trunk check-current \
+	             sim-four-state "check-clock CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(BUILD)/final" check-trunk check-current \
 	             check-pinout check-own-cases check-pinout-case handoff; do \
 	    name=$${check%% *}; \
 	    if $(MAKE) --no-print-directory $$check > $(OWN)/$$name.log 2>&1; then \

@@ -39,7 +39,10 @@ foreach net [$block getNets] {
         incr wired
     }
 }
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+    read_spef $::env(CLOCK_SPEF_DIR)/$corners.spef
+    set parasitics "from [file join $::env(CLOCK_SPEF_DIR) $corners.spef]"
+} elseif {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "from [file tail $::env(CLOCK_SPEF)]"
 } elseif {$wired > 0} {
