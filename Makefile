@@ -152,7 +152,7 @@ ci:
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/eco $(BUILD)/final $(BUILD)/reports $(BUILD)/logs
+	    $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/final $(BUILD)/reports $(BUILD)/logs
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and final database
@@ -166,7 +166,7 @@ export CORNERS
 
 cts:   $(BUILD)/cts/6_cts.odb
 route: $(BUILD)/route/7_route.odb
-eco:   $(BUILD)/eco/8_eco.odb
+eco:   $(BUILD)/eco2/8_eco.odb
 final: $(BUILD)/final/final.odb
 gds:   $(BUILD)/final/final.gds
 
@@ -191,36 +191,49 @@ $(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl f
 	$(call extract,$@,$(@D),slow fast,7_1_extract)
 	$(MAKE) --no-print-directory report STAGE=route
 
-# The clock trees are balanced again, setup and slew are repaired on the
-# slow corner's extracted parasitics, and hold in every mode with both
+# An ECO round balances the clock trees again and repairs setup and slew on
+# the slow corner's extracted parasitics, then hold in every mode with both
 # corners loaded, each mode in a session of its own, then the outputs' hold
 # at the fast corner alone, with a margin of 0.05 ns. The edited database
-# is then routed again without repair of its own, on the first routing's
-# global routes for every net whose pins are unchanged.
+# is then routed again without repair of its own, on the routes of every
+# net whose pins are unchanged. The second round starts from the first
+# round's routed and extracted result, whose reroute moves the clocks of
+# the nets that it changed.
 ECO_HOLD_MARGIN ?= 0.05
 ECO_MODES       := func shift mbist
+ECO_INPUTS      := $(SDC_FILES) $(FLOW_LATE) \
+                   $(call stamp,flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/clock_balance.tcl \
+                                flow/route.tcl flow/net_pins.tcl $(patsubst %,constraints/%.sdc,$(ECO_MODES)))
 
+# $(1) mode, $(2) corners, $(3) input, $(4) output, $(5) parasitics folder, $(6) log
 eco_hold = HOLD_MODE=$(1) CORNERS="$(2)" HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) \
-               $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $(4))).log
+               HOLD_SPEF_DIR=$(5) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/$(6).log
 
-$(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(SDC_FILES) $(FLOW_LATE) \
-        $(call stamp,flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/clock_balance.tcl flow/route.tcl \
-                     flow/net_pins.tcl \
-                     $(patsubst %,constraints/%.sdc,$(ECO_MODES)))
-	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
-	CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_0_eco.log
-	$(call eco_hold,func,slow fast,$(@D)/8_0_edits.odb,$(@D)/8_1_hold_func.odb)
-	$(call eco_hold,shift,slow fast,$(@D)/8_1_hold_func.odb,$(@D)/8_1_hold_shift.odb)
-	$(call eco_hold,mbist,slow fast,$(@D)/8_1_hold_shift.odb,$(@D)/8_1_hold_mbist.odb)
-	$(call eco_hold,func,fast,$(@D)/8_1_hold_mbist.odb,$(@D)/8_1_outputs_func.odb)
-	$(call eco_hold,shift,fast,$(@D)/8_1_outputs_func.odb,$(@D)/8_1_outputs_shift.odb)
-	ROUTE_INPUT=$(@D)/8_1_outputs_shift.odb ROUTE_DIR=$(@D) ROUTE_REPAIR=0 ROUTE_PINS=$(@D)/routed_pins.txt \
-	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_2_eco_route.log
-	cp $(@D)/7_route.odb $@
-	$(call extract,$@,$(@D),slow fast,8_3_extract)
+# $(1) routed database, $(2) its parasitics folder, $(3) the round's folder
+define eco_round
+	mkdir -p $(3) $(BUILD)/logs $(BUILD)/reports
+	ECO_ODB=$(1) ECO_SPEF_DIR=$(2) ECO_DIR=$(3) CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(BUILD)/logs/$(notdir $(3))_0_edits.log
+	$(call eco_hold,func,slow fast,$(3)/8_0_edits.odb,$(3)/8_1_hold_func.odb,$(2),$(notdir $(3))_1_hold_func)
+	$(call eco_hold,shift,slow fast,$(3)/8_1_hold_func.odb,$(3)/8_1_hold_shift.odb,$(2),$(notdir $(3))_1_hold_shift)
+	$(call eco_hold,mbist,slow fast,$(3)/8_1_hold_shift.odb,$(3)/8_1_hold_mbist.odb,$(2),$(notdir $(3))_1_hold_mbist)
+	$(call eco_hold,func,fast,$(3)/8_1_hold_mbist.odb,$(3)/8_1_outputs_func.odb,$(2),$(notdir $(3))_1_outputs_func)
+	$(call eco_hold,shift,fast,$(3)/8_1_outputs_func.odb,$(3)/8_1_outputs_shift.odb,$(2),$(notdir $(3))_1_outputs_shift)
+	ROUTE_INPUT=$(3)/8_1_outputs_shift.odb ROUTE_DIR=$(3) ROUTE_REPAIR=0 ROUTE_PINS=$(3)/routed_pins.txt \
+	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(3))_2_route.log
+	cp $(3)/7_route.odb $(3)/8_eco.odb
+	$(call extract,$(3)/8_eco.odb,$(3),slow fast,$(notdir $(3))_3_extract)
+endef
+
+$(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(ECO_INPUTS)
+	$(call eco_round,$<,$(BUILD)/route,$(@D))
 	$(MAKE) --no-print-directory report STAGE=eco
 
-$(BUILD)/final/final.odb: $(BUILD)/eco/8_eco.odb $(call stamp,flow/final.tcl flow/extract.tcl) $(SDC_FILES) \
+$(BUILD)/eco2/8_eco.odb: $(BUILD)/eco/8_eco.odb $(ECO_INPUTS)
+	$(call eco_round,$<,$(BUILD)/eco,$(@D))
+	$(MAKE) --no-print-directory report STAGE=eco2
+
+$(BUILD)/final/final.odb: $(BUILD)/eco2/8_eco.odb $(call stamp,flow/final.tcl flow/extract.tcl) $(SDC_FILES) \
         $(FLOW_LATE)
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/8_final.log

@@ -8,11 +8,18 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 set balance_prefix clock_eco
 
-read_db $::env(BUILD)/route/7_route.odb
-# The reroute keeps the first routing's global routes of every net whose
-# pins the ECO leaves as they are.
+# A round reads a routed database, the folder of its extracted parasitics,
+# and writes into a folder of its own: the first round starts from routing,
+# the second from the first round's routed result.
+set eco_odb  [expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "$::env(BUILD)/route/7_route.odb"}]
+set eco_spef [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$::env(BUILD)/route"}]
+set eco_dir  [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$::env(BUILD)/eco"}]
+
+read_db $eco_odb
+# The reroute keeps the routes of every net whose pins the ECO leaves as
+# they are.
 source $::env(FLOW_DIR)/net_pins.tcl
-write_net_pins $::env(BUILD)/eco/routed_pins.txt
+write_net_pins $eco_dir/routed_pins.txt
 read_constraints $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
@@ -51,7 +58,7 @@ foreach pad $clock_pads {
 # Extraction rewrites the router's patches, which the detailed router then
 # cannot read, so the parasitics come from a session of their own, at the
 # slow corner's maximum RC.
-read_spef $::env(BUILD)/route/slow.spef
+read_spef $eco_spef/slow.spef
 puts [format "Routed, extracted: worst setup slack %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 set extracted {}
 foreach term $sinks {
@@ -89,7 +96,7 @@ balance_outputs
 # up to 1.7 ns on them. Slew, capacitance and setup are repaired with the
 # extracted parasitics of every net that the ECO has not touched, with a
 # margin for the nets that are routed differently the second time.
-read_spef $::env(BUILD)/route/slow.spef
+read_spef $eco_spef/slow.spef
 puts [format "Before repair: worst setup slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
@@ -124,4 +131,4 @@ puts "ECO: [llength $changed] new or resized cells"
 # The wires stay until the reroute, which finds the nets whose pins the ECO
 # has changed by the list written above.
 global_connect
-write_db $::env(BUILD)/eco/8_0_edits.odb
+write_db $eco_dir/8_0_edits.odb

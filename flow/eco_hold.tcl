@@ -18,12 +18,12 @@ read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The ECO has taken every signal wire off, so the nets it left alone keep
-# each corner's extraction of the first routing, and new nets are timed on
+# Nets that the ECO left alone keep each corner's extraction of the routed
+# database that the round started from, and new nets are timed on
 # placement estimates.
 estimate_parasitics -placement
 foreach corner $corners {
-    read_spef -corner $corner $::env(BUILD)/route/$corner.spef
+    read_spef -corner $corner $::env(HOLD_SPEF_DIR)/$corner.spef
 }
 puts [format "Hold, $mode, $corners: worst slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
