@@ -68,10 +68,58 @@ foreach pad $clock_pads {
     clock_spread $pad
 }
 
+# Buffers whose loads are all flip-flops or SRAM clock pins, farther than
+# the leaf reach from the centre of those pins. The tree builder left the
+# last buffers of the window entries' gated trees up to 640 um from their
+# flip-flops, and those clock pins had up to 302 ps of slew at the typical
+# corner in run 010 (the flow's own leaf move knew only the leaf buffers by
+# name). Each input's extracted arrival is kept for the offsets below.
+set far_leaves {}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [clock_loads $net]
+    set xs {}
+    set ys {}
+    foreach term $loads {
+        if {![is_sink $term]} {
+            set xs {}
+            break
+        }
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set box [$inst getBBox]
+    set reach [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$reach > $cts_leaf_reach * $dbu} {
+        lappend far_leaves [list $inst $x $y [sink_arrival [$inst findITerm A]] $loads]
+    }
+}
+
+# The O registers are in the list twice, as outputs and as tree sinks, so
+# every estimate is taken before any offset is set: set one at a time, the
+# second pass over an O register read its own offset back and set it to
+# zero, which hid 0.3 ns of the O registers' lead from the balance of runs
+# 009 and 010.
 estimate_parasitics -placement
+set estimated {}
 foreach term $sinks {
-    dict set arrival_offset [$term getName] \
-        [expr {[dict get $extracted [$term getName]] - [sink_arrival $term]}]
+    dict set estimated [$term getName] [sink_arrival $term]
+}
+dict for {name arrival} $estimated {
+    dict set arrival_offset $name [expr {[dict get $extracted $name] - $arrival}]
 }
 
 # ----------------------------------------------------------------------------
@@ -83,6 +131,24 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# The far leaf buffers move to the centre of their sinks. Their sinks then
+# keep the offset of the buffer's input, since the short leaf net that
+# remains is timed alike by estimate and extraction.
+foreach leaf $far_leaves {
+    lassign $leaf inst x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+foreach leaf $far_leaves {
+    lassign $leaf inst x y input loads
+    set offset [expr {$input - [sink_arrival [$inst findITerm A]]}]
+    foreach term $loads {
+        dict set arrival_offset [$term getName] $offset
+    }
+}
+puts "Leaf buffers: [llength $far_leaves] moved to their sinks"
+
 foreach pad $clock_pads {
     balance_clock $pad
 }
