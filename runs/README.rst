@@ -29,4 +29,8 @@ Run   Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell 
 008   8902855  routed ECO, GDS     -1.065  -5.025  -0.137   0         0    618,070 (52.9% L)  008
 009   fda2f97  ECO, GDS, part      -9.620  -146.6  -1.180   1-3       0    -- (54.7% L)       009
 009c  2a9ad24  ECO reroute         -0.905  -5.836  -2.130   --        0    --                 009
+009d  scratch  ECO reroute, failed --      --      --       --        --   --                 010
+010   bc18da4  ECO, GDS, sign-off  +0.042  0.000   -0.025   0         0    -- (53.8% L)       010
+010b  5cfdf04  second ECO round    +0.126  0.000   -0.035   0         0    --                 010
+011   039f6f1  two ECO rounds      +0.170  0.000   +0.025   0         0    --                 010
 ====  =======  ==================  ======  ======  =======  ========  ===  =================  ======
