@@ -298,26 +298,21 @@ chip.
 
 The design is not signed off. The sign-off's list of open items
 (signoff/pending) holds the misses below at hand-off, and this table is
-replaced by that list at release. Output hold is met in every mode, and
-LVS of the GDS with seal ring and fill is clean (run 009).
+replaced by that list at release. Setup, output setup and hold, removal,
+slew, capacitance, fanout and port skew pass in every mode and corner, and
+LVS of the GDS with seal ring and fill is clean (run 010). Run 011, the
+flow of the current ECO without a GDS yet, also meets hold at every corner
+(+0.025 ns fast) and holds the O registers within 0.149 ns of the
+forwarded clock's gate at the slow corner.
 
 =====================  ===================================================================  ====
 Item                   Figure and cause                                                     Run
 =====================  ===================================================================  ====
-setup                  -0.905 ns at the slow corner, 13 endpoints                           009c
-hold                   -2.130 ns at the slow and -1.848 ns at the fast corner, at window    009c
-                       stage registers behind clocks that the ECO's reroute detours
-output setup           -0.213 ns on ``host_tx_data[3]`` at the slow corner                  009c
-removal                -0.349 ns at the fast corner, 4 window stage registers               009c
-electrical             26 slew and 5 capacitance misses at the slow corner; clock buffer    009c
-                       fanout within 8
-clock-pin slew         1,467 ps at the typical corner against 150 ps, 196 of 5,064 pins     009c
-port skew              ``vclk`` port registers up to 1.750 ns from the mean against 0.5 ns  009c
-vclk skew, insertion   2.171 ns skew and 4.666 ns insertion at the slow corner              009
-O-register window      0.486 ns at the slow corner against 0.3 ns                           009
-routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    009
+clock-pin slew         274 ps at the typical corner against 150 ps, 41 of 5,064 pins on     011
+                       the window entries' leaf clock nets
+routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    010
                        signal routing above Metal5; no signal wire lies above Metal5
-DRC                    sign-off's DRC not finished on the new grid and fill; the kit's      009
-                       TopVia and TopMetal tables and its density check find no marker
-run record             the sign-off record is not written yet                               none
+DRC                    sign-off's DRC of run 010 had not finished: nine of its ten decks    010
+                       without a counted marker, one still running
+GDS of run 011         not written; its DRC and LVS not run                                 011
 =====================  ===================================================================  ====

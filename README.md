@@ -11,7 +11,7 @@ level, `zydeco_psq`, with 98 pads and eight SRAMs.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture shows the routed chip of run 009, drawn from its GDS by
+The picture shows the routed chip of run 010, drawn from its GDS by
 `make image-final`: the seal ring, the pad ring with its bond pads and the
 core supply pads' straps in two pieces each, the TopMetal core ring and
 mesh, the four banks and the east macros under their Metal5 grids, and the
@@ -20,43 +20,46 @@ in doc/images/placed.png.
 
 ## Targets and results
 
-Run records are in runs/. Run 007 is the first full `signoff run` (every
-check, modes `func`, `shift` and `mbist`, slow, typical and fast corners,
-extracted parasitics), on the flow of commit ecc6d19 without the routed ECO
-stage. Run 009 is the flow of commits cd84ea7 to 0371dfd rebuilt from the
-floorplan, with sign-off's layout, timing, clock and electrical checks on
-its final database, LVS included; its DRC had not finished when this was
-written. Run 009c is the flow of commit 2a9ad24, which this repository
-holds, from run 009's ECO edits on: its timing, clock and electrical
-figures are sign-off's. The design is not signed off: the ECO's reroute
-detours nets and clock nets in the window, and signoff/pending lists every
-miss with its figure.
+Run records are in runs/. Run 007 is the first full `signoff run`, on the
+flow of commit ecc6d19 without the routed ECO. Run 009 rebuilt the flow of
+commits cd84ea7 to 0371dfd from the floorplan; its routed database is the
+starting point of every later run. Run 010 is that routed database with one
+round of the ECO of commit bc18da4, whose reroute keeps the routes of every
+net the ECO leaves alone, then the final stage and the GDS: sign-off ran on
+it in full with `--record`, but its DRC had not finished when this was
+written, so runs/signoff.csv is not written; the own checks ran on its
+final database. Run 011 is the two-round ECO with the leaf move and the
+offset fix of commit 039f6f1 (its first round still with the offset
+fault), without GDS: sign-off's timing, clock and electrical checks and
+check-clock ran on its final database. The design is not signed off;
+signoff/pending lists every miss with its figure.
 
-| Target | Required | Result | Run |
+| Target | Required | Result | Run, commit |
 |--------|----------|--------|-----|
-| Vector clock | 90 MHz, slow corner, OCV 5%, uncertainty 0.33 ns | setup -0.905 ns on 13 endpoints (-9.620 ns in run 009, whose reroute still repaired on global routing); -1.002 ns on the routed database before the ECO (flow) | 009c |
-| Hold | met at every corner | -2.130 ns slow, -1.848 ns fast, 1,160 endpoints at the window's stage registers behind late clocks | 009c |
-| Output hold | met in every mode | +0.046 ns at the fast corner, every mode | 009c |
-| Flow against sign-off | flow slack within 50 ps | setup and hold within 1 ps at the slow and fast corners | 009 |
+| Vector clock | 90 MHz, slow corner, OCV 5%, uncertainty 0.33 ns | setup +0.170 ns (sign-off, every mode); +0.042 ns in run 010 | 011, 039f6f1 |
+| Hold | met at every corner | +0.025 ns fast, +0.082 ns typical, +0.118 ns slow (sign-off, every mode); -0.025 ns fast on 50 window entry registers in run 010 | 011, 039f6f1 |
+| Output hold | met in every mode | met at every corner and mode | 010, bc18da4; 011, 039f6f1 |
+| Output setup, removal, slew, capacitance, port skew | met | met at every corner and mode; port skew 0.181 ns | 010, bc18da4; 011, 039f6f1 |
+| Flow against sign-off | flow slack within 50 ps | within 1 ps at the slow and fast corners (setup +0.170, hold +0.025 ns in both) | 010, bc18da4; 011, 039f6f1 |
 | Issue rate at peak load | at least 90 Mvectors/s | 90.001 Mvectors/s (`test=workload`) | 007 |
 | Branch latency, R0 to output registers | at most 8 cycles | 7 cycles in every decision of every run | 005 |
 | Window entries | 32 to 48 | 48 | 001 |
-| Size | at most 36,000 cells | 17,621 cells by sign-off's count | 007 |
-| Die area | at most 10.64 mm2 | 10.50 mm2, 3,240 um square | 007, 009 |
-| Core utilization over the L | 52% | 54.7% routed, fill cells left out | 009 |
-| `vclk` skew | 0.6 ns, slow and fast | 2.171 ns slow, 1.752 ns fast (0.512 and 0.448 ns in run 008) | 009 |
-| `vclk` insertion delay, pad to sink | 3.5 ns | 4.666 ns slow, 2.946 ns fast (2.659 ns slow in run 008) | 009 |
-| O registers to forwarded clock gate | within 0.3 ns | 0.486 ns slow, 0.329 ns fast | 009 |
-| Clock buffer fanout | at most 8 | 6 at most, every mode and corner (16 in run 008) | 009 |
-| Clock-pin slew, typical corner | 150 ps | 1,467 ps on 196 pins in the window (221 ps in run 008) | 009c |
-| Static IR drop at peak load | 1.6% per rail | passed (sign-off `ir`) at 123.6 mW | 007, 008 |
-| Current density at 1.25 x peak | half the LEF's DC limit | worst 86% of it, a VSS Metal1 rail | 007, 008 |
-| `vclk` trunk | twice minimum width and spacing | every trunk net on the rule, no narrow segment | 007, 008 |
-| Scan | every chain shifts | all 11 chains pass the shift simulation of the final netlist | 007, 008, 009 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 007 |
-| Coverage | 90% of lines and branches | passed | 007 |
-| Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`) | 007, 008 |
-| GDS with seal ring and fill | DRC and LVS clean | LVS clean (sign-off `lvs`, 26 of 26 items); the kit's TopVia and TopMetal rule tables and its density check find no marker on run 009's GDS; sign-off's DRC of run 009 not finished | 009 |
+| Size | at most 36,000 cells | 17,621 cells by sign-off's count | 010, bc18da4 |
+| Die area | at most 10.64 mm2 | 10.50 mm2, 3,240 um square (sign-off `goals`); the die is unchanged since | 007 |
+| Core utilization over the L | 52% | 53.8% routed, fill cells left out (check-floorplan) | 010, bc18da4 |
+| `vclk` skew | 0.6 ns, slow and fast | 0.329 ns slow, 0.280 ns fast (check-clock); 0.509 and 0.351 ns in run 010 | 011, 039f6f1 |
+| `vclk` insertion delay, pad to sink | 3.5 ns | 3.092 ns slow, 1.494 ns fast (check-clock) | 011, 039f6f1 |
+| O registers to forwarded clock gate | within 0.3 ns | 0.149 ns slow, 0.054 ns fast (check-clock); 0.399 ns slow in run 010 | 011, 039f6f1 |
+| Clock buffer fanout | at most 8 | within 8, every mode and corner | 010, bc18da4 |
+| Clock-pin slew, typical corner | 150 ps | 274 ps on 41 of 5,064 pins, window entry leaf nets (302 ps on 82 pins in run 010) | 011, 039f6f1 |
+| Static IR drop at peak load | 1.6% per rail | passed (sign-off `ir`) | 010, bc18da4 |
+| Current density at 1.25 x peak | half the LEF's DC limit | worst 52% of it, a VSS Metal1 rail (check-current) | 010, bc18da4 |
+| `vclk` trunk | twice minimum width and spacing | every trunk net on the rule (check-trunk) | 010, bc18da4 |
+| Scan | every chain shifts | all 11 chains shift in the simulation of the final netlist (sim-scan) | 010, bc18da4 |
+| Mutants | 26 of 30, 14 of 20 in control | passed (sign-off `mutants`) | 010, bc18da4 |
+| Coverage | 90% of lines and branches | passed | 010, bc18da4 |
+| Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`) | 010, bc18da4 |
+| GDS with seal ring and fill | DRC and LVS clean | LVS clean (26 of 26); sign-off's DRC had not finished: nine of its ten decks with no counted marker, one still running | 010, bc18da4 |
 
 ## Status
 
@@ -67,26 +70,32 @@ gate-level and mutant checks all passed on that RTL.
 
 Closed in this state of the repository: the specification, interface and
 review table (doc/), the reference model, the RTL, the self-checking
-testbench (eleven runs), constraints for `func`, `shift` and `mbist`, and the
-flow from synthesis to a GDS with seal ring and fill: scan chains by clock
-domain, clock trees with their balance and fanout within 8, the `vclk` trunk
-on its rule, routing with antenna repair, extraction that matches
-sign-off's, a routed ECO with hold repaired in every mode, the pad straps
-clear of the mesh, fill that passes the kit's density check, the hand-off
-views (`make handoff`), the generated pad list doc/pinout.rst with its
+testbench, constraints for `func`, `shift` and `mbist`, and the flow from
+synthesis to a GDS with seal ring and fill: scan chains by clock domain,
+clock trees with their balance and fanout within 8, the `vclk` trunk on its
+rule, routing with antenna repair, extraction that matches sign-off's, a
+routed ECO in two rounds that keeps the routes of every net it does not
+change, with hold repaired in every mode, the pad straps clear of the mesh,
+fill that passes the kit's density check, the hand-off views (`make
+handoff`, built on run 010), the generated pad list doc/pinout.rst with its
 check, the integration notes and the power report, and the own checks with
-their failing cases.
+their failing cases. Setup, output setup, removal, slew, capacitance,
+fanout, port skew, `vclk` skew and insertion delay, LVS and the floorplan
+check pass on run 010.
 
-Open, each with its figure in signoff/pending:
+Open (the misses stand with their figures in signoff/pending):
 
-- The ECO's reroute routes nets and clock nets in the window up to 4 mm
-  long (runs 009 and 009c). Hold, clock-pin slew, skew, insertion delay,
-  port skew, removal, slew and capacitance miss there, and setup by
-  0.905 ns. The routed database before the ECO read -1.002 ns of setup.
-- The O-register window misses at both corners (run 009).
-- Sign-off's DRC has not run to the end on the new grid and fill; LVS of run 009 is clean.
-- runs/signoff.csv is not recorded, and `make signoff` has not been run
-  end to end from a clean checkout.
+- The hold miss of run 010 (-0.025 ns at the fast corner) and its
+  O-register window (0.399 ns) are met in run 011 (+0.025 ns, 0.149 ns),
+  which has no GDS yet: the flow of this commit has not been taken through
+  DRC and LVS.
+- Clock-pin slew at the typical corner: 274 ps on 41 pins of the window
+  entries' leaf nets (run 011). The ECO's leaf move does not reach leaf
+  nets that also carry a dummy load of the tree builder; those hold the
+  worst pins.
+- Sign-off's DRC of run 010 had not finished, so runs/signoff.csv is not
+  recorded, and `make signoff` has not been run end to end from a clean
+  checkout.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die; the floorplan check's own test of
@@ -121,7 +130,8 @@ sign-off and is needed to run the tests.
 thread counts, so figures are compared at one count. A stage is redone when
 the content of one of its inputs changes. `make ci` took 11 min 41 s on a
 clean checkout of commit da30ea7. Run 009 used eight threads: about 70 min
-from the floorplan to the routed database, 75 min for the ECO and 30 min
-for the GDS with fill. Sign-off's LVS took 53 min and its DRC over two
-hours in run 007.
+from the floorplan to the routed database. One ECO round took 64 min in run
+010 and about 70 min in run 011's second round under the load of other
+runs (most of it the detailed routing of every net), and the GDS with fill 36 min. Sign-off's LVS took 53 min in
+run 009 and its DRC over two hours in run 007.
 Make `build/` a link to a folder outside the checkout before long runs.
