@@ -129,17 +129,15 @@ registers and gate went from 0.432 ns after the first round to 0.157 ns at
 the slow corner (check-clock: 0.149 ns). The first round moved 289 leaf
 buffers and the second 89 more.
 
-Run 010's full sign-off (``--record``, eight cores) had not ended when this
-record was written: ``drc``, ``goals`` and ``record`` had not reported. Every
-check that had reported passed but ``slack`` (the hold miss above),
-``clocks`` (clock-pin slew) and ``routing`` (the bond-pad row), which stood
-under their pending rows. Of the DRC's decks, the front-end, back-end, wells, density and five of the six
-remaining tables had finished with no counted marker (the 1,256 Pad.fR
-markers lie inside the kit's pad cells, where sign-off left them uncounted
-in run 007), and the sixth table was still running. LVS passed (26 of 26),
-as did ``ir``, ``power``,
-``mutants``, ``gatesim``, ``coverage``, ``bench`` and ``equiv``. Because
-the run had not ended, runs/signoff.csv is not written. ``make handoff``
+Run 010's full sign-off (``--record``, eight cores, 159 min) ended SIGNOFF
+OPEN: 26 checks passed, and ``slack`` (the hold miss above), ``clocks``
+(clock-pin slew) and ``routing`` (the bond-pad row) stand open. DRC passed
+(3 of 3 items, 2 h 39 min): the TopVia2, slot, TopMetal2 spacing and
+density markers of run 007 are gone, and the 1,256 Pad.fR markers inside
+the kit's pad cells are not counted, as in run 007. LVS passed (26 of 26),
+as did ``ir``, ``power``, ``mutants``, ``gatesim``, ``coverage``,
+``bench``, ``equiv`` and ``goals``. runs/signoff.csv holds its figures.
+``make handoff``
 built every view from run 010's final database.
 
 The ECO of run 010 took 64 min (edits and hold sessions 4 min, reroute
@@ -172,8 +170,7 @@ fault above.
 ==========================
 
 Run 011 has no GDS, DRC or LVS, nor the own checks other than check-clock.
-Sign-off's DRC of run 010 had not finished, so no run has recorded
-runs/signoff.csv yet.
+runs/signoff.csv is run 010's record; run 011 has none.
 ``make signoff`` has not been run from a clean checkout: a full rebuild
 takes about 2.5 h at eight threads and sign-off's DRC over two hours more.
 The leaf move does not reach leaf nets that also carry a dummy load of the

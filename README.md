@@ -26,9 +26,8 @@ commits cd84ea7 to 0371dfd from the floorplan; its routed database is the
 starting point of every later run. Run 010 is that routed database with one
 round of the ECO of commit bc18da4, whose reroute keeps the routes of every
 net the ECO leaves alone, then the final stage and the GDS: sign-off ran on
-it in full with `--record`, but its DRC had not finished when this was
-written, so runs/signoff.csv is not written; the own checks ran on its
-final database. Run 011 is the two-round ECO with the leaf move and the
+it in full with `--record` (SIGNOFF OPEN, runs/signoff.csv, 159 min at
+eight cores), and the own checks ran on its final database. Run 011 is the two-round ECO with the leaf move and the
 offset fix of commit 039f6f1 (its first round still with the offset
 fault), without GDS: sign-off's timing, clock and electrical checks and
 check-clock ran on its final database. The design is not signed off;
@@ -59,7 +58,7 @@ signoff/pending lists every miss with its figure.
 | Mutants | 26 of 30, 14 of 20 in control | passed (sign-off `mutants`) | 010, bc18da4 |
 | Coverage | 90% of lines and branches | passed | 010, bc18da4 |
 | Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`) | 010, bc18da4 |
-| GDS with seal ring and fill | DRC and LVS clean | LVS clean (26 of 26); sign-off's DRC had not finished: nine of its ten decks with no counted marker, one still running | 010, bc18da4 |
+| GDS with seal ring and fill | DRC and LVS clean | DRC clean (sign-off `drc`, 3 of 3; the 1,256 Pad.fR markers inside the kit's pad cells not counted) and LVS clean (26 of 26) | 010, bc18da4 |
 
 ## Status
 
@@ -80,8 +79,9 @@ fill that passes the kit's density check, the hand-off views (`make
 handoff`, built on run 010), the generated pad list doc/pinout.rst with its
 check, the integration notes and the power report, and the own checks with
 their failing cases. Setup, output setup, removal, slew, capacitance,
-fanout, port skew, `vclk` skew and insertion delay, LVS and the floorplan
-check pass on run 010.
+fanout, port skew, `vclk` skew and insertion delay, DRC, LVS and the
+floorplan check pass on run 010, whose full sign-off is OPEN on hold, the
+clock-pin slew and the bond-pad row.
 
 Open (the misses stand with their figures in signoff/pending):
 
@@ -93,9 +93,8 @@ Open (the misses stand with their figures in signoff/pending):
   entries' leaf nets (run 011). The ECO's leaf move does not reach leaf
   nets that also carry a dummy load of the tree builder; those hold the
   worst pins.
-- Sign-off's DRC of run 010 had not finished, so runs/signoff.csv is not
-  recorded, and `make signoff` has not been run end to end from a clean
-  checkout.
+- runs/signoff.csv is run 010's record, made before run 011's fixes, and
+  `make signoff` has not been run end to end from a clean checkout.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die; the floorplan check's own test of
@@ -132,6 +131,6 @@ the content of one of its inputs changes. `make ci` took 11 min 41 s on a
 clean checkout of commit da30ea7. Run 009 used eight threads: about 70 min
 from the floorplan to the routed database. One ECO round took 64 min in run
 010 and about 70 min in run 011's second round under the load of other
-runs (most of it the detailed routing of every net), and the GDS with fill 36 min. Sign-off's LVS took 53 min in
-run 009 and its DRC over two hours in run 007.
+runs (most of it the detailed routing of every net), and the GDS with fill 36 min. Sign-off in full took 159 min in run 010,
+its DRC alone 2 h 39 min.
 Make `build/` a link to a folder outside the checkout before long runs.
