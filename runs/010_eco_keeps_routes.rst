@@ -132,13 +132,12 @@ buffers and the second 89 more.
 Run 010's full sign-off (``--record``, eight cores, 159 min) ended SIGNOFF
 OPEN: 26 checks passed, and ``slack`` (the hold miss above), ``clocks``
 (clock-pin slew) and ``routing`` (the bond-pad row) stand open. DRC passed
-(3 of 3 items, 2 h 39 min): the TopVia2, slot, TopMetal2 spacing and
+(3 of 3 items; it reported 2 h 39 min into the run): the TopVia2, slot, TopMetal2 spacing and
 density markers of run 007 are gone, and the 1,256 Pad.fR markers inside
 the kit's pad cells are not counted, as in run 007. LVS passed (26 of 26),
 as did ``ir``, ``power``, ``mutants``, ``gatesim``, ``coverage``,
 ``bench``, ``equiv`` and ``goals``. runs/signoff.csv holds its figures.
-``make handoff``
-built every view from run 010's final database.
+``make handoff`` built every view from run 010's final database.
 
 The ECO of run 010 took 64 min (edits and hold sessions 4 min, reroute
 59 min with two antenna rounds), the GDS with fill 36 min.

@@ -132,5 +132,5 @@ clean checkout of commit da30ea7. Run 009 used eight threads: about 70 min
 from the floorplan to the routed database. One ECO round took 64 min in run
 010 and about 70 min in run 011's second round under the load of other
 runs (most of it the detailed routing of every net), and the GDS with fill 36 min. Sign-off in full took 159 min in run 010,
-its DRC alone 2 h 39 min.
+the DRC reporting last.
 Make `build/` a link to a folder outside the checkout before long runs.
