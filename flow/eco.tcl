@@ -111,8 +111,8 @@ foreach inst [$block getInsts] {
 # The O registers are in the list twice, as outputs and as tree sinks, so
 # every estimate is taken before any offset is set: set one at a time, the
 # second pass over an O register read its own offset back and set it to
-# zero, which hid 0.3 ns of the O registers' lead from the balance of runs
-# 009 and 010.
+# zero, which hid the O registers' early arrival (0.3 ns) from the balance
+# of runs 009 and 010.
 estimate_parasitics -placement
 set estimated {}
 foreach term $sinks {
