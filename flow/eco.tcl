@@ -73,7 +73,11 @@ foreach pad $clock_pads {
 # last buffers of the window entries' gated trees up to 640 um from their
 # flip-flops, and those clock pins had up to 302 ps of slew at the typical
 # corner in run 010 (the flow's own leaf move knew only the leaf buffers by
-# name). Each input's extracted arrival is kept for the offsets below.
+# name). A load that drives nothing, the tree builder's dummy load
+# (clkload*) or an antenna diode, goes with its buffer: in run 011 the
+# window entries' buffers that carry one stood 250 to 350 um from their
+# flip-flops, and their 41 clock pins kept up to 274 ps of slew. Each
+# input's extracted arrival is kept for the offsets below.
 set far_leaves {}
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -84,17 +88,22 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
         continue
     }
-    set loads [clock_loads $net]
+    set sink_terms {}
+    set riders {}
     set xs {}
     set ys {}
-    foreach term $loads {
-        if {![is_sink $term]} {
+    foreach term [clock_loads $net] {
+        if {[is_sink $term]} {
+            lappend sink_terms $term
+            set box [$term getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        } elseif {[output_net [$term getInst]] eq "NULL"} {
+            lappend riders [$term getInst]
+        } else {
             set xs {}
             break
         }
-        set box [$term getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     if {[llength $xs] == 0} {
         continue
@@ -104,7 +113,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set reach [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$reach > $cts_leaf_reach * $dbu} {
-        lappend far_leaves [list $inst $x $y [sink_arrival [$inst findITerm A]] $loads]
+        lappend far_leaves [list $inst $x $y [sink_arrival [$inst findITerm A]] $sink_terms $riders]
     }
 }
 
@@ -134,10 +143,22 @@ foreach inst [$block getInsts] {
 # The far leaf buffers move to the centre of their sinks. Their sinks then
 # keep the offset of the buffer's input, since the short leaf net that
 # remains is timed alike by estimate and extraction.
+# Dummy loads and diodes stand in a row beside the buffer, and
+# legalization then finds them their sites.
+set riders_moved 0
 foreach leaf $far_leaves {
-    lassign $leaf inst x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    lassign $leaf inst x y input loads riders
+    set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
+    set bottom [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setLocation $left $bottom
     $inst setPlacementStatus PLACED
+    set left [expr {$left + [[$inst getMaster] getWidth]}]
+    foreach rider $riders {
+        $rider setLocation $left $bottom
+        $rider setPlacementStatus PLACED
+        set left [expr {$left + [[$rider getMaster] getWidth]}]
+        incr riders_moved
+    }
 }
 estimate_parasitics -placement
 foreach leaf $far_leaves {
@@ -147,7 +168,7 @@ foreach leaf $far_leaves {
         dict set arrival_offset [$term getName] $offset
     }
 }
-puts "Leaf buffers: [llength $far_leaves] moved to their sinks"
+puts "Leaf buffers: [llength $far_leaves] moved to their sinks, with $riders_moved dummy loads and diodes"
 
 foreach pad $clock_pads {
     balance_clock $pad
