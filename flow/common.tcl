@@ -175,3 +175,69 @@ proc repair_output_hold {ports margin prefix refresh} {
         eval $refresh
     }
 }
+
+# A buffer at each SRAM output whose net carries more than the margin below
+# the pin's limit. repair_design leaves the nets that a macro drives: in run
+# 012t a reroute left the checkpoint macro's B_DOUT[31] at 70.6 fF against
+# the 64 fF of the SRAM's Liberty, and repair_design, run on those
+# parasitics, did not touch it. The limit is the slow view's
+# max_capacitance, the smallest in the file; the buffer stands at the pin
+# and drives the long wire to the read logic.
+proc liberty_max_capacitance {lib} {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    set limits [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text]
+    if {[llength $limits] == 0} {
+        utl::error FLW 60 "$lib gives no max_capacitance"
+    }
+    set limit {}
+    foreach {match value} $limits {
+        if {$limit eq "" || $value < $limit} {
+            set limit $value
+        }
+    }
+    # Liberty in pF, the timer in farads
+    return [expr {$limit * 1e-12}]
+}
+
+proc repair_macro_outputs {margin prefix} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set scene [lindex [sta::scenes] 0]
+    set limits {}
+    set added 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set name [$master getName]
+        if {![dict exists $limits $name]} {
+            dict set limits $name [liberty_max_capacitance $::sram_dir/lib/${name}_slow_1p08V_125C.lib]
+        }
+        set ceiling [expr {[dict get $limits $name] * (1.0 - $margin / 100.0)}]
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+                continue
+            }
+            set net [get_nets -of_objects [get_pins "[$inst getName]/[[$term getMTerm] getName]"]]
+            set load [$net capacitance $scene max]
+            set worst [expr {max($worst, $load / [dict get $limits $name])}]
+            if {$load <= $ceiling} {
+                continue
+            }
+            set box [$term getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            puts [format "SRAM output %s: %.1f fF, ceiling %.1f fF, buffered" \
+                [get_full_name $net] [expr {$load * 1e15}] [expr {$ceiling * 1e15}]]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [[$term getNet] getName] \
+                -location [list $x $y] -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+            incr added
+        }
+    }
+    puts [format "SRAM outputs: %d buffered, worst load %.0f%% of its limit before" $added [expr {$worst * 100}]]
+    return $added
+}

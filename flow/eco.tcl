@@ -187,6 +187,9 @@ read_spef $eco_spef/slow.spef
 puts [format "Before repair: worst setup slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+if {[repair_macro_outputs $repair_margin sram_[file tail $eco_dir]] > 0} {
+    repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 20
 puts [format "After repair: worst setup slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
