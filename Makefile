@@ -152,7 +152,7 @@ ci:
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
-	    $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/final $(BUILD)/reports $(BUILD)/logs
+	    $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/final $(BUILD)/reports $(BUILD)/logs
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and final database
@@ -166,7 +166,7 @@ export CORNERS
 
 cts:   $(BUILD)/cts/6_cts.odb
 route: $(BUILD)/route/7_route.odb
-eco:   $(BUILD)/eco2/8_eco.odb
+eco:   $(BUILD)/eco3/8_eco.odb
 final: $(BUILD)/final/final.odb
 gds:   $(BUILD)/final/final.gds
 
@@ -209,10 +209,11 @@ ECO_INPUTS      := $(SDC_FILES) $(FLOW_LATE) \
 eco_hold = HOLD_MODE=$(1) CORNERS="$(2)" HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) \
                HOLD_SPEF_DIR=$(5) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/$(6).log
 
-# $(1) routed database, $(2) its parasitics folder, $(3) the round's folder
+# $(1) routed database, $(2) its parasitics folder, $(3) the round's folder,
+# $(4) 1 to move leaf buffers and balance the clocks, 0 to repair only
 define eco_round
 	mkdir -p $(3) $(BUILD)/logs $(BUILD)/reports
-	ECO_ODB=$(1) ECO_SPEF_DIR=$(2) ECO_DIR=$(3) CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 \
+	ECO_ODB=$(1) ECO_SPEF_DIR=$(2) ECO_DIR=$(3) ECO_CLOCKS=$(4) CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 \
 	    | tee $(BUILD)/logs/$(notdir $(3))_0_edits.log
 	$(call eco_hold,func,slow fast,$(3)/8_0_edits.odb,$(3)/8_1_hold_func.odb,$(2),$(notdir $(3))_1_hold_func)
 	$(call eco_hold,shift,slow fast,$(3)/8_1_hold_func.odb,$(3)/8_1_hold_shift.odb,$(2),$(notdir $(3))_1_hold_shift)
@@ -226,14 +227,20 @@ define eco_round
 endef
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(ECO_INPUTS)
-	$(call eco_round,$<,$(BUILD)/route,$(@D))
+	$(call eco_round,$<,$(BUILD)/route,$(@D),1)
 	$(MAKE) --no-print-directory report STAGE=eco
 
 $(BUILD)/eco2/8_eco.odb: $(BUILD)/eco/8_eco.odb $(ECO_INPUTS)
-	$(call eco_round,$<,$(BUILD)/eco,$(@D))
+	$(call eco_round,$<,$(BUILD)/eco,$(@D),1)
 	$(MAKE) --no-print-directory report STAGE=eco2
 
-$(BUILD)/final/final.odb: $(BUILD)/eco2/8_eco.odb $(call stamp,flow/final.tcl flow/extract.tcl) $(SDC_FILES) \
+# The last round repairs what the second round's reroute left, and leaves
+# the clock trees alone.
+$(BUILD)/eco3/8_eco.odb: $(BUILD)/eco2/8_eco.odb $(ECO_INPUTS)
+	$(call eco_round,$<,$(BUILD)/eco2,$(@D),0)
+	$(MAKE) --no-print-directory report STAGE=eco3
+
+$(BUILD)/final/final.odb: $(BUILD)/eco3/8_eco.odb $(call stamp,flow/final.tcl flow/extract.tcl) $(SDC_FILES) \
         $(FLOW_LATE)
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/8_final.log

@@ -14,6 +14,12 @@ set balance_prefix clock_eco
 set eco_odb  [expr {[info exists ::env(ECO_ODB)] ? $::env(ECO_ODB) : "$::env(BUILD)/route/7_route.odb"}]
 set eco_spef [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$::env(BUILD)/route"}]
 set eco_dir  [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$::env(BUILD)/eco"}]
+# The last round leaves the clock trees as they are routed and repairs only
+# (ECO_CLOCKS = 0): run 012's second round moved 161 leaf buffers that
+# legalization had left 40 to 90 um from their flip-flops, their rerouted
+# nets moved the arrivals after the hold repair, and one fast-corner hold
+# path ended 5 ps short.
+set eco_clocks [expr {[info exists ::env(ECO_CLOCKS)] ? $::env(ECO_CLOCKS) : 1}]
 
 read_db $eco_odb
 # The reroute keeps the routes of every net whose pins the ECO leaves as
@@ -116,6 +122,10 @@ foreach inst [$block getInsts] {
         lappend far_leaves [list $inst $x $y [sink_arrival [$inst findITerm A]] $sink_terms $riders]
     }
 }
+if {!$eco_clocks} {
+    puts "Leaf buffers: [llength $far_leaves] beyond the leaf reach, left in place in a repair round"
+    set far_leaves {}
+}
 
 # The O registers are in the list twice, as outputs and as tree sinks, so
 # every estimate is taken before any offset is set: set one at a time, the
@@ -170,10 +180,12 @@ foreach leaf $far_leaves {
 }
 puts "Leaf buffers: [llength $far_leaves] moved to their sinks, with $riders_moved dummy loads and diodes"
 
-foreach pad $clock_pads {
-    balance_clock $pad
+if {$eco_clocks} {
+    foreach pad $clock_pads {
+        balance_clock $pad
+    }
+    balance_outputs
 }
-balance_outputs
 
 # ----------------------------------------------------------------------------
 # Timing repair

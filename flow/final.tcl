@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $::env(BUILD)/eco2/8_eco.odb
+read_db $::env(BUILD)/eco3/8_eco.odb
 read_constraints $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]

@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
 
 set stage     $::env(STAGE)
-set databases {cts cts/6_cts.odb route route/7_route.odb eco eco/8_eco.odb eco2 eco2/8_eco.odb final final/final.odb}
-set spefs     [list cts {} route route/$corners.spef eco eco/$corners.spef eco2 eco2/$corners.spef \
+set databases {cts cts/6_cts.odb route route/7_route.odb eco eco/8_eco.odb eco2 eco2/8_eco.odb eco3 eco3/8_eco.odb final final/final.odb}
+set spefs     [list cts {} route route/$corners.spef eco eco/$corners.spef eco2 eco2/$corners.spef eco3 eco3/$corners.spef \
                    final final/$corners.spef]
 
 read_db $::env(BUILD)/[dict get $databases $stage]
