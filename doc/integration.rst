@@ -296,21 +296,25 @@ chip.
 10. Open items at hand-off
 ==========================
 
-The design is not signed off. The sign-off's list of open items
-(signoff/pending) holds the misses below at hand-off, and this table is
-replaced by that list at release. Setup, output setup and hold, removal,
-slew, capacitance, fanout and port skew pass in every mode and corner, and
-DRC and LVS of the GDS with seal ring and fill are clean (run 010). Run 011, the
-flow of the current ECO without a GDS yet, also meets hold at every corner
-(+0.025 ns fast) and holds the O registers within 0.149 ns of the
-forwarded clock's gate at the slow corner.
+The design is not signed off. The table below lists the misses of the
+last full run, run 012 (the flow of commit 91825b8, built from a clean
+checkout); of them, the sign-off's list of open items (signoff/pending)
+holds only the routing row, and this table is replaced by that list at
+release. In run 012 setup, output setup and hold, removal, slew, fanout,
+port skew and the clock items (clock-pin slew 138 ps) pass in every mode
+and corner, and LVS of the GDS with seal ring and fill is clean; the DRC
+of that GDS had not reported when this was written (run 010's GDS is DRC
+clean). The flow of the current commit mends the first two rows in partial runs
+without a GDS (runs 013t and 014t: hold +0.047 ns fast, every SRAM output
+within its limit).
 
 =====================  ===================================================================  ====
 Item                   Figure and cause                                                     Run
 =====================  ===================================================================  ====
-clock-pin slew         274 ps at the typical corner against 150 ps, 41 of 5,064 pins on     011
-                       the window entries' leaf clock nets
-routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    010
+hold, fast corner      -0.005 ns on one path in the compare unit, every mode; arrivals      012
+                       moved by the last leaf moves' reroute (fixed in the flow, run 014t)
+SRAM output load       the checkpoint SRAM's B_DOUT[31] at 68.3 fF against 64 fF; repair    012
+                       leaves macro-driven nets (fixed in the flow, runs 013t and 014t)
+routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    012
                        signal routing above Metal5; no signal wire lies above Metal5
-GDS of run 011         not written; its DRC and LVS not run                                 011
 =====================  ===================================================================  ====

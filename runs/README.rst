@@ -33,4 +33,8 @@ Run   Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell 
 010   bc18da4  ECO, GDS, sign-off  +0.042  0.000   -0.025   0         0    -- (53.8% L)       010
 010b  5cfdf04  second ECO round    +0.126  0.000   -0.035   0         0    --                 010
 011   039f6f1  two ECO rounds      +0.170  0.000   +0.025   0         0    --                 010
+012t  91825b8  third ECO round     +0.160  0.000   +0.006   0         0    --                 012
+012   91825b8  make signoff, clean +0.113  0.000   -0.005   0         0    --                 012
+013t  a883fc1  third ECO round     +0.160  0.000   +0.019   0         0    --                 012
+014t  bd509d1  repair-only round   +0.104  0.000   +0.047   0         0    --                 012
 ====  =======  ==================  ======  ======  =======  ========  ===  =================  ======
