@@ -151,8 +151,8 @@ sign-off and is needed to run the tests.
 
 `NUM_CORES` sets the thread count (4 by default); placement differs between
 thread counts, so figures are compared at one count. A stage is redone when
-the content of one of its inputs changes. `make ci` took 11 min 41 s on a
-clean checkout of commit da30ea7. In run 012 (`make signoff NUM_CORES=8`
+the content of one of its inputs changes. `make ci` (through .ci/run, with
+an empty `HOME`) took 10 min 36 s on a clean checkout of commit bd509d1. In run 012 (`make signoff NUM_CORES=8`
 on a clean checkout of commit 91825b8) the flow took 3 h 37 min to the GDS:
 synthesis to the placed database 6 min, the clock trees 4 min, routing
 60 min, the two ECO rounds 60 and 54 min (most of each the detailed routing
