@@ -172,8 +172,8 @@ Every clock carries 0.33 ns of setup and 0.05 ns of hold uncertainty in
 every mode, and timing is derated by 0.95 (early) and 1.05 (late). The board
 clocks' jitter must fit within the setup uncertainty. Every input, clocks
 included, was timed with 0.5 ns edges at its pad. The ``vclk`` tree's
-insertion delay, pad to sink, is 2.659 ns at the slow and 1.482 ns at the
-fast corner (run 008). In shift mode every clock pad runs at 20 MHz.
+insertion delay, pad to sink, is 3.029 ns at the slow and 1.427 ns at the
+fast corner (check-clock, run 015). In shift mode every clock pad runs at 20 MHz.
 
 6. Interfaces at the board
 ==========================
@@ -221,7 +221,7 @@ no lockup latches, on functional pads. ``test_mode`` is held at 1 for the
 whole test, and ``host_rx_valid`` is the scan enable: 1 shifts, 0 captures.
 Both resets are held high while shifting. Clock gates take the scan enable
 on their test pin, so they are open during shift. The chains and their pads
-are listed below, with the lengths of the final netlist of run 008.
+are listed below, with the lengths of the final netlist of run 015.
 
 =====  ============  ===========  ==========================  ==========================
 Chain  Clock pad     Flip-flops   Scan in, pad                Scan out, pad
@@ -244,7 +244,7 @@ together, as the ``shift`` constraints time it, so a full load of the
 longest chain takes 559 cycles (27.95 us). A scan-in bit is taken on the
 rising edge of its chain's clock, and the scan outputs change after it.
 Every chain shifted correctly in the simulation of the final netlist (runs
-007 and 008). Shift is the only test-mode timing mode in sign-off. Capture
+007, 008 and 015). Shift is the only test-mode timing mode in sign-off. Capture
 with ``test_mode`` at 1 has no constraints of its own, and the project
 delivers no test patterns.
 
@@ -276,7 +276,7 @@ run also raises error ``BIST_FAIL`` (code 11), which sets ``stat_err`` until
 CONTROL.CLEAR or the next START. While BIST runs, the pins show the idle
 vector, ``stat_run`` stays low, and START, CALIBRATE, LOAD and READ_LOG are
 refused. BIST passed on all eight macros in the gate-level simulation of the
-final netlist (runs 007 and 008). Timing mode ``mbist`` covers the macros'
+final netlist (runs 007, 008 and 015). Timing mode ``mbist`` covers the macros'
 BIST ports at 90 MHz.
 
 9. North-east notch
@@ -288,7 +288,7 @@ kept empty for the next revision's time-interval measurement circuit. It
 holds no cell, wire or strap, and the row below it is left empty too. The
 layout database carries a routing obstruction over it on every routing
 layer, and the floorplan check confirmed no cell, wire or strap inside it
-(run 007). The pad sites facing it (pads 79 to 82) carry only an
+(runs 007 and 015). The pad sites facing it (pads 79 to 82) carry only an
 ``IOVDD``/``IOVSS`` pair on each of the east and north sides. In the
 abstract the notch lies under the die's obstructions like the rest of the
 chip.

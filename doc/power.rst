@@ -16,8 +16,14 @@ stripes over the SRAMs and Metal1 rails (Zydeco-PSQ specification, section
 gives the power of the peak-load workload by group, the static drop of each
 core rail, the current density of the core grid at 1.25 times the workload,
 and the routed width and spacing of the ``vclk`` trunk. Every figure names
-the run that produced it. Runs 007 and 008 are described in the run records;
-run 008 is the routed ECO database, which the hand-off views come from.
+the run that produced it. Run 015 is ``make signoff`` from a clean checkout
+of commit b5b4a0d, the release run, whose final database the hand-off views
+come from; it is described in its run record. The figures of the earlier
+runs 007 and 008 are in their records. The power and drop tables come from
+sign-off's ``power`` and ``ir`` checks run on run 015's final database into
+a folder of their own (``run015p``), beside its full sign-off, which gave
+the same drop (0.17% on ``VDD``, 0.22% on ``VSS``); the current density and
+trunk tables from the own checks on that database.
 
 The figures are estimates. Power is computed at the typical corner alone,
 and the SRAMs' share comes from the typical view of their Liberty, whose
@@ -36,26 +42,26 @@ takes the switching activity of the whole run (113.0 us) in mode ``func`` at
 the typical corner (1.20 V, 25 C), with the extracted parasitics of the
 final database. The activity comes from a simulation
 without cell delays, so glitch power is left out. The pattern runs for about
-55% of that time (``stat_run`` high in run 008), and the power is the
-average over the whole run.
+55% of that time (``stat_run`` high in run 008, the same bench run), and
+the power is the average over the whole run.
 
 The power by group is listed below, in mW and as a share of the total. In
-run 008 the 49 output pads take 76.72 mW of the pads' share (70.15 mW on
+run 015, as in run 008, the 49 output pads take 76.72 mW of the pads' share (70.15 mW on
 ``vec_out``), 58.49 mW of it the switching of their board loads.
 
-=========  =============  =============
-Group, mW  Run 007        Run 008
-=========  =============  =============
-clock      16.04 (13.2%)  17.68 (14.3%)
-registers  9.38 (7.7%)    9.37 (7.6%)
-logic      2.71 (2.2%)    2.78 (2.3%)
-SRAM       16.99 (13.9%)  16.99 (13.7%)
-pads       76.80 (63.0%)  76.80 (62.1%)
-total      121.91         123.63
-internal   55.10          56.47
-switching  66.79          67.14
-leakage    0.02           0.02
-=========  =============  =============
+=========  =============
+Group, mW  Run 015
+=========  =============
+clock      18.86 (15.0%)
+registers  9.22 (7.4%)
+logic      3.52 (2.8%)
+SRAM       16.99 (13.6%)
+pads       76.79 (61.2%)
+total      125.38
+internal   58.19
+switching  67.16
+leakage    0.02
+=========  =============
 
 3. Static drop
 ==============
@@ -69,16 +75,15 @@ current, so the drop at 1.25 times the workload is the analysed drop scaled
 by 1.25; no separate run was made at that load. The worst drop of each rail
 is listed below.
 
-====  =================  ================  =================  ================
-Rail  Run 007, workload  Run 007, x1.25    Run 008, workload  Run 008, x1.25
-====  =================  ================  =================  ================
-VDD   2.32 mV (0.194%)   2.90 mV (0.242%)  2.37 mV (0.198%)   2.96 mV (0.247%)
-VSS   2.70 mV (0.225%)   3.38 mV (0.281%)  2.71 mV (0.226%)   3.39 mV (0.283%)
-====  =================  ================  =================  ================
+====  =================  ================
+Rail  Run 015, workload  Run 015, x1.25
+====  =================  ================
+VDD   2.04 mV (0.170%)   2.55 mV (0.213%)
+VSS   2.60 mV (0.217%)   3.25 mV (0.271%)
+====  =================  ================
 
-The worst points of run 008 are two leaf clock buffers in the east region
-(``clkbuf_leaf_139`` on ``VDD`` and ``clkbuf_leaf_138`` on ``VSS``), near
-(2350, 1298) um.
+The worst drop is 0.21% on ``VDD`` and 0.27% on ``VSS`` at 1.25 times the
+workload, within the 2%.
 
 4. Current density
 ==================
@@ -94,26 +99,27 @@ the vias that the solver merges into one node together. The worst item of
 each metal layer, the pad connections and each via layer, over ``VDD`` and
 ``VSS``, is listed below, in mA per um of width or mA per cut.
 
-================  ===============  ===============  =============  ==================================================
-Item              Run 007          Run 008          Half limit     Worst place, Run 008
-================  ===============  ===============  =============  ==================================================
-Metal1 straps     0.430 VSS (86%)  0.431 VSS (86%)  0.500 mA/um    (2642.84 1300.32)-(2643.10 1300.32), 0.44 um wide
-Metal3 straps     0.000 VDD (0%)   0.000 VDD (0%)   1.000 mA/um    (2931.00 1620.00)-(2931.00 1648.00), 18.00 um wide
-Metal4 straps     0.000 VDD (0%)   0.000 VDD (0%)   1.000 mA/um    (2952.10 1620.00)-(2952.10 1648.00), 15.80 um wide
-Metal5 straps     0.128 VDD (13%)  0.133 VDD (13%)  1.000 mA/um    (2900.36 1115.10)-(2902.59 1115.10), 0.62 um wide
-TopMetal1 straps  0.340 VSS (5%)   0.351 VSS (5%)   7.500 mA/um    (2052.18 367.44)-(2052.18 389.34), 6.00 um wide
-TopMetal2 straps  0.288 VSS (4%)   0.296 VSS (4%)   8.000 mA/um    (2805.08 1220.94)-(2815.08 1220.94), 12.00 um wide
-Via1 vias         0.0182 VSS (9%)  0.0178 VSS (9%)  0.2000 mA/cut  (2354.58 1300.32), 14 cuts
-Via2 vias         0.0182 VSS (9%)  0.0178 VSS (9%)  0.2000 mA/cut  (2354.58 1300.32), 14 cuts
-Via3 vias         0.0182 VSS (9%)  0.0178 VSS (9%)  0.2000 mA/cut  (2354.58 1300.32), 14 cuts
-Via4 vias         0.0182 VSS (9%)  0.0178 VSS (9%)  0.2000 mA/cut  (2354.58 1300.32), 14 cuts
-TopVia1 vias      0.0503 VDD (7%)  0.0515 VDD (7%)  0.7000 mA/cut  (2770.38 1335.62), 6 cuts
-TopVia2 vias      0.0955 VSS (2%)  0.0982 VSS (2%)  5.0000 mA/cut  (2808.18 1220.94), 9 cuts
-pad connections   0.253 VSS (3%)   0.261 VSS (3%)   7.500 mA/um    (2930.50 1240.00)-(2930.50 1247.50), 18.00 um wide
-================  ===============  ===============  =============  ==================================================
+================  ===============  =============  ==================================================
+Item              Run 015          Half limit     Worst place, Run 015
+================  ===============  =============  ==================================================
+Metal1 straps     0.291 VSS (58%)  0.500 mA/um    (2567.48 1300.32)-(2567.74 1300.32), 0.44 um wide
+Metal3 straps     0.000 VDD (0%)   1.000 mA/um    (2931.00 1620.00)-(2931.00 1648.00), 18.00 um wide
+Metal4 straps     0.000 VDD (0%)   1.000 mA/um    (2952.10 1620.00)-(2952.10 1648.00), 15.80 um wide
+Metal5 straps     0.085 VDD (8%)   1.000 mA/um    (2770.80 1335.62)-(2775.36 1334.42), 3.00 um wide
+TopMetal1 straps  0.592 VSS (8%)   7.500 mA/um    (2028.44 318.00)-(2028.44 342.72), 12.12 um wide
+TopMetal2 straps  0.772 VDD (10%)  8.000 mA/um    (2951.00 1133.00)-(2951.00 1145.50), 15.00 um wide
+Via1 vias         0.0100 VSS (5%)  0.2000 mA/cut  (2430.18 1300.32), 14 cuts
+Via2 vias         0.0100 VSS (5%)  0.2000 mA/cut  (2430.18 1300.32), 14 cuts
+Via3 vias         0.0100 VSS (5%)  0.2000 mA/cut  (2430.18 1300.32), 14 cuts
+Via4 vias         0.0100 VSS (5%)  0.2000 mA/cut  (2430.18 1300.32), 14 cuts
+TopVia1 vias      0.0256 VDD (4%)  0.7000 mA/cut  (2770.38 1335.62), 18 cuts
+TopVia2 vias      0.1956 VSS (4%)  5.0000 mA/cut  (2930.50 1232.94), 42 cuts
+pad connections   0.772 VDD (10%)  8.000 mA/um    (2951.00 1133.00)-(2951.00 1145.50), 15.00 um wide
+================  ===============  =============  ==================================================
 
-Every item is within its limit in both runs (31 of 31 items passed). The
-worst is a ``VSS`` Metal1 rail in the east region, at 86% of half the limit.
+Every item is within its limit (31 of 31 items passed). The worst is a
+``VSS`` Metal1 rail in the east region, at 58% of half the limit (86% in
+runs 007 and 008).
 Metal2 has no item, since the rails reach Metal5 through via stacks, and the
 Metal3 and Metal4 items lie in the pad ring outside the core and carry
 almost no current in the solution.
@@ -125,7 +131,7 @@ the drop analysis does not solve them.
 
 The ``vclk`` trunk, from the pad to the last branch above the leaf buffers
 and clock gates, routes with the non-default rule ``clock_trunk``. Its width
-and spacing on each layer of the routed database of run 008 are listed
+and spacing on each layer of the routed database of run 015 are listed
 below, against the layer's minimum.
 
 ===========  =========  ================  =============  ==================  ===============
@@ -149,8 +155,7 @@ tapers and are counted apart. Its results are listed below.
 =======  ==========  ============  ===============  ====================  ==================
 Run      Trunk nets  Without rule  Narrow segments  Pin tapers            Verdict
 =======  ==========  ============  ===============  ====================  ==================
-Run 007  326         0             0 of 4130        1029, up to 3.450 um  5 passed, 0 failed
-Run 008  488         0             0 of 5383        1409, up to 3.450 um  5 passed, 0 failed
+Run 015  490         0             0 of 5318        1310, up to 3.460 um  5 passed, 0 failed
 =======  ==========  ============  ===============  ====================  ==================
 
 6. Figures of a new run
@@ -158,14 +163,16 @@ Run 008  488         0             0 of 5383        1409, up to 3.450 um  5 pass
 
 The tables of sections 2 to 5 are written by ``scripts/power_figures.tcl``
 from a sign-off run's folder and the folder of the own checks on its
-database (``check-current`` and ``check-trunk``). The command below writes
-them for runs 007 and 008 into ``build/own/power_figures.rst``; the trunk
-rule table is taken from the last run given.
+database (``check-current`` and ``check-trunk``), each folder named
+``runNNN``. The command below wrote them for run 015 into
+``build/own_early/power_figures.rst``; with several runs given, each run
+gets a column, and the trunk rule table is taken from the last run given.
 
 ::
 
-    make power-figures \
-        POWER_RUNS="build/signoff/run007:build/own/run007 build/signoff/run008:build/own/run008"
+    make power-figures OWN=build/own_early \
+        POWER_RUNS="build/signoff/run015:build/own/run015" \
+        POWER_FILE=build/own_early/power_figures.rst
 
 The script stops on a missing or unreadable input, on power groups that do
 not add up to the total, and on a log without its verdict line.
