@@ -296,25 +296,19 @@ chip.
 10. Open items at hand-off
 ==========================
 
-The design is not signed off. The table below lists the misses of the
-last full run, run 012 (the flow of commit 91825b8, built from a clean
-checkout); of them, the sign-off's list of open items (signoff/pending)
-holds only the routing row, and this table is replaced by that list at
-release. In run 012 setup, output setup and hold, removal, slew, fanout,
-port skew and the clock items (clock-pin slew 138 ps) pass in every mode
-and corner, and LVS of the GDS with seal ring and fill is clean; the DRC
-of that GDS had not reported when this was written (run 010's GDS is DRC
-clean). The flow of the current commit mends the first two rows in partial runs
-without a GDS (runs 013t and 014t: hold +0.047 ns fast, every SRAM output
-within its limit).
+The design is not signed off in the sense of the sign-off command, whose
+only signed-off verdict is SIGNOFF PASS. Run 015, ``make signoff`` from a
+clean checkout of commit b5b4a0d (release 1.0), ended SIGNOFF OPEN: every
+check passed but the one item on its list of open items (signoff/pending),
+listed below. Setup, hold, output setup and hold, removal, slew,
+capacitance, fanout, port skew and the clock items pass in every mode and
+corner, and the GDS with seal ring and fill has no DRC marker and is LVS
+clean.
 
 =====================  ===================================================================  ====
 Item                   Figure and cause                                                     Run
 =====================  ===================================================================  ====
-hold, fast corner      -0.005 ns on one path in the compare unit, every mode; arrivals      012
-                       moved by the last leaf moves' reroute (fixed in the flow, run 014t)
-SRAM output load       the checkpoint SRAM's B_DOUT[31] at 68.3 fF against 64 fF; repair    012
-                       leaves macro-driven nets (fixed in the flow, runs 013t and 014t)
-routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    012
+routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    015
                        signal routing above Metal5; no signal wire lies above Metal5
+                       (floorplan check)
 =====================  ===================================================================  ====

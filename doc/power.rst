@@ -20,10 +20,11 @@ the run that produced it. Run 015 is ``make signoff`` from a clean checkout
 of commit b5b4a0d, the release run, whose final database the hand-off views
 come from; it is described in its run record. The figures of the earlier
 runs 007 and 008 are in their records. The power and drop tables come from
-sign-off's ``power`` and ``ir`` checks run on run 015's final database into
-a folder of their own (``run015p``), beside its full sign-off, which gave
-the same drop (0.17% on ``VDD``, 0.22% on ``VSS``); the current density and
-trunk tables from the own checks on that database.
+run 015's sign-off, the current density and trunk tables from the own
+checks on its final database. The tables were first written from a run of
+sign-off's ``power`` and ``ir`` checks alone on the same database
+(``run015p``), before the full sign-off ended; written again from the full
+sign-off, they are the same.
 
 The figures are estimates. Power is computed at the typical corner alone,
 and the SRAMs' share comes from the typical view of their Liberty, whose
@@ -164,8 +165,8 @@ Run 015  490         0             0 of 5318        1310, up to 3.460 um  5 pass
 The tables of sections 2 to 5 are written by ``scripts/power_figures.tcl``
 from a sign-off run's folder and the folder of the own checks on its
 database (``check-current`` and ``check-trunk``), each folder named
-``runNNN``. The command below wrote them for run 015 into
-``build/own_early/power_figures.rst``; with several runs given, each run
+``runNNN`` (a link to the folder serves). The command below wrote them for
+run 015 into ``build/own_early/power_figures.rst``; with several runs given, each run
 gets a column, and the trunk rule table is taken from the last run given.
 
 ::
