@@ -79,7 +79,7 @@ The final stage's report (``reports/final_slow.rpt``, ``final_fast.rpt``)::
 SIGNOFF OPEN::
 
     N/A   frozen, rebuilt, levels, faults   (nothing listed to judge)
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock found beside the clone, nothing compared)
     PASS  design, size, structure, bench, equiv, placement, antenna,
           coverage, parasitics, electrical (28 of 28), crossings, grid,
           exceptions, slack (60 of 60), constrained, clocks (33 of 33),
