@@ -156,9 +156,9 @@ route.
 
 Command, at commit 91825b8::
 
-    git clone /work/main clean012 && cd clean012
-    ln -s /var/cache/zydeco/clean012_build build
-    env -i PATH=$PATH HOME=/root make signoff NUM_CORES=8
+    git clone REPOSITORY clean012 && cd clean012
+    ln -s BUILD_FOLDER build
+    env -i PATH=$PATH HOME=$HOME make signoff NUM_CORES=8
 
 The flow's stages, from the logs' times:
 

@@ -16,9 +16,13 @@ then one that only repairs), then ``signoff run --record`` in full, every
 own check, the pad list check and the hand-off build. It is the first run
 of the three-round flow from end to end. Command::
 
-    git clone /work/main clean015 && cd clean015
-    ln -s /var/cache/zydeco/clean015_build build
+    git clone REPOSITORY clean015 && cd clean015
+    git checkout b5b4a0d
+    ln -s BUILD_FOLDER build
     make signoff NUM_CORES=14
+
+``REPOSITORY`` is the project's repository and ``BUILD_FOLDER`` an empty
+folder outside the checkout; every other path is relative to the checkout.
 
 It was started at 10:35 on an otherwise idle machine of 15 cores. Beside
 it, on the same final database and checkout, two further runs were made
