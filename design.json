@@ -14,6 +14,7 @@
     "rtl/psq_compare.sv",
     "rtl/psq_checkpoint.sv",
     "rtl/psq_ret_sync.sv",
+    "rtl/psq_revision.sv",
     "rtl/psq_host_port.sv",
     "rtl/psq_mbist.sv",
     "rtl/zydeco_core.sv",

@@ -53,6 +53,9 @@ package psq_model_pkg;
     localparam int LOG_COUNT_MAX = 1023;
     localparam int FAIL_COUNT_MAX = (1 << 24) - 1;
 
+    // base-layer revision, then metal revision
+    localparam bit [7:0] REVISION = {4'd1, 4'd0};
+
     // ------------------------------------------------------------------------
     // Word helpers
     // ------------------------------------------------------------------------
@@ -651,6 +654,10 @@ package psq_model_pkg;
 
         function bit [31:0] match_count_expected();
             return {timeout_total[15:0], match_total[15:0]};
+        endfunction
+
+        function bit [31:0] revision_expected();
+            return {24'h0, REVISION};
         endfunction
 
     endclass

@@ -88,6 +88,7 @@ module psq_host_port #(
     localparam logic [7:0] ADDR_MATCH_COUNT  = 8'h0C;
     localparam logic [7:0] ADDR_BIST_STATUS  = 8'h0D;
     localparam logic [7:0] ADDR_CONFIG       = 8'h0E;
+    localparam logic [7:0] ADDR_REVISION     = 8'h0F;
 
     localparam logic [31:0] CHIP_ID        = 32'h5A50_5351;
     localparam logic [7:0]  RETURN_LATENCY = 8'd7;
@@ -715,6 +716,12 @@ module psq_host_port #(
     // ------------------------------------------------------------------------
     // Register read
     // ------------------------------------------------------------------------
+    logic [7:0] revision;
+
+    psq_revision u_revision (
+        .revision (revision)
+    );
+
     always_comb begin
         read_value = 32'h0;
         case (head_register)
@@ -735,6 +742,7 @@ module psq_host_port #(
             ADDR_MATCH_COUNT:  read_value = match_count;
             ADDR_BIST_STATUS:  read_value = {22'h0, bist_busy, bist_done, bist_fail};
             ADDR_CONFIG:       read_value = {16'h0, RETURN_LATENCY, WINDOW_SIZE};
+            ADDR_REVISION:     read_value = {24'h0, revision};
             default: begin
                 if (head_register[7:4] == 4'h1 && head_register[3:0] < 4'd12) begin
                     read_value = {8'h0, fail_count[head_register[3:0]]};
