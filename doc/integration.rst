@@ -20,7 +20,7 @@ their numbers and bond-pad centres are listed in the Zydeco-PSQ pad list.
 Power, static drop and current density are reported in the Zydeco-PSQ power
 report.
 
-The design is not signed off. Section 10 lists what is open.
+The design is not signed off. Section 11 lists what is open.
 
 2. Hand-off views
 =================
@@ -293,7 +293,34 @@ layer, and the floorplan check confirmed no cell, wire or strap inside it
 abstract the notch lies under the die's obstructions like the rest of the
 chip.
 
-10. Open items at hand-off
+10. Metal revision
+==================
+
+Register REVISION (8'h0F) reads the base-layer revision in bits 7:4 and the
+metal revision in bits 3:0 (Zydeco-PSQ interface, section 3.3). Release 1.1
+reads 8'h10. Each bit i (0 to 7) is set by two kit tie cells near the host
+port and one net, named as below in the synthesized netlist.
+
+===============  ==============================================================
+Object           Name
+===============  ==============================================================
+driving cell     ``u_core.u_host_port.u_revision.g_bit[i].g_cell.u_value``
+alternate cell   ``u_core.u_host_port.u_revision.g_bit[i].g_cell.u_alternate``
+bit net          ``u_core.u_host_port.revision[i]``
+===============  ==============================================================
+
+In release 1.1 the driving cell of bit 4 is ``sg13g2_tiehi`` (pin ``L_HI``)
+and its alternate ``sg13g2_tielo`` (pin ``L_LO``). Every other bit has them
+the other way round. The alternate cell's output is unconnected. To invert
+bit i, the bit net is cut from the output pin of ``u_value`` and joined to
+the output pin of ``u_alternate``, in metal and vias alone, and ``u_value``
+is left unloaded. Metal revision 1 (8'h11), for example, moves the net of
+bit 0 from the ``sg13g2_tielo`` to the ``sg13g2_tiehi`` of ``g_bit[0]``. Both
+cells of every bit must carry dont_touch through every layout step, so that
+none removes or resizes them. A new base-layer build sets the parameters
+``BASE_REVISION`` and ``METAL_REVISION`` of ``psq_revision`` instead.
+
+11. Open items at hand-off
 ==========================
 
 The design is not signed off in the sense of the sign-off command, whose

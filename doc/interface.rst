@@ -102,8 +102,9 @@ Status  Name        Meaning
 Registers are 32 bits wide at 8-bit addresses, read and written by READ_REG
 and WRITE_REG. Unused bits read 0 and ignore writes. A read of an unlisted
 address returns 0 with status OK, and a write to it or to a read-only
-register is ignored with status OK. All registers reset with ``rst_n`` only.
-The registers are listed below.
+register is ignored with status OK. All registers reset with ``rst_n`` only,
+except REVISION, which is fixed (section 3.3). The registers are listed
+below.
 
 =======  ===============  ====  ==========  ================================
 Address  Name             Type  Reset       Content
@@ -130,6 +131,9 @@ Address  Name             Type  Reset       Content
 8'h0E    CONFIG           RO    (build)     bits 7:0 WINDOW_ENTRIES, bits
                                             15:8 the larger return latency
                                             L (7)
+8'h0F    REVISION         RO    10          bits 7:4 base-layer revision,
+                                            bits 3:0 metal revision
+                                            (section 3.3)
 8'h10+i  FAIL_COUNT_i     RO    0           bits 23:0, fails of channel i,
                                             i = 0 to 11
 =======  ===============  ====  ==========  ================================
@@ -181,6 +185,30 @@ Bit  Name            Set while
 ===  ==============  ========================================================
 
 ``stat_run`` is RUNNING or WINDOW_BUSY.
+
+3.3 REVISION
+------------
+
+REVISION identifies the masks from which the chip was made. Its fields are
+listed below.
+
+=====  ===============  ===================================================
+Bits   Field            Content
+=====  ===============  ===================================================
+31:8   zero             reads 0
+7:4    BASE_REVISION    revision of the base layers, 1 in release 1.1
+3:0    METAL_REVISION   revision of the metal and via layers, 0 in
+                        release 1.1
+=====  ===============  ===================================================
+
+In release 1.1 a READ_REG of 8'h0F therefore reads 32'h00000010 and is
+answered ``0 00000010``. Each bit is set by a tie cell in the layout and is
+held in no flip-flop, so the value is the same before, during and after
+either reset. A WRITE_REG to 8'h0F is ignored and answered OK, as for every
+read-only register, and the value read afterwards is unchanged. The value
+changes only with a new mask set. A metal revision changes METAL_REVISION
+with the metal and via masks alone, and BASE_REVISION changes only with new
+base layers.
 
 4. Requests that meet
 =====================

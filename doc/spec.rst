@@ -441,6 +441,24 @@ pushes responses into a response FIFO back to ``hclk``. The first word of
 every packet carries a mark in both FIFOs. After either reset, each side
 discards words up to the next mark.
 
+7.3 Revision field
+------------------
+
+Register REVISION (8'h0F) returns the revision of the masks, with the
+base-layer revision in bits 7:4 and the metal revision in bits 3:0. Its
+value and access are given in the interface document (Zydeco-PSQ interface,
+section 3.3).
+
+The eight bits come from module ``psq_revision`` inside the host port and
+feed the register read multiplexer directly, with no flip-flop. Each bit is
+driven by one kit tie cell (``sg13g2_tiehi`` for a 1, ``sg13g2_tielo`` for a
+0), and a tie cell of the other value stands beside it with its output
+unconnected. A bit is changed by moving its net from the output of the one
+cell to the output of the other, which takes metal and vias only. Both cells
+of every bit must be kept through synthesis and every layout step, and they
+are placed near the host port. Parameters ``BASE_REVISION`` and
+``METAL_REVISION`` set the value that a new base-layer build starts from.
+
 8. Memory BIST
 ==============
 
