@@ -428,17 +428,34 @@ check-current:
 	CURRENT_DIR=$(CURRENT_DIR) CURRENT_ODB=$(CURRENT_ODB) TECH_LEF=$(TECH_LEF) \
 	    $(OPENROAD) scripts/check_current.tcl 2>&1 | tee $(CURRENT_WORK)/check_current.log
 
+# The pad connections and pad ring buses take each pad's current from a
+# sign-off run's power check, on the database that the run analysed.
+IO_CURRENT_DIR  ?= build/signoff/zydeco_psq
+IO_CURRENT_ODB  ?= $(IO_CURRENT_DIR)/layout/final.odb
+IO_LIBERTY      ?= $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+IO_CURRENT_WORK ?= $(OWN)/io_current
+
+.PHONY: check-io-current
+
+check-io-current:
+	mkdir -p $(IO_CURRENT_WORK)
+	test -f $(IO_CURRENT_ODB)
+	IO_CURRENT_DIR=$(IO_CURRENT_DIR) IO_CURRENT_ODB=$(IO_CURRENT_ODB) TECH_LEF=$(TECH_LEF) IO_LIBERTY=$(IO_LIBERTY) \
+	    $(OPENROAD) scripts/check_io_current.tcl 2>&1 | tee $(IO_CURRENT_WORK)/check_io_current.log
+
 # ------------------------------------------------------------------------------
 # Failing cases of the own checks
 # ------------------------------------------------------------------------------
 # Each check must fail on its bad input, for the fault that the input plants:
 # a scan chain with two swapped scan inputs, a register left without reset,
 # a clock without a tree and a sink hung on the pad, a trunk net without its
-# rule, and a grid segment over its current limit.
+# rule, a grid segment over its current limit, and a pad ring segment over
+# its current limit.
 CASE_WORK        ?= $(OWN)/cases
 CLOCK_CASE_BASE  ?= $(CLOCK_ODB)
 TRUNK_CASE_BASE  ?= $(TRUNK_ODB)
 CURRENT_CASE_ODB ?= $(BUILD)/place/5_place.odb
+IO_CURRENT_CASE_ODB ?= $(BUILD)/place/5_place.odb
 
 check-own-cases:
 	mkdir -p $(CASE_WORK)
@@ -470,6 +487,10 @@ check-own-cases:
 	! $(MAKE) --no-print-directory check-current CURRENT_DIR=tests/cases/current_over_limit \
 	    CURRENT_ODB=$(CURRENT_CASE_ODB) CURRENT_WORK=$(CASE_WORK)/current > $(CASE_WORK)/check_current.log 2>&1
 	grep "^FAIL  VDD TopMetal1 straps" $(CASE_WORK)/check_current.log
+
+	! $(MAKE) --no-print-directory check-io-current IO_CURRENT_DIR=tests/cases/io_current_over_limit \
+	    IO_CURRENT_ODB=$(IO_CURRENT_CASE_ODB) IO_CURRENT_WORK=$(CASE_WORK)/io_current > $(CASE_WORK)/check_io_current.log 2>&1
+	grep "^FAIL  IOVSS ring u_pad_iovss_south_0 to u_pad_iovss_south_1 " $(CASE_WORK)/check_io_current.log
 	@echo "every own check fails on its bad input"
 
 # ==============================================================================
@@ -490,7 +511,7 @@ signoff: $(BUILD)/final/final.gds
 	$(SIGNOFF) --record --out build/signoff/zydeco_psq 2>&1 | tee $(OWN)/signoff.log || status=1; \
 	: > $(OWN_SUMMARY); \
 	for check in "check-floorplan CHECK_ODB=$(FINAL_ODB)" "sim-scan SCAN_ODB=$(FINAL_ODB)" \
-	             sim-four-state "check-clock CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(BUILD)/final" check-trunk check-current \
+	             sim-four-state "check-clock CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(BUILD)/final" check-trunk check-current check-io-current \
 	             check-pinout check-own-cases check-pinout-case handoff; do \
 	    name=$${check%% *}; \
 	    if $(MAKE) --no-print-directory $$check > $(OWN)/$$name.log 2>&1; then \
