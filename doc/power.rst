@@ -14,8 +14,8 @@ TopMetal1/TopMetal2 core ring, a TopMetal mesh over the L-shaped core, Metal5
 stripes over the SRAMs and Metal1 rails (Zydeco-PSQ specification, section
 11). The pad drivers draw from seven ``IOVDD``/``IOVSS`` pairs. This report
 gives the power of the peak-load workload by group, the static drop of each
-core rail, the current density of the core grid at 1.25 times the workload,
-and the routed width and spacing of the ``vclk`` trunk. Every figure names
+core rail, the current density of the core grid and of the pad ring at 1.25
+times the workload, and the routed width and spacing of the ``vclk`` trunk. Every figure names
 the run that produced it. Run 015 is ``make signoff`` from a clean checkout
 of commit b5b4a0d, the release run, whose final database the hand-off views
 come from; it is described in its run record. The figures of the earlier
@@ -124,8 +124,89 @@ runs 007 and 008).
 Metal2 has no item, since the rails reach Metal5 through via stacks, and the
 Metal3 and Metal4 items lie in the pad ring outside the core and carry
 almost no current in the solution.
-The ``IOVDD``/``IOVSS`` straps and pad connections are not checked, since
-the drop analysis does not solve them.
+The drop analysis solves neither ``IOVDD``/``IOVSS`` nor the pads' own
+current, so the pad ring and the I/O supply pads are checked apart, as
+section 4.1 describes.
+
+4.1 Pad ring and I/O supply pads
+--------------------------------
+
+The signal pads draw from the ``IOVDD``/``IOVSS`` buses of the pad ring,
+which the seven I/O supply pad pairs feed, and from its ``VDD``/``VSS``
+buses, which the six core supply pads feed. Each bus is a set of bars on
+Metal3 to TopMetal1, and on TopMetal2 for the I/O buses, that runs through
+every pad, filler and corner cell of the abutted ring. The pad check
+(``make check-io-current``) takes each signal pad's power from sign-off's
+``power`` check, whose pad rows must add up to the report's pad power, and
+scales it by 1.25. It takes the bar and pin widths from the pad cells' LEF
+as placed in the database, and the limit of each metal as above.
+
+A pad's current is its power over the supply voltage of the power corner,
+the typical corner of the kit's I/O Liberty (1.2 V core, 3.3 V I/O, 25 C).
+That Liberty charges a pad's internal power partly to ``iovdd`` and partly
+to ``vdd``, and the power report gives only the sum, so each side is charged
+with all of it. The I/O pair carries the pad's whole power at 3.3 V. The
+core pair carries the whole power at 1.2 V, less the switching of an output
+pad's ``pad`` pin, which drives the board load from ``iovdd``.
+
+The currents are bounded as follows.
+
+============================  ==================================================
+Item                          Current and width
+============================  ==================================================
+Ring segment                  The ring is cut at every supply pad of the net.
+                              Each segment carries the whole current of the
+                              signal pads between its two supply pads, as if it
+                              all came from one end, which bounds any split
+                              between the ends.
+Width of a segment            Checked in every cell along the segment, each
+                              layer alone: the whole current over the merged
+                              width of that layer's bars through the cell.
+I/O supply pad connection     The current of both segments beside the pad, over
+                              the overlap of its pin with its bond pad (70 um
+                              on each of Metal2 to TopMetal2), each layer alone.
+============================  ==================================================
+
+An ``sg13g2_IOPadIOVdd`` cell cuts the two wide TopMetal2 bars of ``IOVSS``,
+so only the 5 um bar counts there, and it sets the worst ``IOVSS`` width.
+The check leaves out the following:
+
+- the corner cells, whose LEF shows only the ends of their bars
+- the cells' own vias, and the metal between a supply pad's pin and its
+  bars, which the LEF covers with an obstruction
+- the connections of the core supply pads, which also carry the core's
+  current
+- core current that may run along the ring's ``VDD``/``VSS`` buses between
+  core supply pads, since every supply pad is taken as an ideal source at
+  one potential
+- bond wires and the package
+- transients, since the limit is a DC one
+
+The worst item of each bus and of each kind of pad connection is listed
+below, at 1.25 times run 015's power. That power is the average of the whole
+workload run, in which the pattern runs for about 55% of the time (section
+2), so these figures stand until the release run's power check, which takes
+only the window in which the pattern runs, replaces them.
+
+==============  =========================  ===========  ==================================================
+Item            Run 015, whole run x1.25   Half limit   Worst place, Run 015
+==============  =========================  ===========  ==================================================
+IOVDD ring      9.30 mA, 0.182 (18%)       1.000 mA/um  ``iovdd_south_0`` to ``iovdd_south_1``, Metal3 51.00 um
+IOVSS ring      9.30 mA, 1.860 (23%)       8.000 mA/um  ``iovss_south_0`` to ``iovss_south_1``, TopMetal2 5.00 um in ``iovdd_south_1``
+VDD ring        7.24 mA, 0.458 (46%)       1.000 mA/um  ``vdd_west_0`` to ``vdd_south_0``, Metal4 15.80 um
+VSS ring        7.24 mA, 0.458 (46%)       1.000 mA/um  ``vss_west_0`` to ``vss_south_0``, Metal4 15.80 um
+IOVDD pads      15.72 mA, 0.225 (22%)      1.000 mA/um  ``iovdd_south_0``, Metal2 70.00 um
+IOVSS pads      15.72 mA, 0.225 (22%)      1.000 mA/um  ``iovss_south_0``, Metal2 70.00 um
+==============  =========================  ===========  ==================================================
+
+Every item is within its limit (49 of 49 items passed, 26 segments and 14
+pad connections among them). The worst is the ``VDD``/``VSS`` segment
+around the south-west corner, at 46% of half the limit, which holds
+``vec_clk_out`` and 13 ``vec_out`` pads with their whole internal power
+charged to the core side. The pads are named by their instance without the
+``u_pad_`` prefix. The table is taken from the check's log
+(``io_current/check_io_current.log`` in the own checks' folder), since
+``scripts/power_figures.tcl`` does not write it.
 
 5. Vector clock trunk
 =====================
