@@ -30,6 +30,7 @@ module zydeco_tb;
     localparam bit [7:0] REG_MATCH_COUNT  = 8'h0C;
     localparam bit [7:0] REG_BIST_STATUS  = 8'h0D;
     localparam bit [7:0] REG_CONFIG       = 8'h0E;
+    localparam bit [7:0] REG_REVISION     = 8'h0F;
     localparam bit [7:0] REG_FAIL_COUNT   = 8'h10;
 
     localparam bit [31:0] CONTROL_START     = 32'h1;
@@ -884,6 +885,7 @@ module zydeco_tb;
                 REG_MATCH_COUNT:  return "MATCH_COUNT";
                 REG_BIST_STATUS:  return "BIST_STATUS";
                 REG_CONFIG:       return "CONFIG";
+                REG_REVISION:     return "REVISION";
                 default: begin
                     if ((address >= REG_FAIL_COUNT) && (address < REG_FAIL_COUNT + 12)) begin
                         return $sformatf("FAIL_COUNT_%0d", address - REG_FAIL_COUNT);
@@ -1179,6 +1181,7 @@ module zydeco_tb;
                   $sformatf("CONFIG: WINDOW_ENTRIES %0d, larger L %0d", window_entries, larger_latency));
             throttled = (round_trip - 7) > window_entries;
             reg_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "power-on");
+            reg_check(REG_REVISION, model.revision_expected(), 32'hFFFF_FFFF, "power-on");
         endtask
 
         // --------------------------------------------------------------------
@@ -2089,12 +2092,14 @@ module zydeco_tb;
             packet_nibbles(64'h0123_4567_89AB_CDEF, 16);
             host_transact(PACKET_LOAD, "cut LOAD", got, status, data, 12);
             check(got && (status == STATUS_ERROR), $sformatf("cut LOAD answered %0d (ERROR)", status));
-            reg_check(8'h0F, 0, 32'hFFFF_FFFF, "unlisted register");
+            reg_check(8'h8F, 0, 32'hFFFF_FFFF, "unlisted register");
             reg_check(8'h1C, 0, 32'hFFFF_FFFF, "unlisted register");
             reg_check(8'hFF, 0, 32'hFFFF_FFFF, "unlisted register");
             reg_write(REG_ID, 32'h1234_5678);
             reg_write(8'h20, 32'h1234_5678);
             reg_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after a write");
+            reg_write(REG_REVISION, ~model.revision_expected());
+            reg_check(REG_REVISION, model.revision_expected(), 32'hFFFF_FFFF, "REVISION after a write of its inverse");
             reg_write(REG_START_ADDR, 32'hFFFF_FFFF);
             reg_check(REG_START_ADDR, 32'h1FFF, 32'hFFFF_FFFF, "unused bits of START_ADDR");
             reg_write(REG_TIMEOUT, 32'hFFFF_FFFF);
@@ -2403,6 +2408,7 @@ module zydeco_tb;
             wait_host_cycles(100);
             check(done_length.size() == 0, "the cut LOAD got no response");
             flush_responses();
+            reg_check(REG_REVISION, model.revision_expected(), 32'hFFFF_FFFF, "after host_rst_n");
             own_banks(4'b1011);
             dump_vectors.delete();
             dump_mode = 1'b1;
@@ -2616,6 +2622,7 @@ module zydeco_tb;
             reg_check(REG_FAIL_COUNT + 8'd9, 0, 32'hFFFF_FFFF, "reset values");
             reg_check(REG_BIST_STATUS, 0, 32'hFFFF_FFFF, "reset values");
             reg_check(REG_STATUS, 32'h8, 32'hFFFF_FFFF, "reset values");
+            reg_check(REG_REVISION, model.revision_expected(), 32'hFFFF_FFFF, "reset values");
 
             // banks keep their words through rst_n
             own_banks(4'b1110);
@@ -3060,11 +3067,15 @@ module zydeco_tb;
         endtask
 
         task automatic test_workload();
-            int  first;
-            int  last;
-            real rate;
-            real figure;
-            int  loaded;
+            int     first;
+            int     last;
+            real    rate;
+            real    figure;
+            int     loaded;
+            longint load_start_ps;
+            longint load_end_ps;
+            longint peak_start_ps;
+            longint peak_end_ps;
 
             test_name = "workload";
             power_on(2000, 10);
@@ -3088,16 +3099,33 @@ module zydeco_tb;
             put(117, OP_HALT);
             put(118, OP_NEXT);
             load(10, 109);
-            for (int address = 2048; address < 2048 + 160; address++) begin
+            for (int address = 2048; address < 2048 + 256; address++) begin
                 put_raw(address, OP_NEXT, 0, 4'(address % 15), alternating_codes(address));
             end
             own_banks(4'b1110);
             reg_write(REG_TIMEOUT, 0);
             reg_write(REG_FAIL_CTRL, FAIL_CTRL_WRAP | FAIL_CTRL_LOG_MATCH);
 
+            // One LOAD packet of 256 words outlasts the pattern, so the bank
+            // load runs through the whole peak window.
             begin_pattern(10);
-            load(2048, 160);
+            load_start_ps = time_ps();
+            load(2048, 256);
+            load_end_ps = time_ps();
             wait_pattern_end("workload", 20000);
+
+            // peak window: first vector on vec_out to the end of the last one's cycle
+            peak_start_ps = edge0_ps + first_issue_cycle * period_ps;
+            peak_end_ps   = edge0_ps + (last_issue_cycle + 1) * period_ps;
+            $display("FIGURE peak_start_ns %0.3f", real'(peak_start_ps) / 1000.0);
+            $display("FIGURE peak_end_ns %0.3f", real'(peak_end_ps) / 1000.0);
+            check(last_issue_cycle - first_issue_cycle + 1 == longint'(model.issued),
+                  $sformatf("workload: %0d vectors in the %0d cycles of the peak window", model.issued,
+                            last_issue_cycle - first_issue_cycle + 1));
+            check((load_start_ps - peak_start_ps < 1000000) && (load_end_ps > peak_end_ps),
+                  $sformatf("workload: bank load from %0.3f to %0.3f ns covers the peak window, %0.3f to %0.3f ns",
+                            real'(load_start_ps) / 1000.0, real'(load_end_ps) / 1000.0, real'(peak_start_ps) / 1000.0,
+                            real'(peak_end_ps) / 1000.0));
             check(model.match_total == 12, $sformatf("workload: %0d match-loop branches", model.match_total));
             check(latency_max <= 8, $sformatf("workload: R0 to pins %0d to %0d cycles", latency_min, latency_max));
             check_pattern("workload", 1'b1);
