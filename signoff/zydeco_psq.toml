@@ -113,3 +113,13 @@ reason = "scan flip-flops and chains are added after synthesis on functional pad
 name   = ["g_vec_out*/pad", "u_pad_vec_clk_out/pad", "u_pad_stat_*/pad",
           "g_host_tx_data*/pad", "u_pad_host_tx_valid/pad"]
 reason = "the board loads of 5 and 10 pF lie above the output pad's Liberty limit of 2.1 pF, inside its delay tables, which reach 15 pF"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Activity is counted only while the peak load runs, from the workload's
+# first vector on vec_out to the end of its last, as the run prints them.
+[power]
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
