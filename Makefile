@@ -77,7 +77,7 @@ $(BUILD)/pdn/4_pdn.odb: $(BUILD)/scan/3_scan.odb $(call stamp,flow/pdn.tcl) $(FL
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/4_pdn.log
 
 $(BUILD)/place/5_1_global_place.odb: $(BUILD)/pdn/4_pdn.odb \
-        $(call stamp,flow/global_place.tcl flow/scan_stitch.tcl) $(SDC_FILES) $(FLOW_COMMON)
+        $(call stamp,flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl) $(SDC_FILES) $(FLOW_COMMON)
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/5_1_global_place.log
 

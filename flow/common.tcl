@@ -72,6 +72,23 @@ proc check_macro_placement {} {
 }
 
 # ----------------------------------------------------------------------------
+# Plain fill
+# ----------------------------------------------------------------------------
+# Plain fill leaves before diodes or ECO cells go in. Decap, which the router
+# has drawn its wires around, stays.
+proc remove_plain_fill {} {
+    global fill_cells
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "Plain fill: $removed cells removed"
+}
+
+# ----------------------------------------------------------------------------
 # Supply pins
 # ----------------------------------------------------------------------------
 proc check_supply_pins {} {

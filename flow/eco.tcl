@@ -144,7 +144,7 @@ dict for {name arrival} $estimated {
 # ----------------------------------------------------------------------------
 # Delay buffers
 # ----------------------------------------------------------------------------
-remove_fillers
+remove_plain_fill
 
 set before {}
 foreach inst [$block getInsts] {

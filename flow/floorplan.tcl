@@ -19,8 +19,30 @@ set block [ord::get_db_block]
 # Synthesis buffers are removed, since repair after placement buffers by
 # distance.
 remove_buffers
+
+# The revision field's tie cells, each bit's driver and its unused twin of
+# the other value, stay as synthesis left them, so that a bit changes in
+# metal alone. Tie fanout repair would replace the drivers and delete the
+# twins, so they are dont_touch while it runs. They become dont_touch for
+# good after global placement, once the grid has connected their supply
+# pins, which a dont_touch cell refuses.
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[string match *u_revision.* [$inst getName]]} {
+        lappend revision_ties $inst
+    }
+}
+if {[llength $revision_ties] != 16} {
+    utl::error FLW 71 "[llength $revision_ties] revision tie cells in the netlist, 16 expected"
+}
+foreach inst $revision_ties {
+    $inst setDoNotTouch 1
+}
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+foreach inst $revision_ties {
+    $inst setDoNotTouch 0
+}
 
 # ----------------------------------------------------------------------------
 # Die and L-shaped core

@@ -97,9 +97,32 @@ foreach term [[[$forward_gate findITerm GATE] getNet] getITerms] {
 
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Revision field
+# ----------------------------------------------------------------------------
+# The placer leaves each bit's driving tie beside its load in the host port
+# and the unused twin wherever it likes. The twin moves beside its driver,
+# and both, with the bit's net, become dont_touch.
+foreach inst [$block getInsts] {
+    if {[string match *u_revision.*u_alternate [$inst getName]]} {
+        set driver [$block findInst [string map {u_alternate u_value} [$inst getName]]]
+        lassign [$driver getLocation] x y
+        $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+        $inst setPlacementStatus PLACED
+        foreach term [$driver getITerms] {
+            if {[$term isOutputSignal]} {
+                [$term getNet] setDoNotTouch 1
+            }
+        }
+        $driver setDoNotTouch 1
+        $inst setDoNotTouch 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains and spare cells
 # ----------------------------------------------------------------------------
 source $::env(FLOW_DIR)/scan_stitch.tcl
 check_constrained
+source $::env(FLOW_DIR)/spares.tcl
 
 write_db $::env(BUILD)/place/5_1_global_place.odb

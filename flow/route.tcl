@@ -177,9 +177,40 @@ if {![info exists ::env(ROUTE_PINS)]} {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Fill cells
+# Decap and fill cells
 # ----------------------------------------------------------------------------
-# Plain fill only: decap cells break M1.b beside some cells.
+# Decap goes in before detailed routing, so that every later routing pass
+# draws its wires around it: decap added to a routed database broke M1.b
+# against wires drawn without it. The narrowest decap takes four sites, so
+# the smallest plain fill closes the gaps between. Decap and fill then leave
+# the reserve windows, which plain fill takes. The ECO's reroute keeps the
+# decap and refills only plain fill.
+if {![info exists ::env(ROUTE_PINS)]} {
+    filler_placement [concat $decap_cells sg13g2_fill_2 sg13g2_fill_1]
+    lassign [core_outline] core_left core_bottom
+    set dbu [$block getDbUnitsPerMicron]
+    set kept 0
+    set reserved 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $decap_cells && $master ni $fill_cells} {
+            continue
+        }
+        set box [$inst getBBox]
+        set row [expr {round(([$box yMin] / double($dbu) - $core_bottom) / $row_height)}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $core_left - $row * $decap_reserve_width}]
+        if {fmod(fmod($x, $decap_reserve_period) + $decap_reserve_period, $decap_reserve_period)
+            < $decap_reserve_width} {
+            odb::dbInst_destroy $inst
+            if {$master in $decap_cells} {
+                incr reserved
+            }
+        } elseif {$master in $decap_cells} {
+            incr kept
+        }
+    }
+    puts "Decap: $kept cells placed, $reserved left out of the reserve windows"
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
@@ -197,12 +228,12 @@ write_db $route_dir/7_2_detail_route.odb
 
 # Each round of repair reroutes the changed nets, with the trunk off its rule
 # while the diodes go in, as before global routing's repair. The diodes are
-# legalized among the other cells, so the fill cells leave first.
+# legalized among the other cells, so the plain fill leaves first.
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     foreach net $trunk {
         $net setNonDefaultRule NULL
     }
-    remove_fillers
+    remove_plain_fill
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_ratio_margin
     filler_placement $fill_cells
     check_placement -verbose

@@ -39,6 +39,13 @@ set channel_width  50.0
 set max_wire_length 400
 set repair_margin   20
 
+# Spare groups: every placeable point within spare_reach of a group's
+# centre, with sites on a coarser grid than the sample points.
+set spare_reach         200.0
+set spare_sample_pitch  20.0
+set spare_site_pitch    20.0
+set spare_clearance     15.0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -68,6 +75,14 @@ set routing_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_ratio_margin  30
 set antenna_rounds        2
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Decap fills the free sites before detailed routing, but for a window of
+# decap_reserve_width every decap_reserve_period along each row, staggered
+# from row to row, which plain fill holds for antenna diodes and ECO cells.
+# The window takes the widest buffer that an ECO places (sg13g2_buf_16).
+set decap_cells           {sg13g2_decap_8 sg13g2_decap_4}
+set decap_reserve_period  48.0
+set decap_reserve_width   12.0
 
 # ----------------------------------------------------------------------------
 # ECO
