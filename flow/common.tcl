@@ -88,6 +88,111 @@ proc remove_plain_fill {} {
     puts "Plain fill: $removed cells removed"
 }
 
+# Plain fill in every free site of every row outside the placement
+# blockages. The placer's own fill command ignores fill and decap already
+# placed and lays new fill over them, so the rows' free gaps are found here
+# from every placed instance.
+proc fill_gaps {} {
+    global fill_cells
+    set block [ord::get_db_block]
+    set widths {}
+    foreach name $fill_cells {
+        set master [[ord::get_db] findMaster $name]
+        lappend widths [list [$master getWidth] $master]
+    }
+    set masters {}
+    foreach pair [lsort -decreasing -integer -index 0 $widths] {
+        lappend masters [lindex $pair 1]
+    }
+
+    set rows {}
+    foreach row [$block getRows] {
+        dict lappend rows [[$row getBBox] yMin] $row
+    }
+    set used {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$inst isPlaced] || !([$master isCore] || [$master isBlock])} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$master isCore]} {
+            dict lappend used [$box yMin] [list [$box xMin] [$box xMax]]
+            continue
+        }
+        dict for {y row_list} $rows {
+            if {$y >= [$box yMin] && $y < [$box yMax]} {
+                dict lappend used $y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    # Placement blockages stay empty, as the placer's own fill leaves them.
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        dict for {y row_list} $rows {
+            if {$y + [[[lindex $row_list 0] getSite] getHeight] > [$box yMin] && $y < [$box yMax]} {
+                dict lappend used $y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
+    set placed 0
+    dict for {y row_list} $rows {
+        set taken [expr {[dict exists $used $y] ? [lsort -integer -index 0 [dict get $used $y]] : {}}]
+        foreach row $row_list {
+            set site [[$row getSite] getWidth]
+            set box [$row getBBox]
+            set x [$box xMin]
+            foreach span [concat $taken [list [list [$box xMax] [$box xMax]]]] {
+                lassign $span start end
+                set start [expr {min($start, [$box xMax])}]
+                while {$x < $start} {
+                    foreach master $masters {
+                        if {$x + [$master getWidth] <= $start} {
+                            break
+                        }
+                    }
+                    if {$x + [$master getWidth] > $start} {
+                        break
+                    }
+                    set inst [odb::dbInst_create $block $master PLAIN_FILL_$placed]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus PLACED
+                    incr x [$master getWidth]
+                    incr placed
+                }
+                # Back on the site grid past a macro's edge
+                set x [expr {max($x, $end)}]
+                set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+            }
+        }
+    }
+    puts "Plain fill: $placed cells placed"
+}
+
+# Every placed cell is locked while the repair places its own cells, so that
+# only those move. Returns the statuses to put back.
+proc lock_cells {} {
+    set status {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend status $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    return $status
+}
+
+proc unlock_cells {insts} {
+    foreach inst $insts {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Supply pins
 # ----------------------------------------------------------------------------

@@ -211,7 +211,7 @@ if {![info exists ::env(ROUTE_PINS)]} {
     }
     puts "Decap: $kept cells placed, $reserved left out of the reserve windows"
 }
-filler_placement $fill_cells
+fill_gaps
 check_placement -verbose
 global_connect
 check_supply_pins
@@ -228,14 +228,17 @@ write_db $route_dir/7_2_detail_route.odb
 
 # Each round of repair reroutes the changed nets, with the trunk off its rule
 # while the diodes go in, as before global routing's repair. The diodes are
-# legalized among the other cells, so the plain fill leaves first.
+# legalized in the free sites that plain fill leaves, with every other cell
+# locked.
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     foreach net $trunk {
         $net setNonDefaultRule NULL
     }
     remove_plain_fill
+    set placed [lock_cells]
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_ratio_margin
-    filler_placement $fill_cells
+    unlock_cells $placed
+    fill_gaps
     check_placement -verbose
     global_connect
     foreach net $trunk {
