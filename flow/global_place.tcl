@@ -99,22 +99,57 @@ foreach term [[[$forward_gate findITerm GATE] getNet] getITerms] {
 # ----------------------------------------------------------------------------
 # Revision field
 # ----------------------------------------------------------------------------
-# The placer leaves each bit's driving tie beside its load in the host port
-# and the unused twin wherever it likes. The twin moves beside its driver,
-# and both, with the bit's net, become dont_touch.
-foreach inst [$block getInsts] {
-    if {[string match *u_revision.*u_alternate [$inst getName]]} {
-        set driver [$block findInst [string map {u_alternate u_value} [$inst getName]]]
-        lassign [$driver getLocation] x y
-        $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
-        $inst setPlacementStatus PLACED
-        foreach term [$driver getITerms] {
-            if {[$term isOutputSignal]} {
-                [$term getNet] setDoNotTouch 1
+# The placer leaves each bit's driving tie beside its load and the unused
+# twin wherever it likes. The driver is put on the nearest free sites of its
+# row with the twin against it, and both are fixed there (FIRM), so that no
+# later legalization parts them. Both cells and the bit's net are dont_touch.
+set revision_taken {}
+foreach driver [$block getInsts] {
+    if {![string match *u_revision.*u_value [$driver getName]]} {
+        continue
+    }
+    set twin [$block findInst [string map {u_value u_alternate} [$driver getName]]]
+    set pair_width [expr {[[$driver getMaster] getWidth] + [[$twin getMaster] getWidth]}]
+    lassign [$driver getLocation] x y
+    set left   [expr {round($core_left * $dbu)}]
+    set bottom [expr {round($core_bottom * $dbu)}]
+    set site   [expr {round($site_width * $dbu)}]
+    set height [expr {round($row_height * $dbu)}]
+    set row_y  [expr {$bottom + round(($y - $bottom) / double($height)) * $height}]
+    set x      [expr {$left + round(($x - $left) / double($site)) * $site}]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach taken $revision_taken {
+            lassign $taken taken_x taken_y
+            if {$taken_y == $row_y && abs($taken_x - $x) < $pair_width} {
+                set x [expr {$taken_x + $pair_width}]
+                set moved 1
             }
         }
-        $driver setDoNotTouch 1
+    }
+    set orient ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $row_y && [$box xMin] <= $x && $x + $pair_width <= [$box xMax]} {
+            set orient [$row getOrient]
+        }
+    }
+    if {$orient eq ""} {
+        utl::error FLW 72 "no row under [$driver getName] at [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}] um"
+    }
+    lappend revision_taken [list $x $row_y]
+    foreach inst [list $driver $twin] {
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
         $inst setDoNotTouch 1
+        incr x [[$inst getMaster] getWidth]
+    }
+    foreach term [$driver getITerms] {
+        if {[$term isOutputSignal]} {
+            [$term getNet] setDoNotTouch 1
+        }
     }
 }
 

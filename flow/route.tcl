@@ -180,8 +180,9 @@ check_placement -verbose
 # Decap and fill cells
 # ----------------------------------------------------------------------------
 # Decap goes in before detailed routing, so that every later routing pass
-# draws its wires around it: decap added to a routed database broke M1.b
-# against wires drawn without it. The narrowest decap takes four sites, so
+# sees its Metal1 and draws its wires and vias clear of it, rather than
+# leaving the clearance to chance as fill swapped into a routed database
+# does. The narrowest decap takes four sites, so
 # the smallest plain fill closes the gaps between. Decap and fill then leave
 # the reserve windows, which plain fill takes. The ECO's reroute keeps the
 # decap and refills only plain fill.

@@ -39,9 +39,11 @@ set channel_width  50.0
 set max_wire_length 400
 set repair_margin   20
 
-# Spare groups: every placeable point within spare_reach of a group's
-# centre, with sites on a coarser grid than the sample points.
+# Spare groups: every placeable point within spare_reach of a group. The
+# sites are chosen for spare_reach less spare_margin, which covers a cell
+# between the sample points.
 set spare_reach         200.0
+set spare_margin        15.0
 set spare_sample_pitch  20.0
 set spare_site_pitch    20.0
 set spare_clearance     15.0

@@ -4,8 +4,8 @@
 
 # Sourced by global_place.tcl once the chains are stitched, so that no spare
 # joins a scan chain. Every point of the placeable core lies within
-# spare_reach of a group's centre, so a metal change finds its gates nearby
-# wherever the logic later grows.
+# spare_reach of a group, so a metal change finds its gates nearby wherever
+# the logic later grows.
 
 set spare_masters {
     inv_a  sg13g2_inv_2
@@ -23,31 +23,41 @@ set spare_tie_fanout 8
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set cover_reach [expr {$spare_reach - $spare_margin}]
 lassign [core_outline] core_left core_bottom core_right core_top notch_left notch_bottom
 
 # ----------------------------------------------------------------------------
 # Placeable area
 # ----------------------------------------------------------------------------
-# Macros with their halo and the kept-free channels block a point. A group's
-# site keeps spare_clearance from them, so that its cells legalize in place.
-set blocked {}
+# A group's site lies outside the macros with their halo and outside the
+# kept-free channels, and keeps spare_clearance from them, so that its cells
+# legalize in place. The points to cover lie outside the macros and the
+# channels but inside the halos, since tie cells and buffers at a macro's
+# pins stand there.
+set sample_blocked {}
+set site_blocked {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend blocked [list [expr {[$box xMin] / double($dbu) - $macro_halo}] \
-                              [expr {[$box yMin] / double($dbu) - $macro_halo}] \
-                              [expr {[$box xMax] / double($dbu) + $macro_halo}] \
-                              [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        lappend sample_blocked [list $x0 $y0 $x1 $y1]
+        lappend site_blocked [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+                                   [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
     }
 }
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend blocked [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    lappend sample_blocked $area
+    lappend site_blocked $area
 }
 
-proc placeable {x y margin} {
-    global blocked core_left core_bottom core_right core_top notch_left notch_bottom
+proc placeable {x y margin blocked} {
+    global core_left core_bottom core_right core_top notch_left notch_bottom
     if {$x - $margin < $core_left || $x + $margin > $core_right
         || $y - $margin < $core_bottom || $y + $margin > $core_top} {
         return 0
@@ -79,10 +89,10 @@ for {set y [expr {$core_bottom + $spare_sample_pitch / 2}]} {$y < $core_top} \
     {set y [expr {$y + $spare_sample_pitch}]} {
     for {set x [expr {$core_left + $spare_sample_pitch / 2}]} {$x < $core_right} \
         {set x [expr {$x + $spare_sample_pitch}]} {
-        if {[placeable $x $y 0.0]} {
+        if {[placeable $x $y 0.0 $sample_blocked]} {
             lappend samples [list $x $y]
-            dict lappend bins [list [expr {int(($x - $core_left) / $spare_reach)}] \
-                                    [expr {int(($y - $core_bottom) / $spare_reach)}]] $sample_count
+            dict lappend bins [list [expr {int(($x - $core_left) / $cover_reach)}] \
+                                    [expr {int(($y - $core_bottom) / $cover_reach)}]] $sample_count
             dict set uncovered $sample_count 1
             incr sample_count
         }
@@ -95,11 +105,11 @@ for {set y [expr {$core_bottom + $spare_site_pitch / 2}]} {$y < $core_top} \
     {set y [expr {$y + $spare_site_pitch}]} {
     for {set x [expr {$core_left + $spare_site_pitch / 2}]} {$x < $core_right} \
         {set x [expr {$x + $spare_site_pitch}]} {
-        if {![placeable $x $y $spare_clearance]} {
+        if {![placeable $x $y $spare_clearance $site_blocked]} {
             continue
         }
-        set bin_x [expr {int(($x - $core_left) / $spare_reach)}]
-        set bin_y [expr {int(($y - $core_bottom) / $spare_reach)}]
+        set bin_x [expr {int(($x - $core_left) / $cover_reach)}]
+        set bin_y [expr {int(($y - $core_bottom) / $cover_reach)}]
         set count 0
         foreach dx {-1 0 1} {
             foreach dy {-1 0 1} {
@@ -109,7 +119,7 @@ for {set y [expr {$core_bottom + $spare_site_pitch / 2}]} {$y < $core_top} \
                 }
                 foreach index [dict get $bins $key] {
                     lassign [lindex $samples $index] sample_x sample_y
-                    if {hypot($sample_x - $x, $sample_y - $y) <= $spare_reach} {
+                    if {hypot($sample_x - $x, $sample_y - $y) <= $cover_reach} {
                         lappend site_covers($site_count) $index
                         lappend sample_sites($index) $site_count
                         incr count
@@ -134,7 +144,7 @@ while {[dict size $uncovered] > 0} {
         }
     }
     if {$best < 0} {
-        utl::error FLW 70 "[dict size $uncovered] placeable points lie beyond $spare_reach um of every spare site"
+        utl::error FLW 70 "[dict size $uncovered] placeable points lie beyond $cover_reach um of every spare site"
     }
     lappend chosen $best
     foreach index $site_covers($best) {
@@ -268,4 +278,4 @@ foreach site $chosen {
     }
     incr group
 }
-puts "Spare cells: $group groups of [expr {[llength $spare_masters] / 2}] cells, [llength $samples] points within $spare_reach um"
+puts "Spare cells: $group groups of [expr {[llength $spare_masters] / 2}] cells, [llength $samples] points within $cover_reach um"
