@@ -99,12 +99,15 @@ $(BUILD)/reports/place.png: $(BUILD)/place/5_place.odb $(call stamp,flow/layout_
 # ------------------------------------------------------------------------------
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
-CHECK_ODB ?= $(BUILD)/place/5_place.odb
-SETTINGS  ?= flow/settings.tcl
+# Utilization is judged on the placed database, and a routed CHECK_ODB
+# reports its own figure beside it.
+CHECK_ODB  ?= $(BUILD)/place/5_place.odb
+PLACED_ODB ?= $(BUILD)/place/5_place.odb
+SETTINGS   ?= flow/settings.tcl
 
-check-floorplan: $(CHECK_ODB)
+check-floorplan: $(CHECK_ODB) $(PLACED_ODB)
 	mkdir -p $(BUILD)/logs
-	CHECK_ODB=$(CHECK_ODB) SETTINGS=$(SETTINGS) $(OPENROAD) flow/check_floorplan.tcl \
+	CHECK_ODB=$(CHECK_ODB) PLACED_ODB=$(PLACED_ODB) SETTINGS=$(SETTINGS) $(OPENROAD) flow/check_floorplan.tcl \
 	    2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # Each case must make the check fail.
@@ -126,6 +129,17 @@ check-floorplan-cases: $(CASE_BASE)
 	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CASE_BASE) \
 	    SETTINGS=tests/cases/wrong_layer_settings.tcl > $(CASES)/wrong_layer_check.log 2>&1
 	grep "^FAIL  signal layers within Metal1-Metal5" $(CASES)/wrong_layer_check.log
+	CHECK_ODB=$(CASE_BASE) CASE_ODB=$(CASES)/spare_group_removed.odb $(OPENROAD) tests/cases/spare_group_removed.tcl \
+	    > $(CASES)/spare_group_removed.log 2>&1
+	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CASES)/spare_group_removed.odb \
+	    > $(CASES)/spare_group_removed_check.log 2>&1
+	grep "^FAIL  spare groups complete .* missing" $(CASES)/spare_group_removed_check.log
+	grep "^FAIL  spare coverage within 200 um" $(CASES)/spare_group_removed_check.log
+	CHECK_ODB=$(CASE_BASE) CASE_ODB=$(CASES)/revision_alternate_removed.odb \
+	    $(OPENROAD) tests/cases/revision_alternate_removed.tcl > $(CASES)/revision_alternate_removed.log 2>&1
+	! $(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(CASES)/revision_alternate_removed.odb \
+	    > $(CASES)/revision_alternate_removed_check.log 2>&1
+	grep "^FAIL  revision pairs present .*bit 5 no u_alternate" $(CASES)/revision_alternate_removed_check.log
 	@echo "check-floorplan fails on every case"
 
 # ------------------------------------------------------------------------------
@@ -494,6 +508,58 @@ check-own-cases:
 	@echo "every own check fails on its bad input"
 
 # ==============================================================================
+# Spare table and base layers
+# ==============================================================================
+# Both come from the final database, and make signoff builds them before
+# sign-off compares them with their committed copies, doc/spares.rst and
+# signoff/base_layers_digest.txt. The base layers of a release depend on
+# the thread count and the tool versions, so both are written beside the
+# list.
+BASE_ODB    ?= $(BUILD)/final/final.odb
+SPARE_TABLE := $(BUILD)/final/spares.rst
+BASE_LIST   := $(BUILD)/final/base_layers.txt
+BASE_DIGEST := $(BUILD)/final/base_layers_digest.txt
+BASE_TOOLS  := $(BUILD)/final/base_layers_tools.txt
+
+.PHONY: spare-table spare-table-doc base-layers base-layers-doc
+
+spare-table: $(SPARE_TABLE)
+
+$(SPARE_TABLE): $(BASE_ODB) $(call stamp,scripts/spare_table.tcl)
+	mkdir -p $(@D) $(BUILD)/logs
+	SPARE_ODB=$(BASE_ODB) SPARE_FILE=$@ $(OPENROAD) scripts/spare_table.tcl \
+	    > $(BUILD)/logs/spare_table.log 2>&1 || { tail -3 $(BUILD)/logs/spare_table.log; exit 1; }
+	tail -1 $(BUILD)/logs/spare_table.log
+
+spare-table-doc: $(SPARE_TABLE)
+	cp $< doc/spares.rst
+
+base-layers: $(BASE_DIGEST) $(BASE_TOOLS)
+	cat $^
+
+$(BASE_LIST) $(BASE_DIGEST) &: $(BASE_ODB) $(call stamp,scripts/base_layers.tcl)
+	mkdir -p $(@D) $(BUILD)/logs
+	BASE_ODB=$(BASE_ODB) BASE_LIST=$(BASE_LIST) BASE_DIGEST=$(BASE_DIGEST) $(OPENROAD) scripts/base_layers.tcl \
+	    > $(BUILD)/logs/base_layers.log 2>&1 || { tail -3 $(BUILD)/logs/base_layers.log; exit 1; }
+
+$(BASE_TOOLS): FORCE
+	mkdir -p $(@D)
+	openroad=$$(openroad -version) && yosys=$$(yosys -V) && klayout=$$(klayout -v) && signoff=$$(signoff --version) \
+	    && printf "%-9s %s\n" threads $(NUM_CORES) openroad $$openroad yosys "$$yosys" klayout "$$klayout" \
+	                          signoff "$$signoff" > $@
+
+base-layers-doc: $(BASE_DIGEST)
+	cp $< signoff/base_layers_digest.txt
+
+# Decap share of the free sites and its capacitance near each SRAM and
+# clock-gate bank, for the run record
+.PHONY: decap-report
+
+decap-report: $(BASE_ODB)
+	mkdir -p $(BUILD)/reports
+	DECAP_ODB=$(BASE_ODB) $(OPENROAD) scripts/decap_report.tcl 2>&1 | tee $(BUILD)/reports/decap.rpt
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 # Rebuilds the GDS from the sources, then runs the sign-off command and every
@@ -505,7 +571,7 @@ OWN_SUMMARY := $(OWN)/summary.txt
 
 .PHONY: signoff
 
-signoff: $(BUILD)/final/final.gds
+signoff: $(BUILD)/final/final.gds $(SPARE_TABLE) $(BASE_DIGEST) $(BASE_TOOLS)
 	mkdir -p $(OWN)
 	status=0; \
 	$(SIGNOFF) --record --out build/signoff/zydeco_psq 2>&1 | tee $(OWN)/signoff.log || status=1; \

@@ -65,18 +65,145 @@ judge "database core box" \
 # Utilization over the L
 # ----------------------------------------------------------------------------
 # Standard cells and macros over the L, against the 52% the L is sized for.
-# Fill cells take the rest of the rows once routed and do not count.
+# Fill and decap cells (class CORE SPACER) take the rest of the rows once
+# routed and do not count. The floorplan sets utilization, so the band holds
+# the placed database. Trees, repair and hold buffers come later and are
+# reported beside it.
 set l_area [expr {$width * $height - ($core_right - $notch_left) * ($core_top - $notch_bottom)}]
-set used 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ([$master isCore] && [$master getType] ne "CORE_SPACER")} {
-        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+
+proc counted {master} {
+    return [expr {[$master isBlock] || ([$master isCore] && [$master getType] ne "CORE_SPACER")}]
+}
+
+proc area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc points {area} {
+    global l_area
+    return [expr {100.0 * $area / $l_area}]
+}
+
+proc inform {item detail} {
+    puts [format "INFO  %-34s %s" $item $detail]
+}
+
+# Cell area of a block by instance name, spares and their ties apart
+proc block_areas {block} {
+    set cells [dict create]
+    set used 0.0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![counted $master]} {
+            continue
+        }
+        dict set cells [$inst getName] [$master getName]
+        set used [expr {$used + [area $master]}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + [area $master]}]
+        }
+    }
+    return [list $used $spare_area $cells]
+}
+
+set placed_odb $::env(PLACED_ODB)
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
     }
 }
-set utilization [expr {100.0 * $used / $l_area}]
-judge "utilization 52% +/- 5 points" [expr {abs($utilization - 52.0) <= 5.0}] \
-    [format "%.1f%% of %.0f um2" $utilization $l_area]
+if {![file exists $placed_odb]} {
+    judge "utilization 52% +/- 2, placed" 0 "no placed database $placed_odb"
+} else {
+    if {[file normalize $placed_odb] eq [file normalize $::env(CHECK_ODB)]} {
+        set placed_db    [ord::get_db]
+        set placed_block $block
+    } else {
+        set placed_db [odb::dbDatabase_create]
+        odb::read_db $placed_db $placed_odb
+        set placed_block [[$placed_db getChip] getBlock]
+    }
+    lassign [block_areas $placed_block] placed_used placed_spares placed_cells
+    set placed_utilization [points $placed_used]
+    judge "utilization 52% +/- 2, placed" [expr {abs($placed_utilization - 52.0) <= 2.0}] \
+        [format "%.2f%% of %.0f um2, spares and ties %.2f points, %s" \
+            $placed_utilization $l_area [points $placed_spares] [file tail $placed_odb]]
+}
+
+# What the routed database adds, by the flow's instance name prefixes, to
+# the cells that it shares with the placed one.
+set additions {
+    {clock trees}    {^(clkbuf|clkinv|clkload|clock_balance|clock_eco)}
+    {hold buffers}   {^(hold|output_hold)}
+    {repair buffers} {^(fanout|load_slew|max_cap|max_length|wire|rebuffer|split|sram_eco)}
+    {antenna diodes} {^ANTENNA}
+    {spares}         {^spare_}
+    {other}          {}
+}
+if {$routed && [info exists placed_cells]} {
+    lassign [block_areas $block] used spare_area cells
+    inform "utilization, routed" [format "%.2f%%, %+.2f points over placed" \
+        [points $used] [expr {[points $used] - $placed_utilization}]]
+    set added [dict create]
+    set resized 0.0
+    set resized_count 0
+    set other {}
+    dict for {name master_name} $cells {
+        set master [[ord::get_db] findMaster $master_name]
+        if {[dict exists $placed_cells $name]} {
+            set was [dict get $placed_cells $name]
+            if {$was ne $master_name} {
+                set resized [expr {$resized + [area $master] - [area [$placed_db findMaster $was]]}]
+                incr resized_count
+            }
+            continue
+        }
+        foreach {kind pattern} $additions {
+            if {[regexp $pattern $name]} {
+                dict lappend added $kind [area $master]
+                if {$kind eq "other"} {
+                    lappend other $name
+                }
+                break
+            }
+        }
+    }
+    foreach {kind pattern} $additions {
+        set areas [expr {[dict exists $added $kind] ? [dict get $added $kind] : {}}]
+        set sum [tcl::mathop::+ 0.0 {*}$areas]
+        set detail [format "%+.2f points, %d cells, %.0f um2" [points $sum] [llength $areas] $sum]
+        if {$kind eq "other" && [llength $other] > 0} {
+            append detail " [lrange $other 0 4]"
+        }
+        inform "  $kind" $detail
+    }
+    set removed 0.0
+    set removed_count 0
+    dict for {name master_name} $placed_cells {
+        if {![dict exists $cells $name]} {
+            set removed [expr {$removed - [area [$placed_db findMaster $master_name]]}]
+            incr removed_count
+        }
+    }
+    inform "  resized cells" [format "%+.2f points, %d cells, %+.0f um2" [points $resized] $resized_count $resized]
+    inform "  removed cells" [format "%+.2f points, %d cells, %+.0f um2" [points $removed] $removed_count $removed]
+    inform "  spares and ties, in both" [format "%.2f points placed, %.2f routed" \
+        [points $placed_spares] [points $spare_area]]
+
+    set decap 0.0
+    set decap_count 0
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+            set decap [expr {$decap + [area [$inst getMaster]]}]
+            incr decap_count
+        }
+    }
+    inform "  decap, counted as fill" [format "0 points, %d cells, %.0f um2 (%.2f%% of the L)" \
+        $decap_count $decap [points $decap]]
+}
 
 # ----------------------------------------------------------------------------
 # Notch keep-out
@@ -475,6 +602,7 @@ proc loads_through_buffers {net} {
 }
 
 set scan_enable [$block findNet u_core.scan_en]
+set on_chain [dict create]
 set stitched 0
 set number 0
 foreach {clock scan_in_pad scan_out_pad} $chain_pads {
@@ -503,6 +631,9 @@ foreach {clock scan_in_pad scan_out_pad} $chain_pads {
         set net [[$flop findITerm Q] getNet]
     }
     incr stitched [llength $flops]
+    foreach flop $flops {
+        dict set on_chain [$flop getName] $number
+    }
 
     # The last Q reaches the pad directly or through the test-mode mux.
     set pad_input [[$block findInst [db_name $scan_out_pad]] findITerm c2p]
@@ -542,6 +673,366 @@ foreach inst [$block getInsts] {
 }
 judge "every scan flip-flop stitched" [expr {$stitched == $scan_flops}] "$stitched of $scan_flops"
 judge "every scan flip-flop enabled" [expr {[llength $enabled] == $scan_flops}] "[llength $enabled] of $scan_flops"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups spare_NN of the Zydeco-PSQ specification, section 10.3: ten cells,
+# each input on a tie of its own group with at most eight loads, only the
+# flip-flop's reset high, and no output connected. Every other standard cell
+# lies within 200 um of a group, measured from the cell's centre to the box
+# around the group's ten cells.
+set spare_plan {
+    inv_a  sg13g2_inv_2
+    inv_b  sg13g2_inv_2
+    nand2  sg13g2_nand2_2
+    nor2   sg13g2_nor2_2
+    aoi21  sg13g2_a21oi_2
+    oai21  sg13g2_o21ai_1
+    mux2   sg13g2_mux2_2
+    xor2   sg13g2_xor2_1
+    buf    sg13g2_buf_4
+    dff    sg13g2_dfrbp_1
+}
+set spare_reach      200.0
+set spare_tie_fanout 8
+
+set spare_groups [dict create]
+set spare_ties   [dict create]
+set logic_cells  {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    if {[regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> group kind]} {
+        if {[regexp {^tie(lo_[0-9]+|hi)$} $kind]} {
+            dict lappend spare_ties $group $inst
+        } else {
+            dict set spare_groups $group $kind $inst
+        }
+    } else {
+        lappend logic_cells $inst
+    }
+}
+set group_names [lsort -dictionary [dict keys [dict merge $spare_groups $spare_ties]]]
+set group_count [llength $group_names]
+set spare_cells {}
+dict for {group cells} $spare_groups {
+    lappend spare_cells {*}[dict values $cells]
+}
+set tie_cells [concat {*}[dict values $spare_ties]]
+
+# Groups numbered from 00 without a gap, each with the planned cells
+set incomplete {}
+if {$group_count > 0} {
+    for {set index 0} {$index < [scan [lindex $group_names end] %d]} {incr index} {
+        if {[format %02d $index] ni $group_names} {
+            lappend incomplete "spare_[format %02d $index] missing"
+        }
+    }
+}
+foreach group $group_names {
+    set faults {}
+    set cells [expr {[dict exists $spare_groups $group] ? [dict get $spare_groups $group] : {}}]
+    foreach {kind master_name} $spare_plan {
+        if {![dict exists $cells $kind]} {
+            lappend faults "no $kind"
+        } elseif {[[[dict get $cells $kind] getMaster] getName] ne $master_name} {
+            lappend faults "$kind is [[[dict get $cells $kind] getMaster] getName]"
+        }
+    }
+    foreach kind [dict keys $cells] {
+        if {![dict exists $spare_plan $kind]} {
+            lappend faults "unplanned $kind"
+        }
+    }
+    if {[llength $faults] > 0} {
+        lappend incomplete "spare_$group [join $faults {, }]"
+    }
+}
+judge "spare groups complete" [expr {$group_count > 0 && [llength $incomplete] == 0}] \
+    [expr {$group_count ? "$group_count groups [lrange $incomplete 0 2]" : "no spare group"}]
+
+# Driving tie of an input and its value, or no tie and the fault found
+proc tie_of {term} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        return {{} open}
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return {{} "on a port"}
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            lappend drivers [$other getInst]
+        }
+    }
+    if {[llength $drivers] != 1} {
+        return [list {} "[llength $drivers] drivers"]
+    }
+    set tie [lindex $drivers 0]
+    switch [[$tie getMaster] getName] {
+        sg13g2_tielo { return [list $tie 0] }
+        sg13g2_tiehi { return [list $tie 1] }
+    }
+    return [list {} "driven by [[$tie getMaster] getName]"]
+}
+
+set tie_faults {}
+set flop_faults {}
+set tied_inputs 0
+set largest_fanout 0
+dict for {group cells} $spare_groups {
+    dict for {kind inst} $cells {
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set pin [[$term getMTerm] getName]
+            set expected [expr {$pin eq "RESET_B" ? 1 : 0}]
+            lassign [tie_of $term] tie_inst value
+            if {$tie_inst eq ""} {
+                lappend tie_faults "[$inst getName]/$pin $value"
+                continue
+            }
+            if {![string match spare_${group}_tie* [$tie_inst getName]]} {
+                lappend tie_faults "[$inst getName]/$pin on [$tie_inst getName]"
+            }
+            if {$value != $expected} {
+                lappend tie_faults "[$inst getName]/$pin at $value"
+                if {$kind eq "dff"} {
+                    lappend flop_faults "[$inst getName]/$pin at $value"
+                }
+            }
+            incr tied_inputs
+        }
+        if {$kind eq "dff"} {
+            foreach pin {CLK D RESET_B} {
+                set term [$inst findITerm $pin]
+                if {$term eq "NULL" || [lindex [tie_of $term] 0] eq ""} {
+                    lappend flop_faults "[$inst getName]/$pin untied"
+                }
+            }
+        }
+    }
+}
+foreach tie $tie_cells {
+    set loads 0
+    foreach term [$tie getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        regexp {^spare_([0-9]+)_} [$tie getName] -> group
+        foreach load [[$term getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+                if {![string match spare_${group}_* [[$load getInst] getName]]} {
+                    lappend tie_faults "[$tie getName] drives [[$load getInst] getName]"
+                }
+            }
+        }
+    }
+    set largest_fanout [expr {max($largest_fanout, $loads)}]
+    if {$loads > $spare_tie_fanout} {
+        lappend tie_faults "[$tie getName] fanout $loads"
+    }
+}
+judge "spare inputs tied, fanout 8" [expr {$group_count > 0 && [llength $tie_faults] == 0}] \
+    [expr {$group_count ? "$tied_inputs inputs on [llength $tie_cells] ties, fanout $largest_fanout at most\
+           [lrange $tie_faults 0 3]" : "no spare group"}]
+
+set loaded {}
+set outputs 0
+foreach inst $spare_cells {
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$term getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            lappend loaded "[$inst getName]/[[$term getMTerm] getName]"
+        }
+    }
+}
+judge "spare outputs unconnected" [expr {$group_count > 0 && [llength $loaded] == 0}] \
+    [expr {$group_count ? "$outputs outputs [lrange $loaded 0 3]" : "no spare group"}]
+
+set flop_count 0
+dict for {group cells} $spare_groups {
+    if {[dict exists $cells dff]} {
+        incr flop_count
+    }
+}
+judge "spare flip-flops held in reset" \
+    [expr {$flop_count > 0 && $flop_count == $group_count && [llength $flop_faults] == 0}] \
+    [expr {$group_count ? "$flop_count flip-flops, CLK and D low, RESET_B high [lrange $flop_faults 0 3]"
+                        : "no spare group"}]
+
+# Chains come from the trace above, clocks from the timer.
+set joined {}
+foreach inst [concat $spare_cells $tie_cells] {
+    if {[dict exists $on_chain [$inst getName]]} {
+        lappend joined "[$inst getName] on chain [dict get $on_chain [$inst getName]]"
+    }
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set clocks [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] clocks]
+        if {[llength $clocks] > 0} {
+            lappend joined "[$inst getName]/[[$term getMTerm] getName] on [get_name [lindex $clocks 0]]"
+        }
+    }
+}
+judge "spares off scan chains and clocks" [expr {$group_count > 0 && [llength $joined] == 0}] \
+    [expr {$group_count ? "[llength $spare_cells] spares [lrange $joined 0 3]" : "no spare group"}]
+
+# Distance from each standard cell's centre to the nearest group's box
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
+                 [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+set group_boxes {}
+dict for {group cells} $spare_groups {
+    set x0 inf
+    set y0 inf
+    set x1 -inf
+    set y1 -inf
+    foreach inst [dict values $cells] {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [microns [$box xMin]])}]
+        set y0 [expr {min($y0, [microns [$box yMin]])}]
+        set x1 [expr {max($x1, [microns [$box xMax]])}]
+        set y1 [expr {max($y1, [microns [$box yMax]])}]
+    }
+    lappend group_boxes [list $x0 $y0 $x1 $y1]
+}
+set worst 0.0
+set farthest none
+if {[llength $group_boxes] > 0} {
+    foreach inst $logic_cells {
+        lassign [centre $inst] x y
+        set nearest inf
+        foreach box $group_boxes {
+            lassign $box x0 y0 x1 y1
+            set dx [expr {max($x0 - $x, 0.0, $x - $x1)}]
+            set dy [expr {max($y0 - $y, 0.0, $y - $y1)}]
+            set nearest [expr {min($nearest, hypot($dx, $dy))}]
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set farthest [$inst getName]
+        }
+    }
+}
+judge "spare coverage within 200 um" [expr {$group_count > 0 && $worst <= $spare_reach}] \
+    [expr {$group_count ? [format "worst %.1f um at %s, %d groups" $worst $farthest $group_count] \
+                        : "no spare group"}]
+inform "spare share" [format "%d spares and %d ties in %d groups, %.2f%% of %d standard cells%s" \
+    [llength $spare_cells] [llength $tie_cells] $group_count \
+    [expr {[llength $logic_cells] ? 100.0 * [llength $spare_cells] / [llength $logic_cells] : 0.0}] \
+    [llength $logic_cells] " (core cells less fill, decap, spares and their ties)"]
+
+# ----------------------------------------------------------------------------
+# Revision field
+# ----------------------------------------------------------------------------
+# Each REVISION bit has the tie that drives it (u_value) and a tie of the
+# other value (u_alternate) beside it in the same row, so a metal revision
+# moves the bit's net to the other cell. The pairs stand beside the host
+# port's register read logic that they feed.
+set revision [dict create]
+foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[regexp {u_revision\..*g_bit\[([0-9]+)\]\.(.*\.)?(u_value|u_alternate)$} $plain -> bit scope role]} {
+        dict lappend revision "$bit $role" $inst
+    }
+}
+
+# Input pins on the net of a tie's output
+proc tie_loads {inst} {
+    set loads {}
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            foreach load [[$term getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+        }
+    }
+    return $loads
+}
+
+set pairs {}
+set pair_faults {}
+foreach key [dict keys $revision] {
+    if {[lindex $key 0] > 7} {
+        lappend pair_faults "bit [lindex $key 0] unplanned"
+    }
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+    set faults {}
+    foreach role {u_value u_alternate} {
+        set found [expr {[dict exists $revision "$bit $role"] ? [dict get $revision "$bit $role"] : {}}]
+        if {[llength $found] != 1} {
+            lappend faults "[expr {[llength $found] ? [llength $found] : {no}}] $role"
+        }
+    }
+    if {[llength $faults] == 0} {
+        set value     [lindex [dict get $revision "$bit u_value"] 0]
+        set alternate [lindex [dict get $revision "$bit u_alternate"] 0]
+        set masters [lsort [list [[$value getMaster] getName] [[$alternate getMaster] getName]]]
+        if {$masters ne {sg13g2_tiehi sg13g2_tielo}} {
+            lappend faults "cells $masters"
+        }
+        if {[llength [tie_loads $value]] == 0} {
+            lappend faults "u_value unloaded"
+        }
+        if {[llength [tie_loads $alternate]] > 0} {
+            lappend faults "u_alternate loaded"
+        }
+    }
+    if {[llength $faults] > 0} {
+        lappend pair_faults "bit $bit [join $faults {, }]"
+    } else {
+        lappend pairs $bit $value $alternate
+    }
+}
+judge "revision pairs present" [expr {[llength $pairs] == 24 && [llength $pair_faults] == 0}] \
+    "[expr {[llength $pairs] / 3}] of 8 pairs [lrange $pair_faults 0 3]"
+
+# Same row, and no more than 5 um between the two cells
+set apart {}
+set widest 0.0
+set far_loads {}
+foreach {bit value alternate} $pairs {
+    set a [$value getBBox]
+    set b [$alternate getBBox]
+    set gap [microns [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]]
+    set widest [expr {max($widest, $gap)}]
+    if {[$a yMin] != [$b yMin] || $gap > 5.0 || $gap < 0.0} {
+        lappend apart [format "bit %d (%.1f %.1f) (%.1f %.1f)" $bit \
+            {*}[centre $value] {*}[centre $alternate]]
+    }
+
+    lassign [centre $value] x y
+    foreach load [tie_loads $value] {
+        lassign [centre [$load getInst]] load_x load_y
+        if {hypot($load_x - $x, $load_y - $y) > 50.0} {
+            lappend far_loads [format "bit %d %.0f um" $bit [expr {hypot($load_x - $x, $load_y - $y)}]]
+        }
+    }
+}
+set pair_count [expr {[llength $pairs] / 3}]
+judge "revision pairs side by side" [expr {$pair_count == 8 && [llength $apart] == 0}] \
+    [format "%d of 8 pairs, widest gap %.2f um, %d apart %s" \
+        $pair_count $widest [llength $apart] [lrange $apart 0 2]]
+judge "revision ties near their loads" [expr {$pair_count == 8 && [llength $far_loads] == 0}] \
+    "$pair_count of 8 pairs, [llength $far_loads] loads beyond 50 um [lrange $far_loads 0 3]"
 
 # ----------------------------------------------------------------------------
 # Routing layers
