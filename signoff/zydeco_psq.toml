@@ -123,3 +123,21 @@ reason = "the board loads of 5 and 10 pF lie above the output pad's Liberty limi
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
+
+# ------------------------------------------------------------------------------
+# Base layers
+# ------------------------------------------------------------------------------
+# The spare table and the digest of every instance's cell, place and
+# orientation, as committed with the release, against those that make
+# signoff builds from the final database.
+[[rebuilt]]
+committed = "doc/spares.rst"
+built     = "$build/final/spares.rst"
+
+[[rebuilt]]
+committed = "signoff/base_layers_digest.txt"
+built     = "$build/final/base_layers_digest.txt"
+
+[[fault]]
+patch = "tests/cases/base_layers_digest_changed.patch"
+fails = "rebuilt"
