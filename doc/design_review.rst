@@ -79,3 +79,44 @@ S6    medium    D = P + L with two values of L could not     Context pipeline as
                 tell whether P allowed full rate.            (7); throttle only when D - 7 exceeds the    values at P = W and W+1
                                                              window (specification 4.4).
 ====  ========  ===========================================  ===========================================  ============================
+
+3. Review of release 1.1
+========================
+
+The plan of release 1.1 (spare cells, decap and a metal revision field in
+the base layers, with the findings on release 1.0) was reviewed against the
+requirements, the design as built and the sign-off command's notes, in the
+same three passes. Each finding below is fixed in that plan and names the
+check of the release run that covers it.
+
+====  ========  ===========================================  ===========================================  ============================
+No.   Severity  Failing case                                 Fix                                          Covered by
+====  ========  ===========================================  ===========================================  ============================
+E1    high      Nothing fixed the base layers of a release.  The release records its thread count and     sign-off ``rebuilt`` on the
+                A metal-only change is judged against a      tool versions and commits a generated        committed base-layer digest
+                rebuild, and at another thread count or      digest of every instance's master, place     in ``make signoff``, and its
+                tool version the placement and hold buffers  and orientation, spares, decap and fill      ``[[fault]]`` with one
+                differ, so the comparison could pass         included (specification 10.5).               changed line
+                against masks that were never made.
+E2    medium    A 2-point utilization band on the routed     The band holds the placed database, where    ``check-floorplan`` on the
+                database (53.7% in release 1.0) leaves no    the floorplan sets utilization; the routed   placed and the final
+                room for spares, which add 0.15 to 0.3       figure is reported beside it with what the   database
+                points under a ceiling of 54.0%.             trees, repair, spares and decap add
+                                                             (specification 10.2).
+E3    high      Decap placed with fill on a routed database  Decap goes in before detailed routing;       run 017: no M1.b marker
+                sits beside wires drawn without it, and the  later routing passes route around it; the    from decap on release 1.0's
+                antenna and ECO rounds remove and replace    antenna and ECO rounds remove plain fill     routed databases, and its
+                fill on routed databases, so a study of the  only; reserve windows keep free sites for    capacitance; sign-off
+                M1.b neighbours alone ends in dropped decap  diodes and ECO cells (specification 10.4).   ``drc`` of the release run;
+                or a late DRC failure.                                                                    decap share in its record
+E4    medium    The three surviving mutants show at no       Mutants run again on the new RTL; a test     sign-off ``mutants`` in the
+                output that the specification allows, and    wherever an output can show a survivor;      release run; the README
+                the bench may not reach inside the design,   the README names each survivor with its      names each survivor
+                so a better test for each cannot be written  reason and the caught count against each
+                as asked.                                    bar.
+E5    high      Peak power was the average of the whole      Sign-off's power check takes the window in   sign-off ``power`` and
+                workload run, in which the pattern runs      which the pattern runs, from the FIGURE      ``ir`` with the window;
+                about 55% of the time, so drop and current   lines of the workload run; drop, core and    ``check-current`` and
+                density at 1.25 times peak were at 0.7 to    I/O current density are taken at 1.25        ``check-io-current`` at
+                0.8 of it.                                   times that power.                            1.25 times it
+====  ========  ===========================================  ===========================================  ============================

@@ -609,6 +609,14 @@ sized for 52% utilization, counting standard cells and macros. With about
 2 x 0.096 mm2), the L needs 5.42 mm2, so W = H = sqrt(5.42 x 9/8) = 2.47 mm.
 W = H = 2.5 mm is used; the die is 2.5 + 2 x 0.37 = 3.24 mm.
 
+The floorplan sets utilization, so the placed database must lie within
+52% +/- 2 points. The clock trees and the repair and hold buffers are added
+later, so the routed figure is reported beside the placed one with what each
+of them adds. Spare cells and their ties count in both figures. Decap counts
+as fill and adds nothing, and its area is reported apart. Run 015's
+databases held 51.0% placed and 53.7% routed, the trees adding 1.8 points,
+hold buffers 0.6 and repair 0.3.
+
 The macros are placed as below, in core coordinates.
 
 ===============  =========================================================
@@ -631,6 +639,73 @@ The branch request and the checkpoint data cross from the east region to the
 channel centre (about 1 mm, one register stage). Window write data crosses
 the other way. Output data leaves the channel westward to the west strip and
 through the column gap to the south strip.
+
+10.3 Spare cells
+----------------
+
+Spare cells allow a logic change in metal and vias alone. They stand in
+groups, each of the ten cells below and four tie cells.
+
+=========  ===================  =====
+Cell       Kit cell             Count
+=========  ===================  =====
+inverter   ``sg13g2_inv_2``     2
+NAND2      ``sg13g2_nand2_2``   1
+NOR2       ``sg13g2_nor2_2``    1
+AOI21      ``sg13g2_a21oi_2``   1
+OAI21      ``sg13g2_o21ai_1``   1
+MUX2       ``sg13g2_mux2_2``    1
+XOR2       ``sg13g2_xor2_1``    1
+buffer     ``sg13g2_buf_4``     1
+flip-flop  ``sg13g2_dfrbp_1``   1
+=========  ===================  =====
+
+Every input of a group is tied low through three ``sg13g2_tielo`` cells of
+at most eight loads each, and the flip-flop's ``RESET_B`` is tied high
+through one ``sg13g2_tiehi``, so the flip-flop holds its reset value with
+its clock and data low. No output is connected. The groups are added after
+the scan chains are stitched, and no clock reaches them, so no spare joins
+a chain or a clock tree. The gates and ties are dont_touch. The flip-flops
+are not, because the clock tree builder stops at a dont_touch flip-flop, and
+no timing path passes through them.
+
+The groups are placed after global placement. Their sites are chosen so
+that every placeable point of the core, outside the macros and the channels
+kept free of cells, lies within 185 um of a group's site, on sample points
+20 um apart. Every standard cell then lies within 200 um of a group,
+measured from the cell's centre to the box around the group's ten cells,
+wherever the logic grows later. The spare table (Zydeco-PSQ spare cells) lists every
+spare with its function, group and place, generated from the final
+database.
+
+10.4 Decap and fill
+-------------------
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed once the
+antenna diodes of global routing are in and before detailed routing, so
+every later routing pass draws its wires around them. They take every gap
+of four sites or more, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` close the
+narrower gaps. The router then sees the decap's Metal1 and keeps its vias
+clear of it, where decap swapped into a routed database meets wires drawn
+without it.
+
+Along each row, a window of 12 um in every 48 um, shifted by 12 um from one
+row to the next, keeps plain fill only. These windows are the free sites of
+the antenna repair after detailed routing and of the ECO rounds, which
+remove plain fill before they place cells and put it back after. The window
+takes the widest buffer that an ECO places (``sg13g2_buf_16``). Decap
+counts as fill in the utilization of section 10.2.
+
+10.5 Base layers
+----------------
+
+A metal-only revision is judged against a rebuild of the release whose base
+layers it keeps. The flow's placement, tree and repair results depend on the
+thread count and the tool versions, so each release records both, and a
+digest of every instance's master, place and orientation (spares, decap and
+fill included) is committed with the release. Sign-off compares the
+committed digest with the one built from the final database in
+``make signoff``.
 
 11. Power grid
 ==============
