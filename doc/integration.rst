@@ -20,7 +20,7 @@ their numbers and bond-pad centres are listed in the Zydeco-PSQ pad list.
 Power, static drop and current density are reported in the Zydeco-PSQ power
 report.
 
-The design is not signed off. Section 11 lists what is open.
+The design is not signed off. Section 12 lists what is open.
 
 2. Hand-off views
 =================
@@ -320,7 +320,27 @@ cells of every bit must carry dont_touch through every layout step, so that
 none removes or resizes them. A new base-layer build sets the parameters
 ``BASE_REVISION`` and ``METAL_REVISION`` of ``psq_revision`` instead.
 
-11. Open items at hand-off
+11. Spare cells and decap
+=========================
+
+The base layers hold groups of spare cells for logic changes in metal
+alone (Zydeco-PSQ specification, section 10.3). Each group has two
+inverters, a NAND2, a NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a buffer
+and a resettable flip-flop, named ``spare_NN_KIND`` (``NN`` the group,
+``KIND`` as in the spare table), with every input on a tie cell of its own
+group (``spare_NN_tielo_0`` to ``_2``, ``spare_NN_tiehi``). A spare is used
+by cutting its inputs from the tie net and joining them, and its output, to
+the nets of the change. The spare table (Zydeco-PSQ spare cells) lists every
+spare with its group and place. Every standard cell lies within 200 um of a
+group. The spare flip-flops have no clock, so a change that uses one must
+also join its ``CLK`` to a leaf of the clock tree and check hold.
+
+Decap cells fill the free sites of the rows, except for a window of 12 um
+in every 48 um of each row that holds plain fill (specification, section
+10.4). The windows take the antenna diodes and ECO cells of a later
+base-layer change.
+
+12. Open items at hand-off
 ==========================
 
 The design is not signed off in the sense of the sign-off command, whose
