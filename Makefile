@@ -224,7 +224,8 @@ eco_hold = HOLD_MODE=$(1) CORNERS="$(2)" HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INP
                HOLD_SPEF_DIR=$(5) $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/$(6).log
 
 # $(1) routed database, $(2) its parasitics folder, $(3) the round's folder,
-# $(4) 1 to move leaf buffers and balance the clocks, 0 to repair only
+# $(4) 1 to move leaf buffers and balance the clocks, 0 to repair only,
+# $(5) 1 to place the decap before the reroute
 define eco_round
 	mkdir -p $(3) $(BUILD)/logs $(BUILD)/reports
 	ECO_ODB=$(1) ECO_SPEF_DIR=$(2) ECO_DIR=$(3) ECO_CLOCKS=$(4) CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 \
@@ -235,23 +236,24 @@ define eco_round
 	$(call eco_hold,func,fast,$(3)/8_1_hold_mbist.odb,$(3)/8_1_outputs_func.odb,$(2),$(notdir $(3))_1_outputs_func)
 	$(call eco_hold,shift,fast,$(3)/8_1_outputs_func.odb,$(3)/8_1_outputs_shift.odb,$(2),$(notdir $(3))_1_outputs_shift)
 	ROUTE_INPUT=$(3)/8_1_outputs_shift.odb ROUTE_DIR=$(3) ROUTE_REPAIR=0 ROUTE_PINS=$(3)/routed_pins.txt \
+	    ROUTE_DECAP=$(5) \
 	    $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(3))_2_route.log
 	cp $(3)/7_route.odb $(3)/8_eco.odb
 	$(call extract,$(3)/8_eco.odb,$(3),slow fast,$(notdir $(3))_3_extract)
 endef
 
 $(BUILD)/eco/8_eco.odb: $(BUILD)/route/7_route.odb $(ECO_INPUTS)
-	$(call eco_round,$<,$(BUILD)/route,$(@D),1)
+	$(call eco_round,$<,$(BUILD)/route,$(@D),1,0)
 	$(MAKE) --no-print-directory report STAGE=eco
 
 $(BUILD)/eco2/8_eco.odb: $(BUILD)/eco/8_eco.odb $(ECO_INPUTS)
-	$(call eco_round,$<,$(BUILD)/eco,$(@D),1)
+	$(call eco_round,$<,$(BUILD)/eco,$(@D),1,0)
 	$(MAKE) --no-print-directory report STAGE=eco2
 
 # The last round repairs what the second round's reroute left, and leaves
-# the clock trees alone.
+# the clock trees alone. Its reroute places the decap.
 $(BUILD)/eco3/8_eco.odb: $(BUILD)/eco2/8_eco.odb $(ECO_INPUTS)
-	$(call eco_round,$<,$(BUILD)/eco2,$(@D),0)
+	$(call eco_round,$<,$(BUILD)/eco2,$(@D),0,1)
 	$(MAKE) --no-print-directory report STAGE=eco3
 
 $(BUILD)/final/final.odb: $(BUILD)/eco3/8_eco.odb $(call stamp,flow/final.tcl flow/extract.tcl) $(SDC_FILES) \

@@ -179,14 +179,16 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Decap and fill cells
 # ----------------------------------------------------------------------------
-# Decap goes in before detailed routing, so that every later routing pass
-# sees its Metal1 and draws its wires and vias clear of it, rather than
+# Decap goes in before the detailed routing of the last ECO round, which
+# routes every net again, so that it and the antenna rounds after it see the
+# decap's Metal1 and draw their wires and vias clear of it, rather than
 # leaving the clearance to chance as fill swapped into a routed database
-# does. The narrowest decap takes four sites, so
-# the smallest plain fill closes the gaps between. Decap and fill then leave
-# the reserve windows, which plain fill takes. The ECO's reroute keeps the
-# decap and refills only plain fill.
-if {![info exists ::env(ROUTE_PINS)]} {
+# does. The detailed router took 2.2 times as long with the decap in place
+# (run 018), so the earlier routings run with plain fill alone. The
+# narrowest decap takes four sites, so the smallest plain fill closes the
+# gaps between. Decap and fill then leave the reserve windows, which plain
+# fill takes.
+if {[info exists ::env(ROUTE_DECAP)] && $::env(ROUTE_DECAP)} {
     filler_placement [concat $decap_cells sg13g2_fill_2 sg13g2_fill_1]
     lassign [core_outline] core_left core_bottom
     set dbu [$block getDbUnitsPerMicron]
