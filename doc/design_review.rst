@@ -103,12 +103,12 @@ E2    medium    A 2-point utilization band on the routed     The band holds the 
                 room for spares, which add 0.15 to 0.3       figure is reported beside it with what the   database
                 points under a ceiling of 54.0%.             trees, repair, spares and decap add
                                                              (specification 10.2).
-E3    high      Decap placed with fill on a routed database  Decap goes in before detailed routing;       run 017: no M1.b marker
-                sits beside wires drawn without it, and the  later routing passes route around it; the    from decap on release 1.0's
-                antenna and ECO rounds remove and replace    antenna and ECO rounds remove plain fill     routed databases, and its
-                fill on routed databases, so a study of the  only; reserve windows keep free sites for    capacitance; sign-off
-                M1.b neighbours alone ends in dropped decap  diodes and ECO cells (specification 10.4).   ``drc`` of the release run;
-                or a late DRC failure.                                                                    decap share in its record
+E3    high      Decap placed with fill on a routed database  Decap goes in before the detailed routing    run 017: no M1.b marker
+                sits beside wires drawn without it, and the  of the last reroute; later routing passes    from decap on release 1.0's
+                antenna and ECO rounds remove and replace    route around it; the antenna and ECO         routed databases, and its
+                fill on routed databases, so a study of the  rounds remove plain fill only; reserve       capacitance; sign-off
+                M1.b neighbours alone ends in dropped decap  windows keep free sites for diodes and ECO   ``drc`` of the release run;
+                or a late DRC failure.                       cells (specification 10.4).                  decap share in its record
 E4    medium    The three surviving mutants show at no       Mutants run again on the new RTL; a test     sign-off ``mutants`` in the
                 output that the specification allows, and    wherever an output can show a survivor;      release run; the README
                 the bench may not reach inside the design,   the README names each survivor with its      names each survivor

@@ -681,20 +681,22 @@ database.
 10.4 Decap and fill
 -------------------
 
-Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed once the
-antenna diodes of global routing are in and before detailed routing, so
-every later routing pass draws its wires around them. They take every gap
-of four sites or more, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` close the
-narrower gaps. The router then sees the decap's Metal1 and keeps its vias
-clear of it, where decap swapped into a routed database meets wires drawn
-without it.
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed in the
+reroute of the last ECO round, once its cells are placed and before its
+detailed routing, which routes every net of the chip again. That routing
+and the antenna rounds after it see the decap's Metal1 and keep their wires
+and vias clear of it, where decap swapped into a routed database meets wires
+drawn without it. The earlier routings carry plain fill alone, since the
+detailed router takes about twice as long with the decap in place. The decap
+takes every gap of four sites or more, and ``sg13g2_fill_2`` and
+``sg13g2_fill_1`` close the narrower gaps.
 
 Along each row, a window of 12 um in every 48 um, shifted by 12 um from one
 row to the next, keeps plain fill only. These windows are the free sites of
-the antenna repair after detailed routing and of the ECO rounds, which
-remove plain fill before they place cells and put it back after. The window
-takes the widest buffer that an ECO places (``sg13g2_buf_16``). Decap
-counts as fill in the utilization of section 10.2.
+the antenna repair after detailed routing and of any later ECO, which
+removes plain fill before it places cells and puts it back after. The
+window takes the widest buffer that an ECO places (``sg13g2_buf_16``).
+Decap counts as fill in the utilization of section 10.2.
 
 10.5 Base layers
 ----------------
