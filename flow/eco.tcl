@@ -160,12 +160,14 @@ foreach leaf $far_leaves {
     lassign $leaf inst x y input loads riders
     set left [expr {$x - [[$inst getMaster] getWidth] / 2}]
     set bottom [expr {$y - [[$inst getMaster] getHeight] / 2}]
-    $inst setLocation $left $bottom
     $inst setPlacementStatus PLACED
+    $inst setLocation $left $bottom
     set left [expr {$left + [[$inst getMaster] getWidth]}]
+    # Diodes that the antenna rounds placed beside locked cells are FIRM,
+    # which forbids a move until the status is lifted.
     foreach rider $riders {
-        $rider setLocation $left $bottom
         $rider setPlacementStatus PLACED
+        $rider setLocation $left $bottom
         set left [expr {$left + [[$rider getMaster] getWidth]}]
         incr riders_moved
     }
