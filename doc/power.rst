@@ -37,14 +37,24 @@ that power.
 The peak load is the bench run ``test=workload``: alternating expect codes
 on every channel with timing sets 5 and 10, two match loops of 50 vectors
 that branch in turn, a fail logged in every cycle (wrap mode, match-loop
-results logged), and a host load of 160 words into bank 1 while the pattern
-runs, at a round trip equal to the window size. Sign-off's ``power`` check
-takes the switching activity of the whole run (113.0 us) in mode ``func`` at
-the typical corner (1.20 V, 25 C), with the extracted parasitics of the
-final database. The activity comes from a simulation
-without cell delays, so glitch power is left out. The pattern runs for about
-55% of that time (``stat_run`` high in run 008, the same bench run), and
-the power is the average over the whole run.
+results logged), and one host load of 256 words into bank 1 that runs
+through the whole pattern, at a round trip equal to the window size. The
+run prints the window in which the pattern issues, from its first vector at
+``vec_out`` to the end of its last (``FIGURE peak_start_ns`` and
+``peak_end_ns``, 42.46 to 104.22 us of the 134.1 us run). Sign-off's
+``power`` check takes the switching activity of that window alone, in mode
+``func`` at the typical corner (1.20 V, 25 C), with the extracted parasitics
+of the final database. The activity comes from a simulation without cell
+delays, so glitch power is left out. Release 1.0 (run 015) took the whole
+run of that time, 113.0 us with a load of 160 words that ended before the
+pattern, so its power was the average of pattern and idle time, about 0.6
+of the peak.
+
+The power of the window was first measured on the routed database of run
+018 (the release 1.1 flow, before its ECO rounds), by ``signoff run
+--only power,ir`` on that database: 201.75 mW in all, 134.82 mW of it in
+the pads, against run 015's 125.38 mW and 76.79 mW. The tables below are
+still run 015's until the release run replaces them.
 
 The power by group is listed below, in mW and as a share of the total. In
 run 015, as in run 008, the 49 output pads take 76.72 mW of the pads' share (70.15 mW on
@@ -84,7 +94,10 @@ VSS   2.60 mV (0.217%)   3.25 mV (0.271%)
 ====  =================  ================
 
 The worst drop is 0.21% on ``VDD`` and 0.27% on ``VSS`` at 1.25 times the
-workload, within the 2%.
+workload, within the 2%. At the peak window of run 018's routed database
+the analysed drop is 3.03 mV (0.252%) on ``VDD`` and 3.72 mV (0.310%) on
+``VSS``, 0.32% and 0.39% at 1.25 times, both at clock buffers of the
+window's stage clocks.
 
 4. Current density
 ==================
@@ -121,6 +134,18 @@ pad connections   0.772 VDD (10%)  8.000 mA/um    (2951.00 1133.00)-(2951.00 114
 Every item is within its limit (31 of 31 items passed). The worst is a
 ``VSS`` Metal1 rail in the east region, at 58% of half the limit (86% in
 runs 007 and 008).
+
+At 1.25 times the peak window's power, on run 018's routed database, one
+item fails: the ``VSS`` Metal1 rail at (2652.44 1300.32), at 0.585 mA/um,
+117% of half the limit (30 of 31 items passed; the ``VDD`` rails reach
+75%). Two ``sg13g2_buf_16`` of the window's stage clock trees sit in the
+rows on either side of that rail, beside one of its via stacks, and the
+solver joins each cell's current to the rail at one node, so their summed
+current, 0.206 mA at the window's power, flows the 0.26 um to the stack. The
+rails carry about 1 uA a segment elsewhere. Every other rail over 80% of the
+limit lies on the same row boundary under the checkpoint macro
+``g_ckpt[1]``. This miss is open (signoff/pending); the fix has not been
+made.
 Metal2 has no item, since the rails reach Metal5 through via stacks, and the
 Metal3 and Metal4 items lie in the pad ring outside the core and carry
 almost no current in the solution.
@@ -181,6 +206,12 @@ The check leaves out the following:
   one potential
 - bond wires and the package
 - transients, since the limit is a DC one
+
+At 1.25 times the peak window's power of run 018's routed database, every
+item passes (49 of 49): the worst are the ``VDD`` and ``VSS`` ring segments
+from ``vdd_west_0`` to ``vdd_south_0``, 11.92 mA, 75% of half the limit on
+Metal4, and the ``IOVSS`` ring from ``iovss_south_0`` to ``iovss_south_1``,
+17.01 mA, 43% on the 5 um TopMetal2 bar.
 
 The worst item of each bus and of each kind of pad connection is listed
 below, at 1.25 times run 015's power. That power is the average of the whole

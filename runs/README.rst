@@ -38,4 +38,6 @@ Run   Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell 
 013t  a883fc1  third ECO round     +0.160  0.000   +0.019   0         0    --                 012
 014t  bd509d1  repair-only round   +0.104  0.000   +0.047   0         0    --                 012
 015   b5b4a0d  make signoff, clean +0.115  0.000   +0.032   0         0    -- (53.7% L)       015
+016   e78edf3  bench, mutants      --      --      --       --        --   --                 016
+017   b5b4a0d  decap study, DRC    --      --      --       --        --   --                 017
 ====  =======  ==================  ======  ======  =======  ========  ===  =================  ======
