@@ -46,6 +46,42 @@ current.
 | Memory BIST passing on all eight macros in simulation of the final netlist | sign-off `gatesim`, 22 of 22 items | 015, b5b4a0d |
 | A clean GDS with seal ring and fill | DRC with no marker (the kit's main, extra and density rules; the 1,256 Pad.fR markers inside the kit's pad cells noted and not counted) and LVS clean, 26 of 26 items | 015, b5b4a0d |
 
+To rebuild release 1.0, check out its commit in a clean clone and run its
+own sign-off, which rebuilds everything from that commit's files:
+
+    git clone REPOSITORY zydeco-1.0 && cd zydeco-1.0
+    git checkout b5b4a0d
+    ln -s BUILD_FOLDER build
+    make signoff NUM_CORES=14
+
+`REPOSITORY` is this repository and `BUILD_FOLDER` an empty folder outside
+the checkout. The base layers depend on the thread count and the tool
+versions, so a rebuild meant to match run 015 uses 14 threads and the tools
+that run 015 used (OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, signoff 1.6d).
+
+## Release 1.1, in progress
+
+Release 1.1 adds to the base layers what the chip needs for the changes
+that follow a first tapeout, and takes its supply figures at peak power.
+Its changes from release 1.0 are listed below; each is described in the
+document named.
+
+| Change | Documents | Evidence so far |
+|--------|-----------|-----------------|
+| Read-only REVISION register at 8'h0F (8'h10: base layers 1, metal 0), each bit a tie cell with an unused tie of the other value beside it | interface 3.3, specification 7.3, integration notes 10 | every bench run reads it after reset (run 016); 8 pairs side by side beside their loads (check-floorplan, run 018) |
+| Spare groups (two inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, buffer, resettable flip-flop) within 200 um of every standard cell | specification 10.3, spare table doc/spares.rst | 81 groups (810 spares), every placeable point within 185 um of a site; on the placed database every cell within 187.1 um of a group (check-floorplan, run 018) |
+| Decap in the free sites, placed before the detailed routing of the last ECO round, with plain-fill windows for diodes and ECO cells | specification 10.4 | no M1.b marker from decap on release 1.0's routed databases, decap capacitance 35.47 fF (`sg13g2_decap_8`) and 17.92 fF (`sg13g2_decap_4`) at the typical corner (run 017); run 018 places it in the last round, since at the first routing it doubled the detailed router's time |
+| Sign-off power over the window in which the peak load runs (`peak_start_ns` to `peak_end_ns` of the workload run), drop and current density at 1.25 times that power | power report 2 to 4 | window 61.75 us of the 134.1 us run (run 016); 201.75 mW over the window on run 018's routed database, against 125.38 mW over run 015's whole run; drop 0.39% on VSS at 1.25 times; core current density fails on one VSS Metal1 rail, 117% of half the limit (open, see Status) |
+| Current density of the I/O supply pad connections and the pad ring's supply buses (`make check-io-current`) | power report 4.1 | worst 46% of half the limit on run 015's whole-run power; 49 of 49 items pass at 1.25 times run 018's peak window, worst 75% (the VDD and VSS ring segments west to south) |
+| Utilization held to 52% +/- 2 points on the placed database, the routed figure reported with its additions | specification 10.2 | 51.34% placed, spares and ties 0.28 points of it (check-floorplan, run 018) |
+| Committed spare table and base-layer digest, compared with the final database by sign-off's `rebuilt` in `make signoff`, with a planted fault | specification 10.5 | generators, comparison and fault in place; the digest and table are committed with the release, from a flow run of its commit |
+| Mutants on the new RTL and bench | run 016 | 27 of 30 and 20 of 20 in control logic; the three survivors are listed under Status |
+
+Release 1.1 is not closed: its release run, `make signoff NUM_CORES=14`
+from a clean checkout of the release commit, has not been made. Until it is,
+the targets below are release 1.0's, from run 015, except where a row names
+a later run.
+
 ## Targets and results
 
 Run records are in runs/. Run 007 is the first full `signoff run`; run 010
@@ -68,17 +104,19 @@ table below unless another run is named.
 | Window entries | 32 to 48 | 48 | 001 |
 | Size | at most 36,000 cells | 17,621 cells by sign-off's count (sign-off `size`) | 015, b5b4a0d |
 | Die area | at most 10.64 mm2 | 10.50 mm2, 3,240 um square (sign-off `goals`) | 015, b5b4a0d |
-| Core utilization over the L | 52% | 53.7% routed, fill cells left out (check-floorplan) | 015, b5b4a0d |
+| Core utilization over the L | 52%, placed database within 2 points | 51.34% on the placed database (spares and ties 0.28 points); 53.7% routed in run 015, fill and decap left out (check-floorplan) | 018, d2c0f47 |
+| Spare groups | every standard cell within 200 um of a group | 81 groups, 810 spares; worst cell 187.1 um from a group on the placed database (check-floorplan) | 018, d2c0f47 |
 | `vclk` skew | 0.6 ns, slow and fast | 0.465 ns slow, 0.308 ns fast (check-clock) | 015, b5b4a0d |
 | `vclk` insertion delay, pad to sink | 3.5 ns | 3.029 ns slow, 1.427 ns fast (check-clock) | 015, b5b4a0d |
 | O registers to forwarded clock gate | within 0.3 ns | 0.150 ns slow, 0.072 ns fast (check-clock) | 015, b5b4a0d |
 | Clock buffer fanout | at most 8 | 6 at most, every mode and corner | 015, b5b4a0d |
 | Clock-pin slew, typical corner | 150 ps | 139.5 ps | 015, b5b4a0d |
 | Static IR drop at peak load | 1.6% per rail | 0.17% on VDD, 0.22% on VSS (sign-off `ir`) | 015, b5b4a0d |
-| Current density at 1.25 x peak | half the LEF's DC limit | worst 58% of it, a VSS Metal1 rail (check-current) | 015, b5b4a0d |
+| Current density at 1.25 x peak | half the LEF's DC limit | worst 58% of it, a VSS Metal1 rail (check-current), on the whole workload run's power | 015, b5b4a0d |
+| I/O supply current density at 1.25 x peak | half the LEF's DC limit | worst 46% on run 015's whole-run power; 75% at 1.25 times run 018's peak window (check-io-current) | 015, 724c937 |
 | `vclk` trunk | twice minimum width and spacing | every trunk net on the rule (check-trunk) | 015, b5b4a0d |
 | Scan | every chain shifts | all 11 chains shift in the simulation of the final netlist (sim-scan) | 015, b5b4a0d |
-| Mutants | 26 of 30, 14 of 20 in control | passed (sign-off `mutants`) | 015, b5b4a0d |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 caught (sign-off `mutants`); the three survivors are named under Status | 016, e28f0ed |
 | Coverage | 90% of lines and branches | passed | 015, b5b4a0d |
 | Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`) | 015, b5b4a0d |
 | GDS with seal ring and fill | DRC and LVS clean | DRC with no marker; LVS clean (26 of 26 items) | 015, b5b4a0d |
@@ -88,7 +126,9 @@ table below unless another run is named.
 RTL freeze: the RTL of commit 6cc656e is frozen. A later RTL change needs a
 reason from a report, a review or a failing test, given in its commit
 message. The freeze was declared after run 007, whose bench, equivalence,
-gate-level and mutant checks all passed on that RTL.
+gate-level and mutant checks all passed on that RTL. The one change since,
+commit e78edf3, adds the REVISION register for the release 1.0 review's
+finding that no field told one revision of the chip from another.
 
 Closed in this state of the repository: the specification, interface and
 review table (doc/), the reference model, the RTL, the self-checking
@@ -105,7 +145,12 @@ of the mesh, fill that passes the kit's density check, the hand-off views
 integration notes and the power report, and the own checks with their
 failing cases. In run 015, `make signoff` from a clean
 checkout of commit b5b4a0d, every check of sign-off passed but the routing
-row that signoff/pending lists, and every own check passed.
+row that signoff/pending lists, and every own check passed. For release
+1.1 the REVISION register, the bench's tests of it, the peak window of the
+power check, the spare groups, the decap, the I/O supply current check and
+the generators of the spare table and base-layer digest are in place; the
+floorplan check passes on run 018's placed database, and `make ci` passed
+on a clean checkout of commit f31fda4 (15 min 46 s, beside run 018).
 
 Open:
 
@@ -118,9 +163,29 @@ Open:
 - In a checkout outside the project's folder sign-off finds no lock to
   compare and reports `lock` as N/A (runs 012 and 015); in the project's
   folder it compared the limits and passed (run 015, `signoff run --only lock` at commit b5b4a0d).
-- Three mutants survive that no stimulus within the specification shows
-  (the ret_clk reset synchronizer's first stage, an idle SRAM port enable,
-  write-through on a fail-log write).
+- Three mutants survive on the release 1.1 RTL (run 016, 27 of 30 and
+  20 of 20 caught), and no output within the specification shows them, so
+  no test was added: the `ret_clk` reset synchronizer's first stage stuck at
+  1 releases the return domain one edge early, but the FIFO still starts
+  half full with the same latency; the checkpoint macro's port B BIST
+  enable stuck at 1 changes only BIST cycles in which that port neither
+  reads nor writes; the fail-log read enable stuck at 1 puts a written
+  record on the macro's output, but the log reader always takes the word of
+  its own read.
+- Release 1.1: at 1.25 times the peak window's power the core current
+  density check fails on one `VSS` Metal1 rail, 117% of half the DC limit,
+  where two `sg13g2_buf_16` of the window's stage clock trees share the
+  rail beside a via stack (run 018's routed database; power report,
+  section 4). It stands in signoff/pending, and no fix has been tried yet.
+- Release 1.1: the base-layer digest and the spare table are not committed,
+  so sign-off's `rebuilt` cannot pass until a flow run of the release
+  commit writes them; the release run has not been made.
+- Release 1.1: the spares are 3.0% of the standard cells at placement
+  (about 2.5% of a final database's), over the 2% aimed at, since the arm
+  of the L holds few cells but must be covered.
+- The host port's register read logic, with the revision ties, lies in the
+  east region and the channel rather than in the arm that the floorplan of
+  the specification gives it; the arm holds about 70 cells.
 - Each ECO round routes every net again in detail inside its global route,
   so a round that changes 19 cells still takes 41 min (run 015).
 - The fast-corner hold margin after the last reroute is small: +0.052 ns
@@ -141,12 +206,15 @@ sign-off and is needed to run the tests.
 | `make place` | floorplan, scan, power grid, global and detailed placement, one database per stage |
 | `make cts`, `route`, `eco`, `final`, `gds` | clock trees, routing, the three rounds of the routed ECO, the final database and the GDS with seal ring and fill |
 | `make image`, `image-final` | the pictures of the placed and the routed chip |
-| `make check-floorplan` | the floorplan and scan check (utilization over the L, notch, pad sides, macros, chains, layers) |
+| `make check-floorplan` | the floorplan and scan check (utilization over the L, notch, pad sides, macros, chains, spare groups, revision ties, layers) |
 | `make sim-scan`, `sim-four-state` | the scan shift simulation of a netlist, the Icarus four-state run after reset |
 | `make check-clock`, `check-trunk`, `check-current` | `vclk` skew and insertion delay, the trunk rule on the routed database, current density from sign-off's drop analysis |
 | `make check-floorplan-cases`, `check-own-cases` | show each own check failing on its input in tests/cases |
 | `make handoff` | the hand-off views of the final database: GDS, abstract LEF, Liberty models at three corners, netlists, SPEF and each mode's SDC |
 | `make check-pinout`, `check-pinout-case` | compare doc/pinout.rst with the final database, and show the comparison failing on two swapped pads |
+| `make check-io-current` | current density of the pad ring's supply buses and the I/O supply pad connections, from sign-off's power |
+| `make spare-table`, `base-layers` | the spare table and the base-layer list with its digest and tool record, from the final database; `spare-table-doc` and `base-layers-doc` copy them to doc/spares.rst and signoff/base_layers_digest.txt |
+| `make decap-report` | the decap's share of the free sites and its capacitance near each SRAM and clock-gate bank |
 
 `NUM_CORES` sets the thread count (4 by default); compare figures at one
 thread count. A stage is redone when the content of one of its inputs
