@@ -55,8 +55,9 @@ lies within 185 um of a site::
 
     Spare cells: 81 groups of 10 cells, 7981 points within 185.0 um
 
-The floorplan check on the placed database (the same flow and netlist,
-built in a scratch folder at eight threads) passed every item, 69 of 69::
+The floorplan check on run 018's placed database passed every item, 69 of
+69, with the same figures as on a scratch build of the same commit at
+eight threads::
 
     PASS  utilization 52% +/- 2, placed      51.34% of 5549945 um2, spares and ties 0.28 points
     PASS  spare coverage within 200 um       worst 187.1 um at wire14931, 81 groups
