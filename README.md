@@ -149,8 +149,9 @@ row that signoff/pending lists, and every own check passed. For release
 1.1 the REVISION register, the bench's tests of it, the peak window of the
 power check, the spare groups, the decap, the I/O supply current check and
 the generators of the spare table and base-layer digest are in place; the
-floorplan check passes on run 018's placed database, and `make ci` passed
-on a clean checkout of commit f31fda4 (15 min 46 s, beside run 018).
+floorplan check passes on run 018's placed database, and `make ci`
+(through .ci/run, with an empty `HOME`) passed on a clean checkout of
+commit 00f23c4 in 19 min 31 s, beside run 018's ECO rounds.
 
 Open:
 
