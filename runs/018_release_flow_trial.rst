@@ -124,3 +124,15 @@ its repair took setup from -1.652 ns to +0.102 ns (run 015: 531, 274 and
     Before repair: worst setup slack -1.652 ns, TNS -35.456 ns
     After repair: worst setup slack 0.102 ns, TNS 0.000 ns
     ECO: 1132 new or resized cells
+
+The second round moved 152 leaf buffers with 91 dummy loads and diodes
+(run 015: 161 and 95) and repaired setup from -0.057 ns to +0.158 ns. The
+reports of the first two rounds, one corner a session, against run 015's,
+are listed below.
+
+==============  ===============  ===============  ==============  ==============
+Round           Setup, run 015   Setup, run 018   Hold fast, 015  Hold fast, 018
+==============  ===============  ===============  ==============  ==============
+first           -0.031 ns        -0.019 ns        -0.019 ns       -0.118 ns
+second          +0.101 ns        +0.205 ns        +0.022 ns       +0.034 ns
+==============  ===============  ===============  ==============  ==============
