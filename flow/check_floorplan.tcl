@@ -635,7 +635,8 @@ foreach {clock scan_in_pad scan_out_pad} $chain_pads {
         dict set on_chain [$flop getName] $number
     }
 
-    # The last Q reaches the pad directly or through the test-mode mux.
+    # The last Q reaches the pad directly or through the test-mode mux, which
+    # repair may have resized.
     set pad_input [[$block findInst [db_name $scan_out_pad]] findITerm c2p]
     set reaches 0
     foreach iterm [loads_through_buffers $net] {
@@ -643,7 +644,7 @@ foreach {clock scan_in_pad scan_out_pad} $chain_pads {
             set reaches 1
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq "sg13g2_mux2_1" && [[$iterm getMTerm] getName] eq "A1"
+        if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"
             && $pad_input in [loads_through_buffers [[$inst findITerm X] getNet]]} {
             set reaches 1
         }
