@@ -2,9 +2,9 @@
 .. 018_release_flow_trial.rst  Release 1.1 flow at 14 threads, first pass
 .. ============================================================================
 
-=====================================================================
+======================================================================
 Run 018: the release 1.1 flow at 14 threads, spares, decap, peak power
-=====================================================================
+======================================================================
 
 1. What was run
 ===============
@@ -136,3 +136,83 @@ Round           Setup, run 015   Setup, run 018   Hold fast, 015  Hold fast, 018
 first           -0.031 ns        -0.019 ns        -0.019 ns       -0.118 ns
 second          +0.101 ns        +0.205 ns        +0.022 ns       +0.034 ns
 ==============  ===============  ===============  ==============  ==============
+
+The third round, which places the decap, changed 22 cells and added 25 hold
+buffers in ``func`` (setup +0.112 ns after its repair). Its reroute placed
+135,816 decap cells and left 45,290 out of the reserve windows::
+
+    Decap: 135816 cells placed, 45290 left out of the reserve windows
+    Plain fill: 55522 cells placed
+
+Its first detailed routing took 26.3 min with the decap in place, and the
+round 52 min in all (run 015's third round: 41 min). The final database
+(final stage at 01:19), one corner a session, against run 015's:
+
+================================  ===============  ===============
+Figure                            Run 015          Run 018
+================================  ===============  ===============
+worst setup slack, slow           +0.115 ns        +0.240 ns
+worst hold slack, slow            +0.179 ns        +0.120 ns
+worst hold slack, fast            +0.032 ns        +0.038 ns
+================================  ===============  ===============
+
+The floorplan check on the final database, with the placed one for the
+utilization band, passed 69 of 69 items::
+
+    PASS  utilization 52% +/- 2, placed      51.34% of 5549945 um2, spares and ties 0.28 points
+    INFO  utilization, routed                54.40%, +3.06 points over placed
+    INFO    clock trees                      +1.79 points, 2647 cells, 99469 um2
+    INFO    hold buffers                     +0.84 points, 2856 cells, 46636 um2
+    INFO    repair buffers                   +0.41 points, 1435 cells, 22847 um2
+    INFO    antenna diodes                   +0.01 points, 136 cells, 740 um2
+    INFO    decap, counted as fill           0 points, 135816 cells, 1704554 um2 (30.71% of the L)
+    PASS  spare coverage within 200 um       worst 187.1 um at wire14931, 81 groups
+    INFO  spare share                        810 spares and 324 ties in 81 groups, 2.38% of 34032 standard cells
+
+Before the chain fix of commit ecfbea3 the check failed chain 9 on the
+second round's database, whose test-mode mux the repair had resized; the
+chain was whole.
+
+The decap report (``scripts/decap_report.tcl`` on the final database), with
+35.47 fF a ``sg13g2_decap_8`` and 17.92 fF a ``sg13g2_decap_4`` (run 017)::
+
+    sites of cells                           386194
+    sites of decap                           939459
+    sites of plain fill                      336035
+    decap share of the free sites             73.7%
+    decap cells, capacitance                 135816    4751.6 pF
+
+=================================  ================================
+Within 50 um of                    Decap, pF
+=================================  ================================
+bank 0, 1, 2, 3                    186.25, 123.83, 169.69, 112.48
+checkpoint 0, 1                    46.02, 53.05
+fail log 0, 1                      69.91, 21.33
+32 clock gates at (2348 1820)      8.01
+16 clock gates at (2410 1726)      8.12
+4 clock gates at (2523 1521)       2.45
+3 clock gates at (2581 1268)       2.52
+22 clock gates in ones and twos    60.49
+=================================  ================================
+
+The clock-gate banks of the window sit among dense flip-flops and get
+little decap within 50 um.
+
+The base-layer list of the final database, at 14 threads with OpenROAD 26Q2
+(``scripts/base_layers.tcl``)::
+
+    macros 8, pads 471, logic 33880, spares 810, ties 340, decap 135816,
+    fill 66833, antenna 136, instances 238294
+    sha256 ced41a74a4c4084857664f98a05e2865f2ee9e037cfeb8d3b0a99afe753b24c2
+
+The digest and the spare table were not committed: the current-density miss
+of section 3 needs a change that will move the base layers, so they are
+written from the flow run of the release commit.
+
+5. Not run
+==========
+
+The GDS was still being written when this record was made; DRC, LVS and
+every other sign-off check of the final database, the hand-off views, the
+pad list check, the scan simulation and the clock checks were not run on
+run 018. The current checks ran on the route stage's database only.

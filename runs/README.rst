@@ -40,4 +40,5 @@ Run   Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell 
 015   b5b4a0d  make signoff, clean +0.115  0.000   +0.032   0         0    -- (53.7% L)       015
 016   e78edf3  bench, mutants      --      --      --       --        --   --                 016
 017   b5b4a0d  decap study, DRC    --      --      --       --        --   --                 017
+018   4fec6e6  final database      +0.240  0.000   +0.038   --        0    -- (54.4% L)       018
 ====  =======  ==================  ======  ======  =======  ========  ===  =================  ======

@@ -70,17 +70,25 @@ document named.
 |--------|-----------|-----------------|
 | Read-only REVISION register at 8'h0F (8'h10: base layers 1, metal 0), each bit a tie cell with an unused tie of the other value beside it | interface 3.3, specification 7.3, integration notes 10 | every bench run reads it after reset (run 016); 8 pairs side by side beside their loads (check-floorplan, run 018) |
 | Spare groups (two inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, buffer, resettable flip-flop) within 200 um of every standard cell | specification 10.3, spare table doc/spares.rst | 81 groups (810 spares), every placeable point within 185 um of a site; on the placed database every cell within 187.1 um of a group (check-floorplan, run 018) |
-| Decap in the free sites, placed before the detailed routing of the last ECO round, with plain-fill windows for diodes and ECO cells | specification 10.4 | no M1.b marker from decap on release 1.0's routed databases, decap capacitance 35.47 fF (`sg13g2_decap_8`) and 17.92 fF (`sg13g2_decap_4`) at the typical corner (run 017); run 018 places it in the last round, since at the first routing it doubled the detailed router's time |
+| Decap in the free sites, placed before the detailed routing of the last ECO round, with plain-fill windows for diodes and ECO cells | specification 10.4 | no M1.b marker from decap on release 1.0's routed databases, decap capacitance 35.47 fF (`sg13g2_decap_8`) and 17.92 fF (`sg13g2_decap_4`) at the typical corner (run 017); run 018 places it in the last round, since at the first routing it doubled the detailed router's time: 135,816 cells, 73.7% of the free sites, 4.75 nF, and 21 to 186 pF within 50 um of each SRAM (decap report) |
 | Sign-off power over the window in which the peak load runs (`peak_start_ns` to `peak_end_ns` of the workload run), drop and current density at 1.25 times that power | power report 2 to 4 | window 61.75 us of the 134.1 us run (run 016); 201.75 mW over the window on run 018's routed database, against 125.38 mW over run 015's whole run; drop 0.39% on VSS at 1.25 times; core current density fails on one VSS Metal1 rail, 117% of half the limit (open, see Status) |
 | Current density of the I/O supply pad connections and the pad ring's supply buses (`make check-io-current`) | power report 4.1 | worst 46% of half the limit on run 015's whole-run power; 49 of 49 items pass at 1.25 times run 018's peak window, worst 75% (the VDD and VSS ring segments west to south) |
 | Utilization held to 52% +/- 2 points on the placed database, the routed figure reported with its additions | specification 10.2 | 51.34% placed, spares and ties 0.28 points of it (check-floorplan, run 018) |
 | Committed spare table and base-layer digest, compared with the final database by sign-off's `rebuilt` in `make signoff`, with a planted fault | specification 10.5 | generators, comparison and fault in place; the digest and table are committed with the release, from a flow run of its commit |
 | Mutants on the new RTL and bench | run 016 | 27 of 30 and 20 of 20 in control logic; the three survivors are listed under Status |
 
+Run 018, the release 1.1 flow at 14 threads (commit 4fec6e6), reached its
+final database in the same three ECO rounds as release 1.0, with setup
++0.240 ns at the slow corner and hold +0.038 ns at the fast one in the
+flow's own reports (run 015: +0.115 and +0.032 ns), and 54.40% routed
+utilization over the L (51.34% placed). Its GDS, DRC, LVS and the rest of
+sign-off were not run.
+
 Release 1.1 is not closed: its release run, `make signoff NUM_CORES=14`
-from a clean checkout of the release commit, has not been made. Until it is,
-the targets below are release 1.0's, from run 015, except where a row names
-a later run.
+from a clean checkout of the release commit, has not been made, and the
+current-density miss below must be fixed first. Until then the targets
+below are release 1.0's, from run 015, except where a row names a later
+run.
 
 ## Targets and results
 
@@ -104,8 +112,8 @@ table below unless another run is named.
 | Window entries | 32 to 48 | 48 | 001 |
 | Size | at most 36,000 cells | 17,621 cells by sign-off's count (sign-off `size`) | 015, b5b4a0d |
 | Die area | at most 10.64 mm2 | 10.50 mm2, 3,240 um square (sign-off `goals`) | 015, b5b4a0d |
-| Core utilization over the L | 52%, placed database within 2 points | 51.34% on the placed database (spares and ties 0.28 points); 53.7% routed in run 015, fill and decap left out (check-floorplan) | 018, d2c0f47 |
-| Spare groups | every standard cell within 200 um of a group | 81 groups, 810 spares; worst cell 187.1 um from a group on the placed database (check-floorplan) | 018, d2c0f47 |
+| Core utilization over the L | 52%, placed database within 2 points | 51.34% on the placed database (spares and ties 0.28 points); 54.40% on the final database, fill and decap left out (check-floorplan) | 018, 4fec6e6 |
+| Spare groups | every standard cell within 200 um of a group | 81 groups, 810 spares (2.38% of the final database's standard cells); worst cell 187.1 um from a group (check-floorplan) | 018, 4fec6e6 |
 | `vclk` skew | 0.6 ns, slow and fast | 0.465 ns slow, 0.308 ns fast (check-clock) | 015, b5b4a0d |
 | `vclk` insertion delay, pad to sink | 3.5 ns | 3.029 ns slow, 1.427 ns fast (check-clock) | 015, b5b4a0d |
 | O registers to forwarded clock gate | within 0.3 ns | 0.150 ns slow, 0.072 ns fast (check-clock) | 015, b5b4a0d |
