@@ -359,3 +359,11 @@ routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check c
                        signal routing above Metal5; no signal wire lies above Metal5
                        (floorplan check)
 =====================  ===================================================================  ====
+
+Release 1.1 is in progress. Its flow (run 018) has reached a final
+database, but its release run has not been made. At 1.25 times the peak
+window's power, one ``VSS`` Metal1 rail under two clock buffers of the
+window fails the current-density limit (117% of half the DC limit, power
+report section 4), and the spare table and base-layer digest are not yet
+committed. Until the release run, the hand-off views and figures above are
+release 1.0's.
