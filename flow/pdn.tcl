@@ -33,13 +33,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # section 11: 5 mV in the ring, 6 mV in the mesh, 2 mV in the via stacks and
 # 4 mV in the rails, at an estimated 125 mA of peak core current. Rails wider
 # than 5 um want 5 um to their neighbours on TopMetal2.
+#
+# The TopMetal1 straps, where the Metal1 rails rise, stand twice as close as
+# the TopMetal2 straps, 37.8 um apart on each net, and are half as wide. A
+# rail carries the current of the cells between two of its stacks, and at
+# 75.6 um per net the rail under a row of abutted clock buffers reached 117%
+# of half its DC limit at 1.25 times the peak window. The stacks block as
+# much of Metal2 to Metal5 as before. Half of the TopMetal1 straps, a VDD and
+# a VSS strap 18.9 um apart in each 75.6 um, run on to the outer ring; the
+# others end at the core's edge, which leaves the pad straps their room
+# across the ring.
 set ring_width     20.0
 set ring_spacing    5.0
 set ring_offset     3.0
 set strap_width     6.0
 set strap_pitch    75.6
 set strap_offset   18.9
+set rail_width      3.0
+set rail_offset    20.4
 set east_width     12.0
+set east_rail_width 6.0
 
 define_pdn_grid -name core -voltage_domains CORE
 
@@ -47,8 +60,10 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width \
     -spacings $ring_spacing -core_offsets $ring_offset
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $rail_width -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 4 - $rail_width}] -offset $rail_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $rail_width -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 4 - $rail_width}] -offset [expr {$rail_offset + $strap_pitch / 2}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
     -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_core_ring
 
@@ -78,6 +93,7 @@ lassign [core_outline] core_left core_bottom core_right core_top notch_left notc
 set east_left  [expr {round(($core_left + 1730.0) * $dbu)}]
 set east_top   [expr {round($notch_bottom * $dbu)}]
 set extra      [expr {round(($east_width - $strap_width) / 2.0 * $dbu)}]
+set rail_extra [expr {round(($east_rail_width - $rail_width) / 2.0 * $dbu)}]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     foreach swire [$net getSWires] {
@@ -88,8 +104,8 @@ foreach net_name {VDD VSS} {
             set layer [[$box getTechLayer] getName]
             if {$layer eq "TopMetal1" && [$box xMin] >= $east_left && [$box yMax] <= $east_top} {
                 odb::dbSBox_create $swire [$box getTechLayer] \
-                    [expr {[$box xMin] - $extra}] [$box yMin] \
-                    [expr {[$box xMax] + $extra}] [$box yMax] STRIPE
+                    [expr {[$box xMin] - $rail_extra}] [$box yMin] \
+                    [expr {[$box xMax] + $rail_extra}] [$box yMax] STRIPE
             }
             if {$layer eq "TopMetal2" && [$box xMax] > $east_left && [$box yMax] <= $east_top} {
                 odb::dbSBox_create $swire [$box getTechLayer] \
