@@ -136,16 +136,33 @@ Every item is within its limit (31 of 31 items passed). The worst is a
 runs 007 and 008).
 
 At 1.25 times the peak window's power, on run 018's routed database, one
-item fails: the ``VSS`` Metal1 rail at (2652.44 1300.32), at 0.585 mA/um,
-117% of half the limit (30 of 31 items passed; the ``VDD`` rails reach
-75%). Two ``sg13g2_buf_16`` of the window's stage clock trees sit in the
-rows on either side of that rail, beside one of its via stacks, and the
-solver joins each cell's current to the rail at one node, so their summed
-current, 0.206 mA at the window's power, flows the 0.26 um to the stack. The
-rails carry about 1 uA a segment elsewhere. Every other rail over 80% of the
-limit lies on the same row boundary under the checkpoint macro
-``g_ckpt[1]``. This miss is open (signoff/pending); the fix has not been
-made.
+item failed: the ``VSS`` Metal1 rail at (2652.44 1300.32), at 0.585 mA/um,
+117% of half the limit (30 of 31 items passed; the ``VDD`` rails reached
+75%). Twelve ``sg13g2_buf_16`` of the window's stage clock trees stand
+abutted in the two rows on either side of that rail, from x = 2592 to 2665
+um, since the eight stage trees have the same sinks and put their upper
+buffers at the same places. The rail takes their current to its via stack
+at x = 2656.98, and the current it carries grows along the row, from 47 uA
+at x = 2604 to 206 uA at x = 2652 at the window's power. In the solver's
+current file that growing current shows only on the short rail segments at
+the cell boundaries; the rail's other segments there show about 1 uA, and
+the listed segments balance at the boundary nodes only with links that the
+file leaves out, which end at the cells' own rail pins. Along a row of
+abutted cells the current thus runs through the pins and passes the
+boundaries on the listed segments, which carry all of it, so the check,
+which reads the largest segment, still finds it.
+
+The Metal1 rails rise to the mesh only under the TopMetal1 straps, which
+stood 75.6 um apart on each net, so a rail carried the current of up to
+75.6 um of cells on both of its rows. The fix halves that span: the
+TopMetal1 straps now stand 37.8 um apart on each net at half the width
+(specification, section 11), so the stacks block as much of Metal2 to
+Metal5 as before. Rebuilt on run 018's final database, with its cells and
+wires unchanged, the grid gave 75% of half the limit on that ``VSS`` rail
+and 50% on the ``VDD`` rails at 1.25 times the window, and a drop of 0.22%
+on ``VDD`` and 0.28% on ``VSS`` before scaling (``signoff run --only
+power,ir`` and ``make check-current`` on that database). The release run's
+figures replace these.
 Metal2 has no item, since the rails reach Metal5 through via stacks, and the
 Metal3 and Metal4 items lie in the pad ring outside the core and carry
 almost no current in the solution.

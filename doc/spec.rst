@@ -739,6 +739,16 @@ sized to hold both rails. The east side has one pad pair, so the TopMetal1
 straps over the east region, which end at the notch, and the TopMetal2 straps
 there are widened.
 
+The mesh's TopMetal2 straps are 6 um wide and stand 75.6 um apart on each
+net. The Metal1 rails rise to the mesh only under the TopMetal1 straps, so
+each rail carries the current of the cells between two of its stacks; those
+straps are 3 um wide (6 um over the east region) and stand 37.8 um apart on
+each net. Half of them, a ``VDD`` and a ``VSS`` strap 18.9 um apart in each
+75.6 um, run on to the outer ring; the others end at the core's edge, which
+leaves the core supply pads' straps their room across the ring. Release 1.0
+had 6 um TopMetal1 straps 75.6 um apart on each net, which the rails under a
+row of abutted clock buffers outgrew at the peak window's power.
+
 12. Budgets
 ===========
 

@@ -13,7 +13,7 @@ level, `zydeco_psq`, with 98 pads and eight SRAMs.
 
 The picture shows the routed chip of run 015, drawn from its GDS by
 `make image-final`: the seal ring, the pad ring with its bond pads and the
-core supply pads' straps in two pieces each, the TopMetal core ring and
+core supply pads' straps in one or two pieces each, the TopMetal core ring and
 mesh, the four banks and the east macros under their Metal5 grids, and the
 empty north-east notch of the L-shaped core. The placed chip of run 004 is
 in doc/images/placed.png.
