@@ -118,5 +118,8 @@ E5    high      Peak power was the average of the whole      Sign-off's power ch
                 workload run, in which the pattern runs      which the pattern runs, from the FIGURE      ``ir`` with the window;
                 about 55% of the time, so drop and current   lines of the workload run; drop, core and    ``check-current`` and
                 density at 1.25 times peak were at 0.7 to    I/O current density are taken at 1.25        ``check-io-current`` at
-                0.8 of it.                                   times that power.                            1.25 times it
+                0.8 of it.                                   times that power. At that power a Metal1     1.25 times it
+                                                             rail under abutted clock buffers failed,
+                                                             so the TopMetal1 straps stand twice as
+                                                             dense (specification 11).
 ====  ========  ===========================================  ===========================================  ============================

@@ -113,6 +113,18 @@ candidates are to keep two large clock buffers from sharing a rail node, to
 cap the size of the stage trees' buffers, or to take each cell's current
 over the width of its supply pins.
 
+Correction, made after this record: the cause given above is wrong. The
+rail's listed segments balance at the cell boundaries only with links to
+the cells' own rail pins, which the solver's current file leaves out, so
+the 0.206 mA is not one cell pair's current but the current that the rail
+carries along the row. Twelve ``sg13g2_buf_16`` of the stage trees stand
+abutted in the rows on either side of the rail, from x = 2592 to 2665 um,
+and the rail takes their current to its via stack at x = 2656.98, from
+47 uA at x = 2604 to 206 uA at x = 2652. The rails rose to the mesh only
+under the TopMetal1 straps, 75.6 um apart on each net. The fix, commit
+4ac205c, sets those straps 37.8 um apart on each net; the power report,
+section 4, gives its figures.
+
 4. ECO rounds and final database
 ================================
 
