@@ -214,6 +214,10 @@ $(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl f
 # round's routed and extracted result, whose reroute moves the clocks of
 # the nets that it changed.
 ECO_HOLD_MARGIN ?= 0.05
+# The decap placed by the last round's reroute adds to the capacitance of the
+# nets routed beside it (run 019: 0.150 ns on a ten-stage path), so that
+# round repairs setup to this margin instead of the 0.10 ns of settings.tcl.
+ECO_DECAP_SETUP_MARGIN ?= 0.25
 ECO_MODES       := func shift mbist
 ECO_INPUTS      := $(SDC_FILES) $(FLOW_LATE) \
                    $(call stamp,flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/clock_balance.tcl \
@@ -225,10 +229,11 @@ eco_hold = HOLD_MODE=$(1) CORNERS="$(2)" HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INP
 
 # $(1) routed database, $(2) its parasitics folder, $(3) the round's folder,
 # $(4) 1 to move leaf buffers and balance the clocks, 0 to repair only,
-# $(5) 1 to place the decap before the reroute
+# $(5) 1 to place the decap before the reroute, with the wider setup margin
 define eco_round
 	mkdir -p $(3) $(BUILD)/logs $(BUILD)/reports
-	ECO_ODB=$(1) ECO_SPEF_DIR=$(2) ECO_DIR=$(3) ECO_CLOCKS=$(4) CORNERS=slow $(OPENROAD) flow/eco.tcl 2>&1 \
+	ECO_ODB=$(1) ECO_SPEF_DIR=$(2) ECO_DIR=$(3) ECO_CLOCKS=$(4) CORNERS=slow \
+	    $(if $(filter 1,$(5)),ECO_SETUP_MARGIN=$(ECO_DECAP_SETUP_MARGIN)) $(OPENROAD) flow/eco.tcl 2>&1 \
 	    | tee $(BUILD)/logs/$(notdir $(3))_0_edits.log
 	$(call eco_hold,func,slow fast,$(3)/8_0_edits.odb,$(3)/8_1_hold_func.odb,$(2),$(notdir $(3))_1_hold_func)
 	$(call eco_hold,shift,slow fast,$(3)/8_1_hold_func.odb,$(3)/8_1_hold_shift.odb,$(2),$(notdir $(3))_1_hold_shift)
