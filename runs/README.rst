@@ -41,4 +41,6 @@ Run   Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell 
 016   e78edf3  bench, mutants      --      --      --       --        --   --                 016
 017   b5b4a0d  decap study, DRC    --      --      --       --        --   --                 017
 018   4fec6e6  final database      +0.240  0.000   +0.038   --        0    -- (54.4% L)       018
+019a  10bc616  final database      -0.019  -0.019  +0.041   0         0    -- (54.1% L)       019
+019b  6304fc0  final database, GDS +0.275  0.000   +0.046   0         0    -- (54.1% L)       019
 ====  =======  ==================  ======  ======  =======  ========  ===  =================  ======
