@@ -698,6 +698,11 @@ removes plain fill before it places cells and puts it back after. The
 window takes the widest buffer that an ECO places (``sg13g2_buf_16``).
 Decap counts as fill in the utilization of section 10.2.
 
+The decap's Metal1 adds capacitance to the nets routed beside it, so the
+round whose reroute places it repairs setup to a margin of 0.25 ns, where
+the other rounds keep 0.10 ns for the nets routed differently the second
+time; the decap slowed a 21-stage host-port path by 0.150 ns (run 019).
+
 10.5 Base layers
 ----------------
 
