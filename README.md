@@ -69,26 +69,26 @@ document named.
 | Change | Documents | Evidence so far |
 |--------|-----------|-----------------|
 | Read-only REVISION register at 8'h0F (8'h10: base layers 1, metal 0), each bit a tie cell with an unused tie of the other value beside it | interface 3.3, specification 7.3, integration notes 10 | every bench run reads it after reset (run 016); 8 pairs side by side beside their loads (check-floorplan, run 018) |
-| Spare groups (two inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, buffer, resettable flip-flop) within 200 um of every standard cell | specification 10.3, spare table doc/spares.rst | 81 groups (810 spares), every placeable point within 185 um of a site; on the placed database every cell within 187.1 um of a group (check-floorplan, run 018) |
-| Decap in the free sites, placed before the detailed routing of the last ECO round, with plain-fill windows for diodes and ECO cells | specification 10.4 | no M1.b marker from decap on release 1.0's routed databases, decap capacitance 35.47 fF (`sg13g2_decap_8`) and 17.92 fF (`sg13g2_decap_4`) at the typical corner (run 017); run 018 places it in the last round, since at the first routing it doubled the detailed router's time: 135,816 cells, 73.7% of the free sites, 4.75 nF, and 21 to 186 pF within 50 um of each SRAM (decap report) |
-| Sign-off power over the window in which the peak load runs (`peak_start_ns` to `peak_end_ns` of the workload run), drop and current density at 1.25 times that power | power report 2 to 4 | window 61.75 us of the 134.1 us run (run 016); 201.75 mW over the window on run 018's routed database, against 125.38 mW over run 015's whole run; drop 0.39% on VSS at 1.25 times; core current density fails on one VSS Metal1 rail, 117% of half the limit (open, see Status) |
-| Current density of the I/O supply pad connections and the pad ring's supply buses (`make check-io-current`) | power report 4.1 | worst 46% of half the limit on run 015's whole-run power; 49 of 49 items pass at 1.25 times run 018's peak window, worst 75% (the VDD and VSS ring segments west to south) |
-| Utilization held to 52% +/- 2 points on the placed database, the routed figure reported with its additions | specification 10.2 | 51.34% placed, spares and ties 0.28 points of it (check-floorplan, run 018) |
-| Committed spare table and base-layer digest, compared with the final database by sign-off's `rebuilt` in `make signoff`, with a planted fault | specification 10.5 | generators, comparison and fault in place; the digest and table are committed with the release, from a flow run of its commit |
+| Spare groups (two inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, buffer, resettable flip-flop) within 200 um of every standard cell | specification 10.3, spare table doc/spares.rst | 81 groups (810 spares), every placeable point within 185 um of a site; every cell within 187.1 um of a group, on the placed and the final database (check-floorplan, runs 018 and 019) |
+| Decap in the free sites, placed before the detailed routing of the last ECO round, with plain-fill windows for diodes and ECO cells | specification 10.4 | no M1.b marker from decap on release 1.0's routed databases, decap capacitance 35.47 fF (`sg13g2_decap_8`) and 17.92 fF (`sg13g2_decap_4`) at the typical corner (run 017); it goes in at the last round, since at the first routing it doubled the detailed router's time (run 018); run 019: 136,848 cells, 73.7% of the free sites, 4.78 nF, and 21.8 to 186.5 pF within 50 um of each SRAM (decap report) |
+| Sign-off power over the window in which the peak load runs (`peak_start_ns` to `peak_end_ns` of the workload run), drop and current density at 1.25 times that power | power report 2 to 4 | window 61.75 us of the 134.1 us run (run 016); 201.58 mW over the window on run 019's final database, against 125.38 mW over run 015's whole run; drop 0.27% on VDD and 0.35% on VSS at 1.25 times; core current density worst 69% of half the limit, a VSS Metal1 rail, 31 of 31 items (check-current, run 019), after the TopMetal1 straps were set twice as dense for run 018's 117% (power report 4) |
+| Current density of the I/O supply pad connections and the pad ring's supply buses (`make check-io-current`) | power report 4.1 | worst 46% of half the limit on run 015's whole-run power; 49 of 49 items pass at 1.25 times the peak window, worst 75% (the VDD and VSS ring segments west to south; runs 018 and 019) |
+| Utilization held to 52% +/- 2 points on the placed database, the routed figure reported with its additions | specification 10.2 | 51.34% placed, spares and ties 0.28 points of it; 54.12% routed, the trees 1.77, hold buffers 0.65, repair 0.33 and diodes 0.02 points over it (check-floorplan, run 019) |
+| Committed spare table and base-layer digest, compared with the final database by sign-off's `rebuilt` in `make signoff`, with a planted fault | specification 10.5 | generated from run 019's final database at 14 threads and committed in c83b502, the commit of the release run |
 | Mutants on the new RTL and bench | run 016 | 27 of 30 and 20 of 20 in control logic; the three survivors are listed under Status |
 
-Run 018, the release 1.1 flow at 14 threads (commit 4fec6e6), reached its
-final database in the same three ECO rounds as release 1.0, with setup
-+0.240 ns at the slow corner and hold +0.038 ns at the fast one in the
-flow's own reports (run 015: +0.115 and +0.032 ns), and 54.40% routed
-utilization over the L (51.34% placed). Its GDS, DRC, LVS and the rest of
-sign-off were not run.
+Run 019, the release 1.1 flow at 14 threads with the denser TopMetal1
+straps, reached its final database with setup +0.275 ns at the slow corner
+and hold +0.046 ns at the fast one in the flow's own reports (run 015:
++0.115 and +0.032 ns), once the ECO round that places the decap repaired
+setup to a 0.25 ns margin (commit 6304fc0; with 0.10 ns the decap left one
+host-port path at -0.019 ns). Its GDS, DRC, LVS and the rest of sign-off
+were not run.
 
 Release 1.1 is not closed: its release run, `make signoff NUM_CORES=14`
-from a clean checkout of the release commit, has not been made, and the
-current-density miss below must be fixed first. Until then the targets
-below are release 1.0's, from run 015, except where a row names a later
-run.
+from a clean checkout of commit c83b502, has not ended. Until it does, the
+targets below are release 1.0's, from run 015, except where a row names a
+later run.
 
 ## Targets and results
 
@@ -120,8 +120,8 @@ table below unless another run is named.
 | Clock buffer fanout | at most 8 | 6 at most, every mode and corner | 015, b5b4a0d |
 | Clock-pin slew, typical corner | 150 ps | 139.5 ps | 015, b5b4a0d |
 | Static IR drop at peak load | 1.6% per rail | 0.17% on VDD, 0.22% on VSS (sign-off `ir`) | 015, b5b4a0d |
-| Current density at 1.25 x peak | half the LEF's DC limit | worst 58% of it, a VSS Metal1 rail (check-current), on the whole workload run's power | 015, b5b4a0d |
-| I/O supply current density at 1.25 x peak | half the LEF's DC limit | worst 46% on run 015's whole-run power; 75% at 1.25 times run 018's peak window (check-io-current) | 015, 724c937 |
+| Current density at 1.25 x peak | half the LEF's DC limit | worst 58% of it, a VSS Metal1 rail (check-current), on the whole workload run's power; 69% at 1.25 times the peak window with the denser straps | 015, b5b4a0d; 019, c83b502 |
+| I/O supply current density at 1.25 x peak | half the LEF's DC limit | worst 46% on run 015's whole-run power; 75% at 1.25 times the peak window (check-io-current) | 015, 724c937; 019, c83b502 |
 | `vclk` trunk | twice minimum width and spacing | every trunk net on the rule (check-trunk) | 015, b5b4a0d |
 | Scan | every chain shifts | all 11 chains shift in the simulation of the final netlist (sim-scan) | 015, b5b4a0d |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 caught (sign-off `mutants`); the three survivors are named under Status | 016, e28f0ed |
@@ -181,14 +181,9 @@ Open:
   reads nor writes; the fail-log read enable stuck at 1 puts a written
   record on the macro's output, but the log reader always takes the word of
   its own read.
-- Release 1.1: at 1.25 times the peak window's power the core current
-  density check fails on one `VSS` Metal1 rail, 117% of half the DC limit,
-  where two `sg13g2_buf_16` of the window's stage clock trees share the
-  rail beside a via stack (run 018's routed database; power report,
-  section 4). It stands in signoff/pending, and no fix has been tried yet.
-- Release 1.1: the base-layer digest and the spare table are not committed,
-  so sign-off's `rebuilt` cannot pass until a flow run of the release
-  commit writes them; the release run has not been made.
+- Release 1.1: the release run of commit c83b502 has not ended, so DRC,
+  LVS and the rest of sign-off have not run on the new grid, the decap and
+  the spares together.
 - Release 1.1: the spares are 3.0% of the standard cells at placement
   (about 2.5% of a final database's), over the 2% aimed at, since the arm
   of the L holds few cells but must be covered.
