@@ -360,10 +360,9 @@ routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check c
                        (floorplan check)
 =====================  ===================================================================  ====
 
-Release 1.1 is in progress. Its flow (run 018) has reached a final
-database, but its release run has not been made. At 1.25 times the peak
-window's power, one ``VSS`` Metal1 rail under two clock buffers of the
-window fails the current-density limit (117% of half the DC limit, power
-report section 4), and the spare table and base-layer digest are not yet
-committed. Until the release run, the hand-off views and figures above are
-release 1.0's.
+Release 1.1 is in progress. Its flow (run 019) has reached a final
+database with the denser TopMetal1 straps of the specification, section 11,
+on which the core current density at 1.25 times the peak window's power is
+69% of half the DC limit at worst (power report, section 4), and its spare
+table and base-layer digest are committed. Its release run has not ended;
+until it does, the hand-off views and figures above are release 1.0's.
