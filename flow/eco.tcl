@@ -182,6 +182,114 @@ foreach leaf $far_leaves {
 }
 puts "Leaf buffers: [llength $far_leaves] moved to their sinks, with $riders_moved dummy loads and diodes"
 
+# Sinks on an upper tree net. The tree builder hung a flip-flop of the bank
+# 0 load tree on a level-6 net beside three leaf buffers, 570 um from its
+# driver, and the clock pin had 290 ps of slew at the typical corner in
+# run 020 (limit 150 ps). The repair round, which works on the final trees,
+# moves each flip-flop or SRAM clock pin on a net that also drives a clock
+# buffer to the nearest leaf net below that net, one whose loads are all
+# sinks and that has room within the fanout of 8; the sink then takes the
+# offset of a sink already on that leaf.
+proc leaf_nets_below {net} {
+    set leaves {}
+    foreach term [clock_loads $net] {
+        if {[is_sink $term]} {
+            continue
+        }
+        set below [output_net [$term getInst]]
+        if {$below eq "NULL"} {
+            continue
+        }
+        set all_sinks 1
+        foreach load [clock_loads $below] {
+            if {![is_sink $load] && [output_net [$load getInst]] ne "NULL"} {
+                set all_sinks 0
+                break
+            }
+        }
+        if {$all_sinks} {
+            lappend leaves $below
+        } else {
+            lappend leaves {*}[leaf_nets_below $below]
+        }
+    }
+    return $leaves
+}
+
+proc term_centre {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set stray_moved 0
+if {!$eco_clocks} {
+    set strays {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sink_terms {}
+        set drives_buffer 0
+        foreach term [clock_loads $net] {
+            if {[is_sink $term]} {
+                lappend sink_terms $term
+            } elseif {[output_net [$term getInst]] ne "NULL"} {
+                set drives_buffer 1
+            }
+        }
+        if {$drives_buffer && [llength $sink_terms] > 0} {
+            lappend strays [list $net $sink_terms]
+        }
+    }
+    foreach stray $strays {
+        lassign $stray net sink_terms
+        set leaves [leaf_nets_below $net]
+        foreach term $sink_terms {
+            lassign [term_centre $term] x y
+            set best "NULL"
+            set best_distance 1e18
+            foreach leaf $leaves {
+                set loads [clock_loads $leaf]
+                if {[llength $loads] >= $cts_cluster_size} {
+                    continue
+                }
+                set driver [[lindex $loads 0] getInst]
+                foreach leaf_term [$leaf getITerms] {
+                    if {[$leaf_term isOutputSignal]} {
+                        set driver [$leaf_term getInst]
+                    }
+                }
+                set box [$driver getBBox]
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+                if {$distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq "NULL"} {
+                utl::error FLW 110 "[$term getName] on [$net getName]: no leaf net with room below it"
+            }
+            set sibling ""
+            foreach load [clock_loads $best] {
+                if {[is_sink $load]} {
+                    set sibling [$load getName]
+                    break
+                }
+            }
+            $term disconnect
+            $term connect $best
+            if {$sibling ne "" && [dict exists $arrival_offset $sibling]} {
+                dict set arrival_offset [$term getName] [dict get $arrival_offset $sibling]
+            }
+            puts [format "Stray sink: %s from %s to %s, %.1f um from its buffer" [$term getName] [$net getName] \
+                [$best getName] [expr {$best_distance / double($dbu)}]]
+            incr stray_moved
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "Stray sinks: $stray_moved moved to leaf nets"
+
 if {$eco_clocks} {
     foreach pad $clock_pads {
         balance_clock $pad
