@@ -74,6 +74,39 @@ foreach pad $clock_pads {
     clock_spread $pad
 }
 
+# Flip-flop clock pins over the slew limit on a net that also drives clock
+# buffers, from the extracted parasitics; the repair round moves them below.
+# The limit is 150 ps at the typical corner; the pin of run 020 had 1.18
+# times its typical slew at the slow corner, so 0.17 ns there.
+set eco_sink_slew 0.17
+set strays {}
+if {!$eco_clocks} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sink_terms {}
+        set drives_buffer 0
+        foreach term [clock_loads $net] {
+            if {[is_sink $term]} {
+                if {![[[$term getInst] getMaster] isBlock]} {
+                    lappend sink_terms $term
+                }
+            } elseif {[output_net [$term getInst]] ne "NULL"} {
+                set drives_buffer 1
+            }
+        }
+        if {!$drives_buffer} {
+            continue
+        }
+        foreach term $sink_terms {
+            if {[get_property [get_pins [$term getName]] slew_max] > $eco_sink_slew} {
+                lappend strays [list $term $net]
+            }
+        }
+    }
+}
+
 # Buffers whose loads are all flip-flops or SRAM clock pins, farther than
 # the leaf reach from the centre of those pins. The tree builder left the
 # last buffers of the window entries' gated trees up to 640 um from their
@@ -185,11 +218,14 @@ puts "Leaf buffers: [llength $far_leaves] moved to their sinks, with $riders_mov
 # Sinks on an upper tree net. The tree builder hung a flip-flop of the bank
 # 0 load tree on a level-6 net beside three leaf buffers, 570 um from its
 # driver, and the clock pin had 290 ps of slew at the typical corner in
-# run 020 (limit 150 ps). The repair round, which works on the final trees,
-# moves each flip-flop or SRAM clock pin on a net that also drives a clock
-# buffer to the nearest leaf net below that net, one whose loads are all
-# sinks and that has room within the fanout of 8; the sink then takes the
-# offset of a sink already on that leaf.
+# run 020 (limit 150 ps; 341 ps at the slow corner, where the next clock
+# pin had 158 ps). The repair round, which works on the final trees, moves
+# each flip-flop clock pin whose extracted slew at the slow corner exceeds
+# eco_sink_slew, on a net that also drives clock buffers, to the nearest
+# leaf net below that net: one whose loads are all sinks, with room within
+# the fanout of 8, within the leaf reach doubled. Sinks on a leaf net with
+# the balance's delay buffers keep their place, since they have a slew
+# within the limit.
 proc leaf_nets_below {net} {
     set leaves {}
     foreach term [clock_loads $net] {
@@ -216,79 +252,54 @@ proc leaf_nets_below {net} {
     return $leaves
 }
 
-proc term_centre {term} {
-    set box [$term getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set stray_moved 0
-if {!$eco_clocks} {
-    set strays {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+foreach stray $strays {
+    lassign $stray term net
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best "NULL"
+    set best_distance 1e18
+    foreach leaf [leaf_nets_below $net] {
+        set loads [clock_loads $leaf]
+        if {[llength $loads] >= $cts_cluster_size} {
             continue
         }
-        set sink_terms {}
-        set drives_buffer 0
-        foreach term [clock_loads $net] {
-            if {[is_sink $term]} {
-                lappend sink_terms $term
-            } elseif {[output_net [$term getInst]] ne "NULL"} {
-                set drives_buffer 1
-            }
-        }
-        if {$drives_buffer && [llength $sink_terms] > 0} {
-            lappend strays [list $net $sink_terms]
-        }
-    }
-    foreach stray $strays {
-        lassign $stray net sink_terms
-        set leaves [leaf_nets_below $net]
-        foreach term $sink_terms {
-            lassign [term_centre $term] x y
-            set best "NULL"
-            set best_distance 1e18
-            foreach leaf $leaves {
-                set loads [clock_loads $leaf]
-                if {[llength $loads] >= $cts_cluster_size} {
-                    continue
-                }
-                set driver [[lindex $loads 0] getInst]
-                foreach leaf_term [$leaf getITerms] {
-                    if {[$leaf_term isOutputSignal]} {
-                        set driver [$leaf_term getInst]
-                    }
-                }
-                set box [$driver getBBox]
+        foreach leaf_term [$leaf getITerms] {
+            if {[$leaf_term isOutputSignal]} {
+                set box [[$leaf_term getInst] getBBox]
                 set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
                 if {$distance < $best_distance} {
                     set best $leaf
                     set best_distance $distance
                 }
             }
-            if {$best eq "NULL"} {
-                utl::error FLW 110 "[$term getName] on [$net getName]: no leaf net with room below it"
-            }
-            set sibling ""
-            foreach load [clock_loads $best] {
-                if {[is_sink $load]} {
-                    set sibling [$load getName]
-                    break
-                }
-            }
-            $term disconnect
-            $term connect $best
-            if {$sibling ne "" && [dict exists $arrival_offset $sibling]} {
-                dict set arrival_offset [$term getName] [dict get $arrival_offset $sibling]
-            }
-            puts [format "Stray sink: %s from %s to %s, %.1f um from its buffer" [$term getName] [$net getName] \
-                [$best getName] [expr {$best_distance / double($dbu)}]]
-            incr stray_moved
         }
     }
+    if {$best eq "NULL" || $best_distance > 2 * $cts_leaf_reach * $dbu} {
+        utl::warn FLW 110 "[$term getName] on [$net getName]: no leaf net with room within [expr {2 * $cts_leaf_reach}] um below it, left in place"
+        continue
+    }
+    set sibling ""
+    foreach load [clock_loads $best] {
+        if {[is_sink $load]} {
+            set sibling [$load getName]
+            break
+        }
+    }
+    $term disconnect
+    $term connect $best
+    if {$sibling ne "" && [dict exists $arrival_offset $sibling]} {
+        dict set arrival_offset [$term getName] [dict get $arrival_offset $sibling]
+    }
+    puts [format "Stray sink: %s from %s to %s, %.1f um from its buffer" [$term getName] [$net getName] \
+        [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr stray_moved
+}
+if {$stray_moved > 0} {
     estimate_parasitics -placement
 }
-puts "Stray sinks: $stray_moved moved to leaf nets"
+puts "Stray sinks: [llength $strays] over [expr {$eco_sink_slew * 1000}] ps at the slow corner, $stray_moved moved to leaf nets"
 
 if {$eco_clocks} {
     foreach pad $clock_pads {
