@@ -43,4 +43,6 @@ Run   Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell 
 018   4fec6e6  final database      +0.240  0.000   +0.038   --        0    -- (54.4% L)       018
 019a  10bc616  final database      -0.019  -0.019  +0.041   0         0    -- (54.1% L)       019
 019b  6304fc0  final database, GDS +0.275  0.000   +0.046   0         0    -- (54.1% L)       019
+020   c83b502  make signoff, clean +0.275  0.000   +0.046   0         0    -- (54.1% L)       020
+021   4bb9e12  third ECO round     +0.281  0.000   +0.047   0         0    -- (54.1% L)       021
 ====  =======  ==================  ======  ======  =======  ========  ===  =================  ======

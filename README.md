@@ -11,11 +11,13 @@ level, `zydeco_psq`, with 98 pads and eight SRAMs.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture shows the routed chip of run 015, drawn from its GDS by
-`make image-final`: the seal ring, the pad ring with its bond pads and the
-core supply pads' straps in one or two pieces each, the TopMetal core ring and
-mesh, the four banks and the east macros under their Metal5 grids, and the
-empty north-east notch of the L-shaped core. The placed chip of run 004 is
+The picture shows the routed chip of run 020 (release 1.1's flow at
+commit c83b502), drawn from its GDS by `make image-final`: the seal ring,
+the pad ring with its bond pads and the core supply pads' straps in one or
+two pieces each, the TopMetal core ring and mesh, whose horizontal
+TopMetal1 straps alternate between those that run on to the ring and those
+that end at the core's edge, the four banks and the east macros under their
+Metal5 grids, and the empty north-east notch of the L-shaped core. The placed chip of run 004 is
 in doc/images/placed.png.
 
 ## Release 1.0
@@ -74,21 +76,28 @@ document named.
 | Sign-off power over the window in which the peak load runs (`peak_start_ns` to `peak_end_ns` of the workload run), drop and current density at 1.25 times that power | power report 2 to 4 | window 61.75 us of the 134.1 us run (run 016); 201.58 mW over the window on run 019's final database, against 125.38 mW over run 015's whole run; drop 0.27% on VDD and 0.35% on VSS at 1.25 times; core current density worst 69% of half the limit, a VSS Metal1 rail, 31 of 31 items (check-current, run 019), after the TopMetal1 straps were set twice as dense for run 018's 117% (power report 4) |
 | Current density of the I/O supply pad connections and the pad ring's supply buses (`make check-io-current`) | power report 4.1 | worst 46% of half the limit on run 015's whole-run power; 49 of 49 items pass at 1.25 times the peak window, worst 75% (the VDD and VSS ring segments west to south; runs 018 and 019) |
 | Utilization held to 52% +/- 2 points on the placed database, the routed figure reported with its additions | specification 10.2 | 51.34% placed, spares and ties 0.28 points of it; 54.12% routed, the trees 1.77, hold buffers 0.65, repair 0.33 and diodes 0.02 points over it (check-floorplan, run 019) |
-| Committed spare table and base-layer digest, compared with the final database by sign-off's `rebuilt` in `make signoff`, with a planted fault | specification 10.5 | generated from run 019's final database at 14 threads and committed in c83b502, the commit of the release run |
+| Committed spare table and base-layer digest, compared with the final database by sign-off's `rebuilt` in `make signoff`, with a planted fault | specification 10.5 | run 020 rebuilt run 019's digest from a clean checkout of c83b502 at 14 threads (`rebuilt` 2 of 2); run 021's digest is committed in b302958 |
 | Mutants on the new RTL and bench | run 016 | 27 of 30 and 20 of 20 in control logic; the three survivors are listed under Status |
 
-Run 019, the release 1.1 flow at 14 threads with the denser TopMetal1
-straps, reached its final database with setup +0.275 ns at the slow corner
-and hold +0.046 ns at the fast one in the flow's own reports (run 015:
-+0.115 and +0.032 ns), once the ECO round that places the decap repaired
-setup to a 0.25 ns margin (commit 6304fc0; with 0.10 ns the decap left one
-host-port path at -0.019 ns). Its GDS, DRC, LVS and the rest of sign-off
-were not run.
+Run 020, `make signoff NUM_CORES=14` from a clean checkout of commit
+c83b502 (2 h 58 min), ended SIGNOFF FAIL on one item: a flip-flop clock
+pin, `u_core.u_window.write_index[1]`, had 290 ps of slew at the typical
+corner (limit 150 ps), since the tree builder had hung it on a level-6
+net 570 um from its driver. Every other check passed: DRC with no marker
+but the 1,256 Pad.fR markers inside the kit's pad cells, LVS 26 of 26 with
+the spares, revision ties and decap, `rebuilt` (the flow repeated run
+019's base layers), setup +0.275 ns and hold +0.046 ns in sign-off
+(release 1.0: +0.115 and +0.032 ns), power 201.58 mW over the peak window,
+every own check, the hand-off views and the unchanged pad list; the open
+routing row is the bond-pad row of signoff/pending, tried again with the
+same 72 ports. Run 021 adds to the last ECO round a move of such a sink to
+a leaf net (commit 4bb9e12): clocks 33 of 33, worst clock-pin slew 110.8
+ps, setup +0.281 ns, hold +0.047 ns, and its digest is committed in
+b302958.
 
-Release 1.1 is not closed: its release run, `make signoff NUM_CORES=14`
-from a clean checkout of commit c83b502, has not ended. Until it does, the
-targets below are release 1.0's, from run 015, except where a row names a
-later run.
+Release 1.1 is not closed: the release run of commit b302958 has not been
+made. Until it is, the targets below are release 1.0's, from run 015,
+except where a row names a later run.
 
 ## Targets and results
 
@@ -181,9 +190,10 @@ Open:
   reads nor writes; the fail-log read enable stuck at 1 puts a written
   record on the macro's output, but the log reader always takes the word of
   its own read.
-- Release 1.1: the release run of commit c83b502 has not ended, so DRC,
-  LVS and the rest of sign-off have not run on the new grid, the decap and
-  the spares together.
+- Release 1.1: the release run of commit b302958, whose last ECO round
+  moves the stray clock sink that failed run 020's `clocks` check, has not
+  been made; run 021 ran only that round, the final stage and the
+  `clocks`, `slack` and `electrical` checks on it.
 - Release 1.1: the spares are 3.0% of the standard cells at placement
   (about 2.5% of a final database's), over the 2% aimed at, since the arm
   of the L holds few cells but must be covered.
