@@ -360,9 +360,12 @@ routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check c
                        (floorplan check)
 =====================  ===================================================================  ====
 
-Release 1.1 is in progress. Its flow (run 019) has reached a final
-database with the denser TopMetal1 straps of the specification, section 11,
-on which the core current density at 1.25 times the peak window's power is
-69% of half the DC limit at worst (power report, section 4), and its spare
-table and base-layer digest are committed. Its release run has not ended;
-until it does, the hand-off views and figures above are release 1.0's.
+Release 1.1 is in progress. Its first release run (run 020) failed one
+sign-off item, the slew of one flip-flop clock pin, and passed every other
+check, DRC and LVS among them, with the denser TopMetal1 straps of the
+specification, section 11, the spares, the revision ties and the decap;
+the core current density at 1.25 times the peak window's power is 69% of
+half the DC limit at worst (power report, section 4). The flow's fix (run
+021) passes the clock items, and the release run of its commit has not
+been made. Until it is, the hand-off views and figures above are release
+1.0's.

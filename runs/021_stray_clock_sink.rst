@@ -88,9 +88,19 @@ threads, the same tool versions as run 019)::
 The spare table is unchanged from run 019's. Both were committed as
 b302958, the commit for the next release run.
 
+``signoff run --only power,ir -j 4`` into a folder of its own, then ``make
+check-current check-io-current`` on it::
+
+    PASS  power        5 of 5 items passed, 61 s
+    PASS  ir           2 of 2 items passed, 426 s
+    figures: power_mw=201.56
+    make check-current:    31 passed, 0 failed (worst VSS Metal1 rail 0.345 mA/um, 69%)
+    make check-io-current: 49 passed, 0 failed
+
+The drop is 2.62 mV (0.22%) on ``VDD`` and 3.37 mV (0.28%) on ``VSS``.
+
 5. Not run
 ==========
 
-The GDS of run 021 was being written when this record was made; DRC, LVS,
-the power and current checks, and the rest of sign-off were not run on
-it. The release run of b302958 has not been made.
+DRC, LVS and the rest of sign-off were not run on run 021. The release
+run of b302958 has not been made.
