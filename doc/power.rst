@@ -161,8 +161,15 @@ Metal5 as before. Rebuilt on run 018's final database, with its cells and
 wires unchanged, the grid gave 75% of half the limit on that ``VSS`` rail
 and 50% on the ``VDD`` rails at 1.25 times the window, and a drop of 0.22%
 on ``VDD`` and 0.28% on ``VSS`` before scaling (``signoff run --only
-power,ir`` and ``make check-current`` on that database). The release run's
-figures replace these.
+power,ir`` and ``make check-current`` on that database). On the final
+database of run 020, the first release run of release 1.1 with this grid,
+the spares and the decap, sign-off's ``power`` gave 201.58 mW over the
+window, ``ir`` a drop of 0.22% on ``VDD`` and 0.28% on ``VSS`` (0.27% and
+0.35% at 1.25 times), and ``make check-current`` passed 31 of 31 items,
+the worst the ``VSS`` Metal1 rail at (2580.44 1300.32), 0.343 mA/um, 69% of
+half the limit, and the ``VDD`` rails 48% (run 019, whose final database is
+the same file, gave the same). The tables of this report are replaced when
+release 1.1's release run ends.
 Metal2 has no item, since the rails reach Metal5 through via stacks, and the
 Metal3 and Metal4 items lie in the pad ring outside the core and carry
 almost no current in the solution.
