@@ -168,7 +168,7 @@ power check, the spare groups, the decap, the I/O supply current check and
 the generators of the spare table and base-layer digest are in place; the
 floorplan check passes on run 018's placed database, and `make ci`
 (through .ci/run, with an empty `HOME`) passed on a clean checkout of
-commit 00f23c4 in 19 min 31 s, beside run 018's ECO rounds.
+commit 3d9d191 in 7 min 48 s on the 15-core machine of runs 019 to 021.
 
 Open:
 
