@@ -45,4 +45,5 @@ Run   Commit   Stage reached       WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell 
 019b  6304fc0  final database, GDS +0.275  0.000   +0.046   0         0    -- (54.1% L)       019
 020   c83b502  make signoff, clean +0.275  0.000   +0.046   0         0    -- (54.1% L)       020
 021   4bb9e12  third ECO round     +0.281  0.000   +0.047   0         0    -- (54.1% L)       021
+022   b302958  make signoff, clean +0.281  0.000   +0.047   0         0    -- (54.1% L)       022
 ====  =======  ==================  ======  ======  =======  ========  ===  =================  ======
