@@ -15,16 +15,15 @@ stripes over the SRAMs and Metal1 rails (Zydeco-PSQ specification, section
 11). The pad drivers draw from seven ``IOVDD``/``IOVSS`` pairs. This report
 gives the power of the peak-load workload by group, the static drop of each
 core rail, the current density of the core grid and of the pad ring at 1.25
-times the workload, and the routed width and spacing of the ``vclk`` trunk. Every figure names
-the run that produced it. Run 015 is ``make signoff`` from a clean checkout
-of commit b5b4a0d, the release run, whose final database the hand-off views
-come from; it is described in its run record. The figures of the earlier
-runs 007 and 008 are in their records. The power and drop tables come from
-run 015's sign-off, the current density and trunk tables from the own
-checks on its final database. The tables were first written from a run of
-sign-off's ``power`` and ``ir`` checks alone on the same database
-(``run015p``), before the full sign-off ended; written again from the full
-sign-off, they are the same.
+times the peak-load power, and the routed width and spacing of the ``vclk``
+trunk. Every figure names the run that produced it. Run 022 is ``make
+signoff`` from a clean checkout of commit b302958, the release run of
+release 1.1, whose final database, with its spares, revision ties and
+decap, the hand-off views come from; it is described in its run record.
+The power and drop tables come from run 022's sign-off, the current density
+and trunk tables from the own checks on its final database. Run 015 is the
+release run of release 1.0 (commit b5b4a0d); the figures of it and of the
+earlier runs 007 and 008 are in their records.
 
 The figures are estimates. Power is computed at the typical corner alone,
 and the SRAMs' share comes from the typical view of their Liberty, whose
@@ -53,26 +52,27 @@ of the peak.
 The power of the window was first measured on the routed database of run
 018 (the release 1.1 flow, before its ECO rounds), by ``signoff run
 --only power,ir`` on that database: 201.75 mW in all, 134.82 mW of it in
-the pads, against run 015's 125.38 mW and 76.79 mW. The tables below are
-still run 015's until the release run replaces them.
+the pads, against run 015's 125.38 mW and 76.79 mW over its whole run.
 
-The power by group is listed below, in mW and as a share of the total. In
-run 015, as in run 008, the 49 output pads take 76.72 mW of the pads' share (70.15 mW on
-``vec_out``), 58.49 mW of it the switching of their board loads.
+The power of run 022 by group is listed below, in mW and as a share of the
+total. The 49 output pads take 134.72 mW of the pads' share (128.29 mW on
+``vec_out``), 102.68 mW of it the switching of their output nets, the 5 pF
+board loads among them (summed from the power check's table of instances,
+``power/instances.tsv``).
 
-=========  =============
-Group, mW  Run 015
-=========  =============
-clock      18.86 (15.0%)
-registers  9.22 (7.4%)
-logic      3.52 (2.8%)
-SRAM       16.99 (13.6%)
-pads       76.79 (61.2%)
-total      125.38
-internal   58.19
-switching  67.16
-leakage    0.02
-=========  =============
+=========  ==============
+Group, mW  Run 022
+=========  ==============
+clock      21.21 (10.5%)
+registers  11.55 (5.7%)
+logic      6.12 (3.0%)
+SRAM       27.88 (13.8%)
+pads       134.81 (66.9%)
+total      201.56
+internal   87.43
+switching  114.01
+leakage    0.12
+=========  ==============
 
 3. Static drop
 ==============
@@ -87,17 +87,17 @@ by 1.25; no separate run was made at that load. The worst drop of each rail
 is listed below.
 
 ====  =================  ================
-Rail  Run 015, workload  Run 015, x1.25
+Rail  Run 022, workload  Run 022, x1.25
 ====  =================  ================
-VDD   2.04 mV (0.170%)   2.55 mV (0.213%)
-VSS   2.60 mV (0.217%)   3.25 mV (0.271%)
+VDD   2.62 mV (0.218%)   3.28 mV (0.273%)
+VSS   3.38 mV (0.281%)   4.22 mV (0.352%)
 ====  =================  ================
 
-The worst drop is 0.21% on ``VDD`` and 0.27% on ``VSS`` at 1.25 times the
-workload, within the 2%. At the peak window of run 018's routed database
-the analysed drop is 3.03 mV (0.252%) on ``VDD`` and 3.72 mV (0.310%) on
-``VSS``, 0.32% and 0.39% at 1.25 times, both at clock buffers of the
-window's stage clocks.
+The worst drop is 0.27% on ``VDD`` and 0.35% on ``VSS`` at 1.25 times the
+peak window, within the 2%; the worst points are an antenna diode at
+(2447.28, 1304.10) um on ``VDD`` and the buffer ``clkbuf_1_0_1_ret_clk_core``
+at (2478.00, 1300.71) um on ``VSS``. Release 1.0 gave 0.21% and 0.27% at
+1.25 times its whole-run power (run 015).
 
 4. Current density
 ==================
@@ -114,43 +114,44 @@ each metal layer, the pad connections and each via layer, over ``VDD`` and
 ``VSS``, is listed below, in mA per um of width or mA per cut.
 
 ================  ===============  =============  ==================================================
-Item              Run 015          Half limit     Worst place, Run 015
+Item              Run 022          Half limit     Worst place, Run 022
 ================  ===============  =============  ==================================================
-Metal1 straps     0.291 VSS (58%)  0.500 mA/um    (2567.48 1300.32)-(2567.74 1300.32), 0.44 um wide
+Metal1 straps     0.345 VSS (69%)  0.500 mA/um    (2580.44 1300.32)-(2580.70 1300.32), 0.44 um wide
 Metal3 straps     0.000 VDD (0%)   1.000 mA/um    (2931.00 1620.00)-(2931.00 1648.00), 18.00 um wide
 Metal4 straps     0.000 VDD (0%)   1.000 mA/um    (2952.10 1620.00)-(2952.10 1648.00), 15.80 um wide
-Metal5 straps     0.085 VDD (8%)   1.000 mA/um    (2770.80 1335.62)-(2775.36 1334.42), 3.00 um wide
-TopMetal1 straps  0.592 VSS (8%)   7.500 mA/um    (2028.44 318.00)-(2028.44 342.72), 12.12 um wide
-TopMetal2 straps  0.772 VDD (10%)  8.000 mA/um    (2951.00 1133.00)-(2951.00 1145.50), 15.00 um wide
-Via1 vias         0.0100 VSS (5%)  0.2000 mA/cut  (2430.18 1300.32), 14 cuts
-Via2 vias         0.0100 VSS (5%)  0.2000 mA/cut  (2430.18 1300.32), 14 cuts
-Via3 vias         0.0100 VSS (5%)  0.2000 mA/cut  (2430.18 1300.32), 14 cuts
-Via4 vias         0.0100 VSS (5%)  0.2000 mA/cut  (2430.18 1300.32), 14 cuts
-TopVia1 vias      0.0256 VDD (4%)  0.7000 mA/cut  (2770.38 1335.62), 18 cuts
-TopVia2 vias      0.1956 VSS (4%)  5.0000 mA/cut  (2930.50 1232.94), 42 cuts
-pad connections   0.772 VDD (10%)  8.000 mA/um    (2951.00 1133.00)-(2951.00 1145.50), 15.00 um wide
+Metal5 straps     0.110 VDD (11%)  1.000 mA/um    (2900.36 1145.34)-(2902.59 1145.34), 0.62 um wide
+TopMetal1 straps  0.762 VSS (10%)  7.500 mA/um    (2931.00 1219.00)-(2938.00 1232.94), 18.00 um wide
+TopMetal2 straps  1.038 VDD (13%)  8.000 mA/um    (2951.00 1133.00)-(2951.00 1145.50), 15.00 um wide
+Via1 vias         0.0147 VSS (7%)  0.2000 mA/cut  (2507.28 1300.32), 7 cuts
+Via2 vias         0.0147 VSS (7%)  0.2000 mA/cut  (2507.28 1300.32), 7 cuts
+Via3 vias         0.0147 VSS (7%)  0.2000 mA/cut  (2507.28 1300.32), 7 cuts
+Via4 vias         0.0147 VSS (7%)  0.2000 mA/cut  (2507.28 1300.32), 7 cuts
+TopVia1 vias      0.0466 VDD (7%)  0.7000 mA/cut  (447.18 1048.92), 9 cuts
+TopVia2 vias      0.2591 VSS (5%)  5.0000 mA/cut  (2930.50 1232.94), 42 cuts
+pad connections   1.038 VDD (13%)  8.000 mA/um    (2951.00 1133.00)-(2951.00 1145.50), 15.00 um wide
 ================  ===============  =============  ==================================================
 
 Every item is within its limit (31 of 31 items passed). The worst is a
-``VSS`` Metal1 rail in the east region, at 58% of half the limit (86% in
-runs 007 and 008).
+``VSS`` Metal1 rail in the east region, at 69% of half the limit; the
+``VDD`` Metal1 rails reach 48%. Release 1.0 gave 58% at 1.25 times its
+whole-run power (run 015), with the TopMetal1 straps twice as far apart.
 
-At 1.25 times the peak window's power, on run 018's routed database, one
-item failed: the ``VSS`` Metal1 rail at (2652.44 1300.32), at 0.585 mA/um,
-117% of half the limit (30 of 31 items passed; the ``VDD`` rails reached
-75%). Twelve ``sg13g2_buf_16`` of the window's stage clock trees stand
-abutted in the two rows on either side of that rail, from x = 2592 to 2665
-um, since the eight stage trees have the same sinks and put their upper
-buffers at the same places. The rail takes their current to its via stack
-at x = 2656.98, and the current it carries grows along the row, from 47 uA
-at x = 2604 to 206 uA at x = 2652 at the window's power. In the solver's
-current file that growing current shows only on the short rail segments at
-the cell boundaries; the rail's other segments there show about 1 uA, and
-the listed segments balance at the boundary nodes only with links that the
-file leaves out, which end at the cells' own rail pins. Along a row of
-abutted cells the current thus runs through the pins and passes the
-boundaries on the listed segments, which carry all of it, so the check,
-which reads the largest segment, still finds it.
+At 1.25 times the peak window's power, on run 018's routed database with
+release 1.0's grid, one item failed: the ``VSS`` Metal1 rail at (2652.44
+1300.32), at 0.585 mA/um, 117% of half the limit (30 of 31 items passed;
+the ``VDD`` rails reached 75%). Twelve ``sg13g2_buf_16`` of the window's
+stage clock trees stand abutted in the two rows on either side of that
+rail, from x = 2592 to 2665 um, since the eight stage trees have the same
+sinks and put their upper buffers at the same places. The rail takes their
+current to its via stack at x = 2656.98, and the current it carries grows
+along the row, from 47 uA at x = 2604 to 206 uA at x = 2652 at the window's
+power. In the solver's current file that growing current shows only on the
+short rail segments at the cell boundaries; the rail's other segments there
+show about 1 uA, and the listed segments balance at the boundary nodes only
+with links that the file leaves out, which end at the cells' own rail pins.
+Along a row of abutted cells the current thus runs through the pins and
+passes the boundaries on the listed segments, which carry all of it, so the
+check, which reads the largest segment, still finds it.
 
 The Metal1 rails rise to the mesh only under the TopMetal1 straps, which
 stood 75.6 um apart on each net, so a rail carried the current of up to
@@ -159,17 +160,9 @@ TopMetal1 straps now stand 37.8 um apart on each net at half the width
 (specification, section 11), so the stacks block as much of Metal2 to
 Metal5 as before. Rebuilt on run 018's final database, with its cells and
 wires unchanged, the grid gave 75% of half the limit on that ``VSS`` rail
-and 50% on the ``VDD`` rails at 1.25 times the window, and a drop of 0.22%
-on ``VDD`` and 0.28% on ``VSS`` before scaling (``signoff run --only
-power,ir`` and ``make check-current`` on that database). On the final
-database of run 020, the first release run of release 1.1 with this grid,
-the spares and the decap, sign-off's ``power`` gave 201.58 mW over the
-window, ``ir`` a drop of 0.22% on ``VDD`` and 0.28% on ``VSS`` (0.27% and
-0.35% at 1.25 times), and ``make check-current`` passed 31 of 31 items,
-the worst the ``VSS`` Metal1 rail at (2580.44 1300.32), 0.343 mA/um, 69% of
-half the limit, and the ``VDD`` rails 48% (run 019, whose final database is
-the same file, gave the same). The tables of this report are replaced when
-release 1.1's release run ends.
+and 50% on the ``VDD`` rails at 1.25 times the window. Run 022's table
+above is that grid with the spares and the decap in the final database.
+
 Metal2 has no item, since the rails reach Metal5 through via stacks, and the
 Metal3 and Metal4 items lie in the pad ring outside the core and carry
 almost no current in the solution.
@@ -231,44 +224,42 @@ The check leaves out the following:
 - bond wires and the package
 - transients, since the limit is a DC one
 
-At 1.25 times the peak window's power of run 018's routed database, every
-item passes (49 of 49): the worst are the ``VDD`` and ``VSS`` ring segments
-from ``vdd_west_0`` to ``vdd_south_0``, 11.92 mA, 75% of half the limit on
-Metal4, and the ``IOVSS`` ring from ``iovss_south_0`` to ``iovss_south_1``,
-17.01 mA, 43% on the 5 um TopMetal2 bar.
-
 The worst item of each bus and of each kind of pad connection is listed
-below, at 1.25 times run 015's power. That power is the average of the whole
-workload run, in which the pattern runs for about 55% of the time (section
-2), so these figures stand until the release run's power check, which takes
-only the window in which the pattern runs, replaces them.
+below, at 1.25 times run 022's power over the peak window.
 
-==============  =========================  ===========  ==================================================
-Item            Run 015, whole run x1.25   Half limit   Worst place, Run 015
-==============  =========================  ===========  ==================================================
-IOVDD ring      9.30 mA, 0.182 (18%)       1.000 mA/um  ``iovdd_south_0`` to ``iovdd_south_1``, Metal3 51.00 um
-IOVSS ring      9.30 mA, 1.860 (23%)       8.000 mA/um  ``iovss_south_0`` to ``iovss_south_1``, TopMetal2 5.00 um in ``iovdd_south_1``
-VDD ring        7.24 mA, 0.458 (46%)       1.000 mA/um  ``vdd_west_0`` to ``vdd_south_0``, Metal4 15.80 um
-VSS ring        7.24 mA, 0.458 (46%)       1.000 mA/um  ``vss_west_0`` to ``vss_south_0``, Metal4 15.80 um
-IOVDD pads      15.72 mA, 0.225 (22%)      1.000 mA/um  ``iovdd_south_0``, Metal2 70.00 um
-IOVSS pads      15.72 mA, 0.225 (22%)      1.000 mA/um  ``iovss_south_0``, Metal2 70.00 um
-==============  =========================  ===========  ==================================================
+==============  ===================  ===========  ==================================================
+Item            Run 022, x1.25       Half limit   Worst place, Run 022
+==============  ===================  ===========  ==================================================
+IOVDD ring      17.01 mA, 0.334      1.000 mA/um  ``iovdd_south_0`` to ``iovdd_south_1``, Metal3 51.00 um
+                (33%)
+IOVSS ring      17.01 mA, 3.402      8.000 mA/um  ``iovss_south_0`` to ``iovss_south_1``, TopMetal2 5.00 um
+                (43%)                             in ``iovdd_south_1``
+VDD ring        11.92 mA, 0.755      1.000 mA/um  ``vdd_west_0`` to ``vdd_south_0``, Metal4 15.80 um
+                (75%)
+VSS ring        11.92 mA, 0.755      1.000 mA/um  ``vss_west_0`` to ``vss_south_0``, Metal4 15.80 um
+                (75%)
+IOVDD pads      26.74 mA, 0.382      1.000 mA/um  ``iovdd_south_0``, Metal2 70.00 um
+                (38%)
+IOVSS pads      26.74 mA, 0.382      1.000 mA/um  ``iovss_south_0``, Metal2 70.00 um
+                (38%)
+==============  ===================  ===========  ==================================================
 
 Every item is within its limit (49 of 49 items passed, 26 segments and 14
 pad connections among them). The worst is the ``VDD``/``VSS`` segment
-around the south-west corner, at 46% of half the limit, which holds
+around the south-west corner, at 75% of half the limit, which holds
 ``vec_clk_out`` and 13 ``vec_out`` pads with their whole internal power
 charged to the core side. The pads are named by their instance without the
 ``u_pad_`` prefix. The table is taken from the check's log
 (``io_current/check_io_current.log`` in the own checks' folder), since
-``scripts/power_figures.tcl`` does not write it.
+``scripts/power_figures.tcl`` does not write it. On release 1.0's
+whole-run power (run 015) the same segment gave 46%.
 
 5. Vector clock trunk
 =====================
 
 The ``vclk`` trunk, from the pad to the last branch above the leaf buffers
 and clock gates, routes with the non-default rule ``clock_trunk``. Its width
-and spacing on each layer of the routed database of run 015 are listed
+and spacing on each layer of the final database of run 022 are listed
 below, against the layer's minimum.
 
 ===========  =========  ================  =============  ==================  ===============
@@ -292,8 +283,10 @@ tapers and are counted apart. Its results are listed below.
 =======  ==========  ============  ===============  ====================  ==================
 Run      Trunk nets  Without rule  Narrow segments  Pin tapers            Verdict
 =======  ==========  ============  ===============  ====================  ==================
-Run 015  490         0             0 of 5318        1310, up to 3.460 um  5 passed, 0 failed
+Run 022  451         0             0 of 4831        1178, up to 3.460 um  5 passed, 0 failed
 =======  ==========  ============  ===============  ====================  ==================
+
+Release 1.0 had 490 trunk nets and 0 of 5318 segments narrow (run 015).
 
 6. Figures of a new run
 =======================
@@ -302,14 +295,16 @@ The tables of sections 2 to 5 are written by ``scripts/power_figures.tcl``
 from a sign-off run's folder and the folder of the own checks on its
 database (``check-current`` and ``check-trunk``), each folder named
 ``runNNN`` (a link to the folder serves). The command below wrote them for
-run 015 into ``build/own_early/power_figures.rst``; with several runs given, each run
-gets a column, and the trunk rule table is taken from the last run given.
+run 022, in its checkout after ``make signoff``, with ``build/pf/run022``
+a link to ``build/signoff/zydeco_psq`` and ``build/pfo/run022`` a link to
+``build/own``; with several runs given, each run gets a column, and the
+trunk rule table is taken from the last run given.
 
 ::
 
-    make power-figures OWN=build/own_early \
-        POWER_RUNS="build/signoff/run015:build/own/run015" \
-        POWER_FILE=build/own_early/power_figures.rst
+    make power-figures OWN=build/pfout \
+        POWER_RUNS="build/pf/run022:build/pfo/run022" \
+        POWER_FILE=build/pfout/power_figures.rst
 
 The script stops on a missing or unreadable input, on power groups that do
 not add up to the total, and on a log without its verdict line.
