@@ -172,8 +172,8 @@ Every clock carries 0.33 ns of setup and 0.05 ns of hold uncertainty in
 every mode, and timing is derated by 0.95 (early) and 1.05 (late). The board
 clocks' jitter must fit within the setup uncertainty. Every input, clocks
 included, was timed with 0.5 ns edges at its pad. The ``vclk`` tree's
-insertion delay, pad to sink, is 3.029 ns at the slow and 1.427 ns at the
-fast corner (check-clock, run 015). In shift mode every clock pad runs at 20 MHz.
+insertion delay, pad to sink, is 3.272 ns at the slow and 1.565 ns at the
+fast corner (check-clock, run 022). In shift mode every clock pad runs at 20 MHz.
 
 6. Interfaces at the board
 ==========================
@@ -221,7 +221,7 @@ no lockup latches, on functional pads. ``test_mode`` is held at 1 for the
 whole test, and ``host_rx_valid`` is the scan enable: 1 shifts, 0 captures.
 Both resets are held high while shifting. Clock gates take the scan enable
 on their test pin, so they are open during shift. The chains and their pads
-are listed below, with the lengths of the final netlist of run 015.
+are listed below, with the lengths of the final netlist of run 022.
 
 =====  ============  ===========  ==========================  ==========================
 Chain  Clock pad     Flip-flops   Scan in, pad                Scan out, pad
@@ -244,7 +244,7 @@ together, as the ``shift`` constraints time it, so a full load of the
 longest chain takes 559 cycles (27.95 us). A scan-in bit is taken on the
 rising edge of its chain's clock, and the scan outputs change after it.
 Every chain shifted correctly in the simulation of the final netlist (runs
-007, 008 and 015). Shift is the only test-mode timing mode in sign-off. Capture
+007, 008, 015 and 022). Shift is the only test-mode timing mode in sign-off. Capture
 with ``test_mode`` at 1 has no constraints of its own, and the project
 delivers no test patterns.
 
@@ -276,7 +276,7 @@ run also raises error ``BIST_FAIL`` (code 11), which sets ``stat_err`` until
 CONTROL.CLEAR or the next START. While BIST runs, the pins show the idle
 vector, ``stat_run`` stays low, and START, CALIBRATE, LOAD and READ_LOG are
 refused. BIST passed on all eight macros in the gate-level simulation of the
-final netlist (runs 007, 008 and 015). Timing mode ``mbist`` covers the macros'
+final netlist (runs 007, 008, 015 and 022). Timing mode ``mbist`` covers the macros'
 BIST ports at 90 MHz.
 
 9. North-east notch
@@ -288,7 +288,7 @@ kept empty for the next revision's time-interval measurement circuit. It
 holds no cell, wire or strap, and the row below it is left empty too. The
 layout database carries a routing obstruction over it on every routing
 layer, and the floorplan check confirmed no cell, wire or strap inside it
-(runs 007 and 015). The pad sites facing it (pads 79 to 82) carry only an
+(runs 007, 015 and 022). The pad sites facing it (pads 79 to 82) carry only an
 ``IOVDD``/``IOVSS`` pair on each of the east and north sides. In the
 abstract the notch lies under the die's obstructions like the rest of the
 chip.
@@ -338,34 +338,33 @@ also join its ``CLK`` to a leaf of the clock tree and check hold.
 Decap cells fill the free sites of the rows, except for a window of 12 um
 in every 48 um of each row that holds plain fill (specification, section
 10.4). The windows take the antenna diodes and ECO cells of a later
-base-layer change.
+base-layer change. In release 1.1 (run 022) the decap takes 73.7% of the
+free sites, 136,846 cells of 4.78 nF in all, with 21.8 to 186.5 pF within
+50 um of each SRAM (decap report, ``make decap-report``).
 
 12. Open items at hand-off
 ==========================
 
 The design is not signed off in the sense of the sign-off command, whose
-only signed-off verdict is SIGNOFF PASS. Run 015, ``make signoff`` from a
-clean checkout of commit b5b4a0d (release 1.0), ended SIGNOFF OPEN: every
+only signed-off verdict is SIGNOFF PASS. Run 022, ``make signoff`` from a
+clean checkout of commit b302958 (release 1.1), ended SIGNOFF OPEN: every
 check passed but the one item on its list of open items (signoff/pending),
 listed below. Setup, hold, output setup and hold, removal, slew,
 capacitance, fanout, port skew and the clock items pass in every mode and
-corner, and the GDS with seal ring and fill has no DRC marker and is LVS
-clean.
+corner, and the GDS with seal ring, fill, spares, revision ties and decap
+has no DRC marker and is LVS clean. The hand-off views above are those of
+run 022's final database. Release 1.0 (commit b5b4a0d, run 015) ended with
+the same one open item.
 
-=====================  ===================================================================  ====
-Item                   Figure and cause                                                     Run
-=====================  ===================================================================  ====
-routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    015
+=====================  ===================================================================  ========
+Item                   Figure and cause                                                     Runs
+=====================  ===================================================================  ========
+routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    015, 022
                        signal routing above Metal5; no signal wire lies above Metal5
                        (floorplan check)
-=====================  ===================================================================  ====
+=====================  ===================================================================  ========
 
-Release 1.1 is in progress. Its first release run (run 020) failed one
-sign-off item, the slew of one flip-flop clock pin, and passed every other
-check, DRC and LVS among them, with the denser TopMetal1 straps of the
-specification, section 11, the spares, the revision ties and the decap;
-the core current density at 1.25 times the peak window's power is 69% of
-half the DC limit at worst (power report, section 4). The flow's fix (run
-021) passes the clock items, and the release run of its commit has not
-been made. Until it is, the hand-off views and figures above are release
-1.0's.
+The core current density at 1.25 times the peak window's power is 69% of
+half the DC limit at worst, and the I/O supply current 75% (Zydeco-PSQ
+power report, section 4). The fast-corner hold margin is +0.047 ns
+(run 022).
