@@ -123,3 +123,25 @@ E5    high      Peak power was the average of the whole      Sign-off's power ch
                                                              so the TopMetal1 straps stand twice as
                                                              dense (specification 11).
 ====  ========  ===========================================  ===========================================  ============================
+
+The checks named above ran in run 022, ``make signoff`` from a clean
+checkout of commit b302958, the release run of release 1.1, with these
+results:
+
+- E1: ``rebuilt`` passed 2 of 2 items, the spare table and the base-layer
+  digest of 238,957 instances built from the final database equal to the
+  committed ones, at 14 threads with the tool versions that the digest
+  records.
+- E2: ``check-floorplan`` gave 51.34% on the placed database (within 52%
+  +/- 2 points) and 54.12% on the final one, the clock trees 1.77, hold
+  buffers 0.65, repair 0.33 and diodes 0.02 points over the placed figure.
+- E3: ``drc`` passed with no marker besides the 1,256 Pad.fR markers inside
+  the kit's pad cells, with 136,846 decap cells in 73.7% of the free sites.
+- E4: ``mutants`` caught 28 of 30 (bar 26) and 20 of 20 in control logic
+  (bar 14); mutants 13 and 16 survive, and the README names each with its
+  reason.
+- E5: ``power`` took the window from 42.46 to 104.22 us of the workload run
+  (201.56 mW); the drop at 1.25 times it is 0.27% on ``VDD`` and 0.35% on
+  ``VSS``, the core current density 69% and the I/O supply current 75% of
+  half the DC limit at worst (``check-current`` 31 of 31, ``check-io-current``
+  49 of 49).
