@@ -192,7 +192,7 @@ commit b5b4a0d) and release 1.1 (run 022, commit b302958) each ended `make
 signoff` from a clean checkout with every check of sign-off passed but the
 routing row that signoff/pending lists, and every own check passed. `make
 ci` (through .ci/run, with an empty `HOME`) passed on a clean checkout of
-commit 3d9d191 in 7 min 48 s on the 15-core machine of runs 019 to 021.
+commit 30ea877 in 7 min 2 s on the 15-core machine of run 022.
 
 Open:
 
@@ -262,8 +262,8 @@ sign-off and is needed to run the tests.
 
 `NUM_CORES` sets the thread count (4 by default); compare figures at one
 thread count. A stage is redone when the content of one of its inputs
-changes. `make ci` (through .ci/run, with an empty `HOME`) took 7 min 48 s
-on a clean checkout of commit 3d9d191. In run 022 (`make signoff
+changes. `make ci` (through .ci/run, with an empty `HOME`) took 7 min 2 s
+on a clean checkout of commit 30ea877. In run 022 (`make signoff
 NUM_CORES=14` on a clean checkout of commit b302958) the flow took 1 h 53
 min to the GDS: synthesis to the placed database 3 min, the clock trees 2
 min, routing 27 min, the three ECO rounds 19, 18 and 29 min (most of each
