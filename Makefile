@@ -593,9 +593,12 @@ endif
 # ==============================================================================
 # Rebuilds release 1.1's GDS from the sources and runs its sign-off, builds
 # metal revision 1 on its final database while that runs, then the ECO's
-# sign-off, and every own check on both final databases. Each check runs even
-# when an earlier one fails, and the summary lists the verdict of each. The
-# two sign-off runs write their figures to runs/signoff.csv.
+# sign-off once release 1.1's has ended, and every own check on both final
+# databases. The two sign-off runs never overlap: each holds about 13 GB in
+# its own process beside its DRC and LVS jobs, and two side by side ran the
+# 47 GB machine out of memory (runs 024 and 025). Each check runs even when an
+# earlier one fails, and the summary lists the verdict of each. The two
+# sign-off runs write their figures to runs/signoff.csv.
 FINAL_ODB     := $(BUILD)/final/final.odb
 OWN_SUMMARY   := $(OWN)/summary.txt
 SIGNOFF_JOBS  := $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
@@ -633,9 +636,9 @@ signoff: $(BUILD)/final/final.gds $(SPARE_TABLE) $(BASE_DIGEST) $(BASE_TOOLS) $(
 	    > $(OWN)/signoff.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco-synth eco1 eco1-gds eco1-spare-table eco1-masks NUM_CORES=$(SIGNOFF_JOBS) \
 	    > $(OWN)/eco1_build.log 2>&1 || { tail -20 $(OWN)/eco1_build.log; status=1; }; \
-	signoff run signoff/zydeco_psq_eco1.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF) \
-	    > $(ECO_OWN)/signoff.log 2>&1 || status=1; \
 	wait $$release || status=1; \
+	signoff run signoff/zydeco_psq_eco1.toml -j $(NUM_CORES) --record --out $(ECO_SIGNOFF) \
+	    > $(ECO_OWN)/signoff.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS='$(OWN_CHECKS)' CHECK_LOGS=$(OWN) LEVEL=zydeco_psq || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS='$(ECO_CHECKS)' CHECK_LOGS=$(ECO_OWN) LEVEL=zydeco_psq_eco1 \
 	    || status=1; \
