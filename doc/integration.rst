@@ -451,13 +451,15 @@ below.
 =====================  ===================================================================  ========
 Item                   Figure and cause                                                     Runs
 =====================  ===================================================================  ========
-routing, top layer     the same 72 bond-pad ports as release 1.1; the ECO's wires lie on    023
+routing, top layer     the same 72 bond-pad ports as release 1.1; the ECO's wires lie on    023, 025
                        Metal1 to Metal3
-goals, cells added     1, the tiehi of REVISION bit 0, which release 1.1's layout holds     023
+goals, cells added     1, the tiehi of REVISION bit 0, which release 1.1's layout holds     023, 025
                        with its output unconnected; sign-off's ``frozen`` finds every
                        cell of release 1.1 in its place and no other
-clean release run      the release run of commit 2b36786 routed the ECO with the held        024
-                       nets' RECT patches unseen (Metal2 spacing); the fix of commit
-                       0846314 passed routing and DRC in run 023f, and a clean run
-                       of it is still to come
+clean release run      the release run of commit 2b36786 routed the ECO with the held        024, 025
+                       nets' RECT patches unseen (Metal2 spacing), fixed in 0846314;
+                       the release run of 0dcb09c ran the two sign-offs side by side
+                       out of memory, and the ECO's, run alone after it, ended open on
+                       the two rows above alone; the clean run of the commit that runs
+                       them one after the other is still to come
 =====================  ===================================================================  ========

@@ -23,11 +23,11 @@ zydeco_psq_eco1,core_area_um2,6.24605e+06
 zydeco_psq_eco1,die_area_um2,1.04976e+07
 zydeco_psq_eco1,excepted_endpoints,5154
 zydeco_psq_eco1,exceptions,16
-zydeco_psq_eco1,hold_slack_ns,0.046903
+zydeco_psq_eco1,hold_slack_ns,0.046885
 zydeco_psq_eco1,max_delays_ns,26.111
 zydeco_psq_eco1,period_ns,11.111
 zydeco_psq_eco1,power_mw,201.576
 zydeco_psq_eco1,setup_slack_ns,0.280816
 zydeco_psq_eco1,synth_cells,19537
 zydeco_psq_eco1,timed_endpoints,38884
-zydeco_psq_eco1,wire_length_um,2.53215e+06
+zydeco_psq_eco1,wire_length_um,2.53219e+06

@@ -33,39 +33,42 @@ and bench patches and the ECO's scripts, and the ECO is its own level,
 `zydeco_psq_eco1`, with its own sign-off configuration, whose `[frozen]`
 table keeps release 1.1's base layers, ports, pins, pin order, outline and
 the wires of Via3 to TopMetal2. `make signoff` rebuilds release 1.1, runs
-its sign-off, builds the ECO and runs its sign-off beside it, and then every
-own check on both final databases.
+its sign-off, builds the ECO beside it, runs the ECO's sign-off once release
+1.1's has ended, and then every own check on both final databases.
 
 Release 1.2 is not released yet: no `make signoff` from a clean checkout
-has passed both levels. Run 024, `make
-signoff NUM_CORES=14` on a clean checkout of commit 2b36786, rebuilt
-release 1.1 exactly (sign-off `rebuilt` 3 of 3 with the new GDS layer
-digest, and all 58 GDS layers equal to the committed digest before the ECO
-ran), but its release 1.1 sign-off was stopped by the kernel for want of
-memory before DRC and LVS, with a third sign-off run beside it. Its ECO
-level ended SIGNOFF FAIL on `routing` and `drc`: 12 Metal2 spacing markers
-between new wires and the RECT patches of held nets, which the ECO's
-scratch routing did not see; every other check of the level passed or was
-open on a pending row, and every own check on the ECO's database passed.
-The fix (commits 0846314 and eb0973a) holds the patches and checks the new
-wires with the router's checker; rebuilt as run 023f, the ECO passed
-`routing` but for the bond-pad row, `drc`, `lvs`, `equiv`, `frozen` and
-`slack`.
-The release run of the fixed commit is the next step, with no other run on
-the machine (runs/023_metal_revision_1.rst, runs/024_release_run.rst).
+has yet given both levels' verdicts on its own. Run 025, `make signoff
+NUM_CORES=14` on a clean checkout of commit 0dcb09c with nothing else on
+the machine, rebuilt release 1.1 exactly (sign-off `rebuilt` 3 of 3, all 58
+GDS layers equal to the committed digest before the ECO ran) and ended
+release 1.1's sign-off SIGNOFF OPEN on the bond-pad row alone, with every
+own check of that level passed. The ECO's sign-off, which that commit ran
+beside release 1.1's, was ended by the kernel for want of memory: each run
+holds about 13 GB in its own process besides its DRC and LVS jobs, and two
+do not fit in the machine's 47 GB (run 024 lost release 1.1's sign-off the
+same way). Run alone afterwards in the same clone and build folder, with
+the command that the fixed `make signoff` gives it, the ECO's sign-off
+ended SIGNOFF OPEN `zydeco_psq_eco1`: 28 passed, open on the bond-pad row
+and on `goals`' `cells_added` row (a `tool:` row in signoff/pending), with
+`frozen` 13 of 13, `drc` 3 of 3 and `lvs` 26 of 26; the ECO level's 11 own
+checks then passed. Commit 69ee68c runs the two sign-offs one after the
+other; its clean release run is the next step (about 4 h 10 min; record
+runs/025_release_run.rst). Even then the ECO level's verdict stays open on
+the `cells_added` row besides the bond-pad row, which the release's done
+condition does not admit.
 
-The change and its evidence are listed below; figures are from run 023f,
-the ECO of commit 0846314 on run 022's release 1.1 database, unless
+The change and its evidence are listed below; figures are from run 025
+(commit 0dcb09c, the ECO's sign-off run alone after the kill), unless
 another run is named.
 
 | Item | Documents | Evidence |
 |------|-----------|----------|
-| HALT_ON_FAIL, its exact halt point and counts, REVISION 8'h11 | specification 5.4, 7.3; interface 3, 4 | `test=halt` (the bench's twelfth run): a stuck channel at D = 8, 40, 48 and 62 (throttled) with exact VECTOR_COUNT, LAST_ADDR, FAIL_COUNT and LOG_COUNT, the FAIL_CTRL write stepped across a failing match-loop result, the same-cycle meetings; sign-off `bench` 17 of 17, `gatesim` 24 of 24, `coverage` 99.8% of lines, `mutants` 28 of 30 and 20 of 20 (run 023e) |
-| Logic on two spare groups (20 and 80, 11 spares) and the tiehi of REVISION bit 0; no cell added, removed, moved or resized | integration notes 12, doc/spares_metal1.rst | sign-off `equiv` 6 of 6 against the synthesized patched RTL; `frozen` 13 of 13; `goals` cells removed, moved and resized 0, 34 nets routed again (the nets of the change); cells added 1, the bit 0 tiehi, a `tool:` row in signoff/pending |
+| HALT_ON_FAIL, its exact halt point and counts, REVISION 8'h11 | specification 5.4, 7.3; interface 3, 4 | `test=halt` (the bench's twelfth run): a stuck channel at D = 8, 40, 48 and 62 (throttled) with exact VECTOR_COUNT, LAST_ADDR, FAIL_COUNT and LOG_COUNT, the FAIL_CTRL write stepped across a failing match-loop result, the same-cycle meetings; sign-off `bench` 17 of 17, `gatesim` 24 of 24, `coverage` 99.8% of lines, `mutants` 28 of 30 and 20 of 20 |
+| Logic on two spare groups (20 and 80, 11 spares) and the tiehi of REVISION bit 0; no cell added, removed, moved or resized | integration notes 12, doc/spares_metal1.rst | sign-off `equiv` 6 of 6 against the synthesized patched RTL (5067 registers); `frozen` 13 of 13; `goals` cells removed, moved and resized 0, 34 nets routed again (the nets of the change, at most 34); cells added 1, the bit 0 tiehi, a `tool:` row in signoff/pending |
 | Only the changed nets routed again, on Metal1 to Metal3, every other wire held | integration notes 12.1 | 32 nets, 4,175 um, 407 vias, no marker of the router's checker on them; `frozen` wires and vias of Via3 to TopMetal2 unchanged; `routing` passed but for the bond-pad row |
 | Changed masks | specification 10.5, doc/masks_metal1.rst | Metal1, Metal2, Metal3, Via1 and Via2 and the fill of the three metals differ from release 1.1's GDS; the 21 base layers and every other metal layer equal (check-gds-layers); one moved Metal4 shape fails the comparison (check-gds-layers-case) |
 | Own checks on the ECO's database | specification 10.3, 10.6 | check-floorplan (11 used spares by their connections, REVISION 8'h11 read and expected), sim-scan (the 11 chains unchanged; the two new flip-flops are on none), check-clock, check-pinout, patched four-state simulation; the two ECO cases fail as they must (run 023e) |
-| Timing with the new paths | run 023 | setup +0.281 ns, hold +0.047 ns, every mode and corner (sign-off `slack` 60 of 60); the new register's and copy's hold at the fast corner +0.240 and +0.105 ns |
+| Timing with the new paths | run 023 | setup +0.281 ns, hold +0.047 ns, every mode and corner (sign-off `slack` 60 of 60); the flow's final reports differ from release 1.1's only in the `vclk` sink count, 4,476 to 4,478; the new register's and copy's hold at the fast corner +0.240 and +0.105 ns (run 023e) |
 | F1 to F5 of the plan's review | design review | the table gives the check or test of each |
 
 ## Release 1.1
@@ -212,24 +215,24 @@ hold.
 | GDS with seal ring and fill | DRC and LVS clean | DRC with no marker besides the 1,256 Pad.fR markers inside the kit's pad cells; LVS clean (26 of 26 items) | 022, b302958 |
 
 The same targets at the ECO level, metal revision 1 (`zydeco_psq_eco1`),
-are given below from its sign-off in run 024 (commit 2b36786) and from run
-023f (commit 0846314) where the fix changed the result. The level is not
-signed off.
+are given below from its sign-off in run 025 (commit 0dcb09c), run alone
+after the kill that section 2 of its record gives. The level is not signed
+off.
 
 | Target | Required | Result | Run, commit |
 |--------|----------|--------|-----|
-| Vector clock, hold | as above | setup +0.281 ns, hold +0.047 ns fast, every mode and corner (`slack` 60 of 60) | 024, 2b36786; 023f, 0846314 |
-| Clocks, port skew, clock-pin slew | as above | `clocks` 33 of 33, `vclk` port skew 0.176 ns, clock-pin slew 110.82 ps | 024, 2b36786 |
-| Issue rate, bench | 90 Mvectors/s | 90.001 Mvectors/s; `bench` 17 of 17 (twelve runs, `test=halt` among them) | 024, 2b36786 |
-| Coverage, mutants | as above | 99.8% of lines, 99.1% of branches; 28 of 30 and 20 of 20 caught | 024, 2b36786 |
-| Memory BIST, final netlist | passes | `gatesim` 24 of 24 | 024, 2b36786 |
-| Static IR drop, power | 1.6% per rail | 0.22% on VDD, 0.28% on VSS at 201.6 mW | 024, 2b36786 |
-| Equivalence with the patched RTL | proved | `equiv` 6 of 6, 5067 registers | 023f, 0846314 |
-| Frozen base layers, ports, pins, outline, wires of Via3 to TopMetal2 | unchanged | `frozen` 13 of 13 | 023f, 0846314 |
-| Cells added, removed, moved, resized; nets routed again | 0; the nets of the change | 1 (the bit 0 tiehi, a `tool:` row), 0, 0, 0; 34 | 023f, 0846314 |
-| Routing | LEF rules, no open or short | passed but for the bond-pad row (run 024: 12 Metal2 spacing markers, fixed) | 023f, 0846314 |
-| GDS | DRC and LVS clean | DRC with no marker besides the kit's pad cells, LVS 26 of 26 (run 024: 13 M2.b markers, fixed) | 023f, 0846314 |
-| Changed masks | Metal1 to Metal3 and their vias | Metal1, Metal2, Metal3, Via1, Via2 and the three metals' fill; 21 base layers and all other metals unchanged | 023f, 0846314 |
+| Vector clock, hold | as above | setup +0.281 ns, hold +0.047 ns fast, every mode and corner (`slack` 60 of 60) | 025, 0dcb09c |
+| Clocks, port skew, clock-pin slew | as above | `clocks` 33 of 33, `vclk` port skew 0.176 ns, clock-pin slew 110.82 ps | 025, 0dcb09c |
+| Issue rate, bench | 90 Mvectors/s | 90.001 Mvectors/s; `bench` 17 of 17 (twelve runs, `test=halt` among them) | 025, 0dcb09c |
+| Coverage, mutants | as above | 99.8% of lines, 99.1% of branches; 28 of 30 and 20 of 20 caught | 025, 0dcb09c |
+| Memory BIST, final netlist | passes | `gatesim` 24 of 24 | 025, 0dcb09c |
+| Static IR drop, power | 1.6% per rail | 0.22% on VDD, 0.28% on VSS at 201.6 mW | 025, 0dcb09c |
+| Equivalence with the patched RTL | proved | `equiv` 6 of 6, 5067 registers | 025, 0dcb09c |
+| Frozen base layers, ports, pins, outline, wires of Via3 to TopMetal2 | unchanged | `frozen` 13 of 13 | 025, 0dcb09c |
+| Cells added, removed, moved, resized; nets routed again | 0; the nets of the change | 1 (the bit 0 tiehi, a `tool:` row), 0, 0, 0; 34 | 025, 0dcb09c |
+| Routing | LEF rules, no open or short | passed but for the bond-pad row (run 024: 12 Metal2 spacing markers, fixed in 0846314) | 025, 0dcb09c |
+| GDS | DRC and LVS clean | DRC with no marker besides the kit's pad cells (`drc` 3 of 3), LVS 26 of 26 (run 024: 13 M2.b markers, fixed) | 025, 0dcb09c |
+| Changed masks | Metal1 to Metal3 and their vias | Metal1, Metal2, Metal3, Via1, Via2 and the three metals' fill; 21 base layers and all other layers unchanged (check-gds-layers-eco1) | 025, 0dcb09c |
 
 ## Status
 
@@ -260,7 +263,7 @@ commit b5b4a0d) and release 1.1 (run 022, commit b302958) each ended `make
 signoff` from a clean checkout with every check of sign-off passed but the
 routing row that signoff/pending lists, and every own check passed. `make
 ci` (through .ci/run, with an empty `HOME`) passed on a clean checkout of
-commit e62c7a3 in 11 min 1 s, metal revision 1's checks included. Metal
+commit 69ee68c in 8 min 21 s, metal revision 1's checks included. Metal
 revision 1 (release 1.2) is built and checked but not yet released; its
 section at the top gives its state.
 
@@ -303,9 +306,11 @@ Open:
   29 min (run 022).
 - The fast-corner hold margin after the last reroute is small: +0.050 ns
   on the repair's estimates, +0.047 ns after the reroute (run 022).
-- Release 1.2 (metal revision 1) has no passing release run yet; see its
-  section above. The next step is `make signoff` from a clean checkout of
-  the commit with the ECO's routing fix.
+- Release 1.2 (metal revision 1) has no release run that ended on its own
+  yet: in run 025 (commit 0dcb09c) the two sign-offs side by side ran the
+  machine out of memory, and the ECO's was run again alone (its section
+  above). The next step is `make signoff` from a clean checkout of commit
+  69ee68c or a later one, which runs them one after the other.
 - Sign-off's `goals` counts the tiehi of REVISION bit 0 as an added cell
   once the ECO joins it, since release 1.1's layout holds it unconnected;
   `frozen` finds every cell of release 1.1 in place and no other. It is a
@@ -327,7 +332,7 @@ sign-off and is needed to run the tests.
 | Command | What it does |
 |---------|--------------|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the floorplan check and its failing cases, the scan shift and four-state simulations, and the early sign-off of the placed database; then for metal revision 1 the same function checks on the patched sources, the patched four-state simulation and the early sign-off of its synthesized netlist |
-| `make signoff` | rebuilds release 1.1 to the GDS and compares its GDS layers with the committed digest, runs `signoff run` in full on it, builds metal revision 1 and runs its sign-off beside it, then every own check, the pad list check and the hand-off build on both final databases, and lists each verdict |
+| `make signoff` | rebuilds release 1.1 to the GDS and compares its GDS layers with the committed digest, runs `signoff run` in full on it, builds metal revision 1 beside that sign-off and runs the ECO's sign-off after it, then every own check, the pad list check and the hand-off build on both final databases, and lists each verdict |
 | `make eco-source`, `eco-synth` | the patched copy of the RTL, model and bench, and its synthesis, the reference of the ECO's equivalence |
 | `make eco1`, `eco1-gds` | metal revision 1 on release 1.1's final database: edits, routing of the changed nets, final database, and its GDS |
 | `make eco1-spare-table`, `eco1-masks` | the ECO's spare table and the table of GDS layers that differ from release 1.1's; the `-doc` targets copy them to doc/spares_metal1.rst and doc/masks_metal1.rst |
@@ -350,14 +355,16 @@ sign-off and is needed to run the tests.
 
 `NUM_CORES` sets the thread count (4 by default); compare figures at one
 thread count. A stage is redone when the content of one of its inputs
-changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 11
-min 1 s on a clean checkout of commit e62c7a3, the ECO's checks included,
-with a DRC run beside it; the commits after e62c7a3 change only README
-text. In run 022 (`make signoff
+changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 8
+min 21 s on a clean checkout of commit 69ee68c, the ECO's checks included,
+with nothing else on the machine; the commits after 69ee68c change only
+documents and run records. In run 022 (`make signoff
 NUM_CORES=14` on a clean checkout of commit b302958) the flow took 1 h 53
 min to the GDS: synthesis to the placed database 3 min, the clock trees 2
 min, routing 27 min, the three ECO rounds 19, 18 and 29 min (most of each
 the detailed routing of every net), the final stage 3 min and the GDS with
 seal ring and fill 13 min. Its sign-off took 56 min, the DRC reporting
 last, and the own checks 5 min; `make signoff` took 2 h 54 min in all.
+In run 025 (commit 0dcb09c) the flow took 1 h 45 min to the GDS, release
+1.1's sign-off 55 min, and the ECO's sign-off, run alone, 56 min.
 Make `build/` a link to a folder outside the checkout before long runs.
