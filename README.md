@@ -67,7 +67,7 @@ another run is named.
 | Logic on two spare groups (20 and 80, 11 spares) and the tiehi of REVISION bit 0; no cell added, removed, moved or resized | integration notes 12, doc/spares_metal1.rst | sign-off `equiv` 6 of 6 against the synthesized patched RTL (5067 registers); `frozen` 13 of 13; `goals` cells removed, moved and resized 0, 34 nets routed again (the nets of the change, at most 34); cells added 1, the bit 0 tiehi, a `tool:` row in signoff/pending |
 | Only the changed nets routed again, on Metal1 to Metal3, every other wire held | integration notes 12.1 | 32 nets, 4,175 um, 407 vias, no marker of the router's checker on them; `frozen` wires and vias of Via3 to TopMetal2 unchanged; `routing` passed but for the bond-pad row |
 | Changed masks | specification 10.5, doc/masks_metal1.rst | Metal1, Metal2, Metal3, Via1 and Via2 and the fill of the three metals differ from release 1.1's GDS; the 21 base layers and every other metal layer equal (check-gds-layers); one moved Metal4 shape fails the comparison (check-gds-layers-case) |
-| Own checks on the ECO's database | specification 10.3, 10.6 | check-floorplan (11 used spares by their connections, REVISION 8'h11 read and expected), sim-scan (the 11 chains unchanged; the two new flip-flops are on none), check-clock, check-pinout, patched four-state simulation; the two ECO cases fail as they must (run 023e) |
+| Own checks on the ECO's database | specification 10.3, 10.6 | check-floorplan (11 used spares by their connections, REVISION 8'h11 read and expected), sim-scan (the 11 chains unchanged; the two new flip-flops are on none), check-clock, check-pinout, patched four-state simulation; the two ECO cases fail as they must (check-own-cases-eco) |
 | Timing with the new paths | run 023 | setup +0.281 ns, hold +0.047 ns, every mode and corner (sign-off `slack` 60 of 60); the flow's final reports differ from release 1.1's only in the `vclk` sink count, 4,476 to 4,478; the new register's and copy's hold at the fast corner +0.240 and +0.105 ns (run 023e) |
 | F1 to F5 of the plan's review | design review | the table gives the check or test of each |
 
