@@ -444,22 +444,18 @@ half the DC limit at worst, and the I/O supply current 75% (Zydeco-PSQ
 power report, section 4). The fast-corner hold margin is +0.047 ns
 (run 022).
 
-Metal revision 1 (release 1.2, level ``zydeco_psq_eco1``) has not yet
-passed ``make signoff`` from a clean checkout. Its open items are listed
-below.
+Metal revision 1 (release 1.2, level ``zydeco_psq_eco1``) ended its
+release run, ``make signoff`` from a clean checkout of commit bda3d85 (run
+026), SIGNOFF OPEN on the two rows below; it is not signed off.
 
-=====================  ===================================================================  ========
+=====================  ===================================================================  =============
 Item                   Figure and cause                                                     Runs
-=====================  ===================================================================  ========
-routing, top layer     the same 72 bond-pad ports as release 1.1; the ECO's wires lie on    023, 025
+=====================  ===================================================================  =============
+routing, top layer     the same 72 bond-pad ports as release 1.1; the ECO's wires lie on    023, 025, 026
                        Metal1 to Metal3
-goals, cells added     1, the tiehi of REVISION bit 0, which release 1.1's layout holds     023, 025
+goals, cells added     1, the tiehi of REVISION bit 0, which release 1.1's layout holds     023, 025, 026
                        with its output unconnected; sign-off's ``frozen`` finds every
-                       cell of release 1.1 in its place and no other
-clean release run      the release run of commit 2b36786 routed the ECO with the held        024, 025
-                       nets' RECT patches unseen (Metal2 spacing), fixed in 0846314;
-                       the release run of 0dcb09c ran the two sign-offs side by side
-                       out of memory, and the ECO's, run alone after it, ended open on
-                       the two rows above alone; the clean run of the commit that runs
-                       them one after the other is still to come
-=====================  ===================================================================  ========
+                       cell of release 1.1 in its place and no other, and the instance
+                       digest of the ECO's final database equals release 1.1's (by hand
+                       on run 026's database)
+=====================  ===================================================================  =============

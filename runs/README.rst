@@ -10,7 +10,7 @@ Each run that decided something has a record in this folder. The table below
 lists every such run with the stage it reached. Timing is at the slow corner
 (1.08 V, 125 C) in ``func`` with 5% OCV and 0.33 ns setup uncertainty, with
 ideal clocks and placement parasitics until the clock tree exists. Runs
-023 to 025 give the ECO level, metal revision 1, whose DRC counts the
+023 to 026 give the ECO level, metal revision 1, whose DRC counts the
 router's checker on its spliced wires. Area is
 the standard-cell area; utilization is over the L-shaped core, SRAMs
 included. From run 006 on, timing is on extracted parasitics with propagated
@@ -52,4 +52,5 @@ Run   Commit   Stage reached        WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell
 023f  0846314  ECO, GDS, part       +0.281  0.000   +0.047   0         0    -- (54.1% L)       023
 024   2b36786  make signoff, clean  +0.281  0.000   +0.047   0         12   -- (54.1% L)       024
 025   0dcb09c  make signoff, clean  +0.281  0.000   +0.047   0         0    -- (54.1% L)       025
+026   bda3d85  make signoff, clean  +0.281  0.000   +0.047   0         0    -- (54.1% L)       026
 ====  =======  ===================  ======  ======  =======  ========  ===  =================  ======

@@ -20,7 +20,7 @@ edge, the four banks and the east macros under their Metal5 grids, and the
 empty north-east notch of the L-shaped core. The placed chip of run 004 is
 in doc/images/placed.png.
 
-## Release 1.2, metal revision 1 (in progress)
+## Release 1.2, metal revision 1
 
 Release 1.2 adds halt on first fail: with `FAIL_CTRL.HALT_ON_FAIL` (bit 3)
 set, the fail that sets `FAIL_SEEN` halts the sequencer as a STOP would, so
@@ -36,39 +36,41 @@ the wires of Via3 to TopMetal2. `make signoff` rebuilds release 1.1, runs
 its sign-off, builds the ECO beside it, runs the ECO's sign-off once release
 1.1's has ended, and then every own check on both final databases.
 
-Release 1.2 is not released yet: no `make signoff` from a clean checkout
-has yet given both levels' verdicts on its own. Run 025, `make signoff
-NUM_CORES=14` on a clean checkout of commit 0dcb09c with nothing else on
-the machine, rebuilt release 1.1 exactly (sign-off `rebuilt` 3 of 3, all 58
-GDS layers equal to the committed digest before the ECO ran) and ended
-release 1.1's sign-off SIGNOFF OPEN on the bond-pad row alone, with every
-own check of that level passed. The ECO's sign-off, which that commit ran
-beside release 1.1's, was ended by the kernel for want of memory: each run
-holds about 13 GB in its own process besides its DRC and LVS jobs, and two
-do not fit in the machine's 47 GB (run 024 lost release 1.1's sign-off the
-same way). Run alone afterwards in the same clone and build folder, with
-the command that the fixed `make signoff` gives it, the ECO's sign-off
-ended SIGNOFF OPEN `zydeco_psq_eco1`: 28 passed, open on the bond-pad row
-and on `goals`' `cells_added` row (a `tool:` row in signoff/pending), with
-`frozen` 13 of 13, `drc` 3 of 3 and `lvs` 26 of 26; the ECO level's 11 own
-checks then passed. Commit 69ee68c runs the two sign-offs one after the
-other; its clean release run is the next step (about 4 h 10 min; record
-runs/025_release_run.rst). Even then the ECO level's verdict stays open on
-the `cells_added` row besides the bond-pad row, which the release's done
-condition does not admit.
+Release 1.2 is the design of commit bda3d85. Run 026, `make signoff
+NUM_CORES=14` on a clean checkout of that commit in one command (3 h 32
+min, exit status 0; record runs/026_release_run.rst), rebuilt release 1.1
+exactly (sign-off `rebuilt` 3 of 3, all 58 GDS layers equal to the
+committed digest before the ECO ran) and ended:
 
-The change and its evidence are listed below; figures are from run 025
-(commit 0dcb09c, the ECO's sign-off run alone after the kill), unless
-another run is named.
+- `zydeco_psq` (release 1.1): SIGNOFF OPEN, 29 passed, open only on the
+  bond-pad routing row of signoff/pending; its 13 own checks passed.
+- `zydeco_psq_eco1` (metal revision 1): SIGNOFF OPEN, 28 passed, open on
+  the bond-pad routing row and on `goals`' `cells_added` row (1, the tiehi
+  of REVISION bit 0, which release 1.1's layout holds with its output
+  unconnected), both `tool:` rows of signoff/pending; `frozen` 13 of 13
+  with `base_layers` kept, `drc` 3 of 3, `lvs` 26 of 26, `slack` 60 of 60;
+  its 11 own checks passed, the two ECO cases and the masks comparison
+  among them.
+
+Neither level is signed off: only SIGNOFF PASS is. The ECO level stands
+open on one row more than the bond-pad row that the release's plan
+admits. In its place, sign-off's `frozen` finds every cell of release 1.1
+in its place and no other, and, by hand after run 026, the instance digest
+that scripts/base_layers.tcl writes from the ECO's final database equals
+release 1.1's committed one (238,957 instances); that probe is not part of
+`make signoff`.
+
+The change and its evidence are listed below; figures are from run 026
+(commit bda3d85), unless another run is named.
 
 | Item | Documents | Evidence |
 |------|-----------|----------|
 | HALT_ON_FAIL, its exact halt point and counts, REVISION 8'h11 | specification 5.4, 7.3; interface 3, 4 | `test=halt` (the bench's twelfth run): a stuck channel at D = 8, 40, 48 and 62 (throttled) with exact VECTOR_COUNT, LAST_ADDR, FAIL_COUNT and LOG_COUNT, the FAIL_CTRL write stepped across a failing match-loop result, the same-cycle meetings; sign-off `bench` 17 of 17, `gatesim` 24 of 24, `coverage` 99.8% of lines, `mutants` 28 of 30 and 20 of 20 |
 | Logic on two spare groups (20 and 80, 11 spares) and the tiehi of REVISION bit 0; no cell added, removed, moved or resized | integration notes 12, doc/spares_metal1.rst | sign-off `equiv` 6 of 6 against the synthesized patched RTL (5067 registers); `frozen` 13 of 13; `goals` cells removed, moved and resized 0, 34 nets routed again (the nets of the change, at most 34); cells added 1, the bit 0 tiehi, a `tool:` row in signoff/pending |
 | Only the changed nets routed again, on Metal1 to Metal3, every other wire held | integration notes 12.1 | 32 nets, 4,175 um, 407 vias, no marker of the router's checker on them; `frozen` wires and vias of Via3 to TopMetal2 unchanged; `routing` passed but for the bond-pad row |
-| Changed masks | specification 10.5, doc/masks_metal1.rst | Metal1, Metal2, Metal3, Via1 and Via2 and the fill of the three metals differ from release 1.1's GDS; the 21 base layers and every other metal layer equal (check-gds-layers); one moved Metal4 shape fails the comparison (check-gds-layers-case) |
+| Changed masks | specification 10.5, doc/masks_metal1.rst | Metal1, Metal2, Metal3, Via1 and Via2 and the fill of the three metals differ from release 1.1's GDS; the 21 base layers and every other layer equal (check-gds-layers-eco1, 58 layers in both GDS); one moved Metal4 shape fails the comparison (check-gds-layers-case) |
 | Own checks on the ECO's database | specification 10.3, 10.6 | check-floorplan (11 used spares by their connections, REVISION 8'h11 read and expected), sim-scan (the 11 chains unchanged; the two new flip-flops are on none), check-clock, check-pinout, patched four-state simulation; the two ECO cases fail as they must (check-own-cases-eco) |
-| Timing with the new paths | run 023 | setup +0.281 ns, hold +0.047 ns, every mode and corner (sign-off `slack` 60 of 60); the flow's final reports differ from release 1.1's only in the `vclk` sink count, 4,476 to 4,478; the new register's and copy's hold at the fast corner +0.240 and +0.105 ns (run 023e) |
+| Timing with the new paths | runs 023, 026 | setup +0.281 ns, hold +0.047 ns, every mode and corner (sign-off `slack` 60 of 60); the flow's final reports differ from release 1.1's only in the `vclk` sink count, 4,476 to 4,478; the new register's and copy's hold at the fast corner +0.240 and +0.105 ns (run 023e) |
 | F1 to F5 of the plan's review | design review | the table gives the check or test of each |
 
 ## Release 1.1
@@ -215,24 +217,24 @@ hold.
 | GDS with seal ring and fill | DRC and LVS clean | DRC with no marker besides the 1,256 Pad.fR markers inside the kit's pad cells; LVS clean (26 of 26 items) | 022, b302958 |
 
 The same targets at the ECO level, metal revision 1 (`zydeco_psq_eco1`),
-are given below from its sign-off in run 025 (commit 0dcb09c), run alone
-after the kill that section 2 of its record gives. The level is not signed
-off.
+are given below from its sign-off in run 026 (commit bda3d85), the release
+run of release 1.2. The level is not signed off: it is open on the
+bond-pad row and the `cells_added` row, both `tool:` rows.
 
 | Target | Required | Result | Run, commit |
 |--------|----------|--------|-----|
-| Vector clock, hold | as above | setup +0.281 ns, hold +0.047 ns fast, every mode and corner (`slack` 60 of 60) | 025, 0dcb09c |
-| Clocks, port skew, clock-pin slew | as above | `clocks` 33 of 33, `vclk` port skew 0.176 ns, clock-pin slew 110.82 ps | 025, 0dcb09c |
-| Issue rate, bench | 90 Mvectors/s | 90.001 Mvectors/s; `bench` 17 of 17 (twelve runs, `test=halt` among them) | 025, 0dcb09c |
-| Coverage, mutants | as above | 99.8% of lines, 99.1% of branches; 28 of 30 and 20 of 20 caught | 025, 0dcb09c |
-| Memory BIST, final netlist | passes | `gatesim` 24 of 24 | 025, 0dcb09c |
-| Static IR drop, power | 1.6% per rail | 0.22% on VDD, 0.28% on VSS at 201.6 mW | 025, 0dcb09c |
-| Equivalence with the patched RTL | proved | `equiv` 6 of 6, 5067 registers | 025, 0dcb09c |
-| Frozen base layers, ports, pins, outline, wires of Via3 to TopMetal2 | unchanged | `frozen` 13 of 13 | 025, 0dcb09c |
-| Cells added, removed, moved, resized; nets routed again | 0; the nets of the change | 1 (the bit 0 tiehi, a `tool:` row), 0, 0, 0; 34 | 025, 0dcb09c |
-| Routing | LEF rules, no open or short | passed but for the bond-pad row (run 024: 12 Metal2 spacing markers, fixed in 0846314) | 025, 0dcb09c |
-| GDS | DRC and LVS clean | DRC with no marker besides the kit's pad cells (`drc` 3 of 3), LVS 26 of 26 (run 024: 13 M2.b markers, fixed) | 025, 0dcb09c |
-| Changed masks | Metal1 to Metal3 and their vias | Metal1, Metal2, Metal3, Via1, Via2 and the three metals' fill; 21 base layers and all other layers unchanged (check-gds-layers-eco1) | 025, 0dcb09c |
+| Vector clock, hold | as above | setup +0.281 ns, hold +0.047 ns fast, every mode and corner (`slack` 60 of 60) | 026, bda3d85 |
+| Clocks, port skew, clock-pin slew | as above | `clocks` 33 of 33, `vclk` port skew 0.176 ns, clock-pin slew 110.82 ps | 026, bda3d85 |
+| Issue rate, bench | 90 Mvectors/s | 90.001 Mvectors/s; `bench` 17 of 17 (twelve runs, `test=halt` among them) | 026, bda3d85 |
+| Coverage, mutants | as above | 99.8% of lines, 99.1% of branches; 28 of 30 and 20 of 20 caught | 026, bda3d85 |
+| Memory BIST, final netlist | passes | `gatesim` 24 of 24 | 026, bda3d85 |
+| Static IR drop, power | 1.6% per rail | 0.22% on VDD, 0.28% on VSS at 201.6 mW | 026, bda3d85 |
+| Equivalence with the patched RTL | proved | `equiv` 6 of 6, 5067 registers | 026, bda3d85 |
+| Frozen base layers, ports, pins, outline, wires of Via3 to TopMetal2 | unchanged | `frozen` 13 of 13 | 026, bda3d85 |
+| Cells added, removed, moved, resized; nets routed again | 0; the nets of the change | 1 (the bit 0 tiehi, a `tool:` row), 0, 0, 0; 34 | 026, bda3d85 |
+| Routing | LEF rules, no open or short | passed but for the bond-pad row (run 024: 12 Metal2 spacing markers, fixed in 0846314) | 026, bda3d85 |
+| GDS | DRC and LVS clean | DRC with no marker besides the kit's pad cells (`drc` 3 of 3), LVS 26 of 26 (run 024: 13 M2.b markers, fixed) | 026, bda3d85 |
+| Changed masks | Metal1 to Metal3 and their vias | Metal1, Metal2, Metal3, Via1, Via2 and the three metals' fill; 21 base layers and all other layers unchanged (check-gds-layers-eco1) | 026, bda3d85 |
 
 ## Status
 
@@ -263,20 +265,25 @@ commit b5b4a0d) and release 1.1 (run 022, commit b302958) each ended `make
 signoff` from a clean checkout with every check of sign-off passed but the
 routing row that signoff/pending lists, and every own check passed. `make
 ci` (through .ci/run, with an empty `HOME`) passed on a clean checkout of
-commit 69ee68c in 8 min 21 s, metal revision 1's checks included. Metal
-revision 1 (release 1.2) is built and checked but not yet released; its
-section at the top gives its state.
+commit 69ee68c in 8 min 21 s, metal revision 1's checks included. Release
+1.2, metal revision 1 (run 026, commit bda3d85), ended `make signoff` from
+a clean checkout with release 1.1's level open on the bond-pad row alone
+and the ECO level open on that row and the `cells_added` row, both `tool:`
+rows, and every own check of both levels passed; its section at the top
+gives its state.
 
 Open:
 
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
-  runs 010, 015, 020 and 022: the same 72 ports); the floorplan check's own
-  test of every routed signal wire (Metal1 to Metal5) stands in. It is the
-  one row in signoff/pending, whose text names run 010, the first try.
+  runs 010, 015, 020, 022 and 026: the same 72 ports); the floorplan
+  check's own test of every routed signal wire (Metal1 to Metal5) stands
+  in. It is release 1.1's one row in signoff/pending, and the ECO level has
+  the same row.
 - In a checkout outside the project's folder sign-off finds no lock to
-  compare and reports `lock` as N/A (runs 012, 015, 020 and 022); in the
+  compare and reports `lock` as N/A (runs 012, 015, 020, 022, 025 and
+  026); in the
   project's folder it compared the limits and passed (`signoff run --only
   lock`, beside runs 015 and 022).
 - Two mutants survive on the release 1.1 RTL in run 022 (28 of 30 caught
@@ -306,16 +313,17 @@ Open:
   29 min (run 022).
 - The fast-corner hold margin after the last reroute is small: +0.050 ns
   on the repair's estimates, +0.047 ns after the reroute (run 022).
-- Release 1.2 (metal revision 1) has no release run that ended on its own
-  yet: in run 025 (commit 0dcb09c) the two sign-offs side by side ran the
-  machine out of memory, and the ECO's was run again alone (its section
-  above). The next step is `make signoff` from a clean checkout of commit
-  69ee68c or a later one, which runs them one after the other.
+- Neither release is signed off. Release 1.2's release run (run 026,
+  commit bda3d85) ended OPEN at both levels: `zydeco_psq` on the bond-pad
+  row alone, `zydeco_psq_eco1` on the bond-pad row and the `cells_added`
+  row below, both `tool:` rows.
 - Sign-off's `goals` counts the tiehi of REVISION bit 0 as an added cell
   once the ECO joins it, since release 1.1's layout holds it unconnected;
-  `frozen` finds every cell of release 1.1 in place and no other. It is a
-  `tool:` row in signoff/pending for `zydeco_psq_eco1`, beside that level's
-  bond-pad row.
+  `frozen` finds every cell of release 1.1 in place and no other, and the
+  instance digest of the ECO's final database equals release 1.1's (by
+  hand, run 026). It is a `tool:` row in signoff/pending for
+  `zydeco_psq_eco1`, beside that level's bond-pad row; the plan of release
+  1.2 admits the bond-pad row alone.
 - A mutant of the patched RTL that drops the halt request's "sequencer
   running" term survives the bench: no specified output shows it, since a
   fail after the sequencer has halted finds nothing left to stop, and START
@@ -366,5 +374,8 @@ the detailed routing of every net), the final stage 3 min and the GDS with
 seal ring and fill 13 min. Its sign-off took 56 min, the DRC reporting
 last, and the own checks 5 min; `make signoff` took 2 h 54 min in all.
 In run 025 (commit 0dcb09c) the flow took 1 h 45 min to the GDS, release
-1.1's sign-off 55 min, and the ECO's sign-off, run alone, 56 min.
+1.1's sign-off 55 min, and the ECO's sign-off, run alone, 56 min. In run 026
+(commit bda3d85, release 1.2) `make signoff` took 3 h 32 min in all: the
+flow 1 h 32 min to the GDS, the ECO 16 min beside release 1.1's sign-off
+(53 min), the ECO's sign-off after it 52 min, and the 24 own checks 14 min.
 Make `build/` a link to a folder outside the checkout before long runs.
