@@ -285,7 +285,7 @@ Open:
   compare and reports `lock` as N/A (runs 012, 015, 020, 022, 025 and
   026); in the
   project's folder it compared the limits and passed (`signoff run --only
-  lock`, beside runs 015 and 022).
+  lock`, beside runs 015 and 022, and at both levels beside run 026).
 - Two mutants survive on the release 1.1 RTL in run 022 (28 of 30 caught
   against a bar of 26, 20 of 20 in control logic against 14), and no output
   within the specification shows them, so no test was added (run 016 gives
@@ -366,7 +366,7 @@ thread count. A stage is redone when the content of one of its inputs
 changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 8
 min 21 s on a clean checkout of commit 69ee68c, the ECO's checks included,
 with nothing else on the machine; the commits after 69ee68c change only
-documents and run records. In run 022 (`make signoff
+documents, run records and the reasons' text in signoff/pending. In run 022 (`make signoff
 NUM_CORES=14` on a clean checkout of commit b302958) the flow took 1 h 53
 min to the GDS: synthesis to the placed database 3 min, the clock trees 2
 min, routing 27 min, the three ECO rounds 19, 18 and 29 min (most of each
