@@ -265,7 +265,7 @@ commit b5b4a0d) and release 1.1 (run 022, commit b302958) each ended `make
 signoff` from a clean checkout with every check of sign-off passed but the
 routing row that signoff/pending lists, and every own check passed. `make
 ci` (through .ci/run, with an empty `HOME`) passed on a clean checkout of
-commit 69ee68c in 8 min 21 s, metal revision 1's checks included. Release
+commit a556b0f in 10 min 54 s, metal revision 1's checks included. Release
 1.2, metal revision 1 (run 026, commit bda3d85), ended `make signoff` from
 a clean checkout with release 1.1's level open on the bond-pad row alone
 and the ECO level open on that row and the `cells_added` row, both `tool:`
@@ -321,7 +321,8 @@ Open:
   once the ECO joins it, since release 1.1's layout holds it unconnected;
   `frozen` finds every cell of release 1.1 in place and no other, and the
   instance digest of the ECO's final database equals release 1.1's (by
-  hand, run 026). It is a `tool:` row in signoff/pending for
+  hand, run 026; that probe is not one of `make signoff`'s own checks). It
+  is a `tool:` row in signoff/pending for
   `zydeco_psq_eco1`, beside that level's bond-pad row; the plan of release
   1.2 admits the bond-pad row alone.
 - A mutant of the patched RTL that drops the halt request's "sequencer
@@ -363,10 +364,11 @@ sign-off and is needed to run the tests.
 
 `NUM_CORES` sets the thread count (4 by default); compare figures at one
 thread count. A stage is redone when the content of one of its inputs
-changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 8
-min 21 s on a clean checkout of commit 69ee68c, the ECO's checks included,
-with nothing else on the machine; the commits after 69ee68c change only
-documents, run records and the reasons' text in signoff/pending. In run 022 (`make signoff
+changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 10
+min 54 s on a clean checkout of commit a556b0f, the ECO's checks included,
+with nothing else on the machine (8 min 21 s on 69ee68c); a556b0f differs
+from release 1.2's commit bda3d85 only in documents, run records and the
+reasons' text in signoff/pending. In run 022 (`make signoff
 NUM_CORES=14` on a clean checkout of commit b302958) the flow took 1 h 53
 min to the GDS: synthesis to the placed database 3 min, the clock trees 2
 min, routing 27 min, the three ECO rounds 19, 18 and 29 min (most of each
