@@ -37,7 +37,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=flow", "+test=match", "+test=window", "+test=faillog", "+test=banks",
                  "+test=bist", "+test=resets", "+test=phase", "+test=random", "+test=random +seed=66",
-                 "+test=workload"]
+                 "+test=workload", "+test=halt"]
   },
   "spec": "doc/spec.rst",
   "model": "model/psq_model.sv",

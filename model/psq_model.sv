@@ -54,7 +54,7 @@ package psq_model_pkg;
     localparam int FAIL_COUNT_MAX = (1 << 24) - 1;
 
     // base-layer revision, then metal revision
-    localparam bit [7:0] REVISION = {4'd1, 4'd0};
+    localparam bit [7:0] REVISION = {4'd1, 4'd1};
 
     // ------------------------------------------------------------------------
     // Word helpers
@@ -170,6 +170,8 @@ package psq_model_pkg;
         int        timeout;
         bit        log_wrap;
         bit        log_match;
+        bit        halt_on_fail;
+        int        round_trip;
 
         // issue side
         seq_state_t state;
@@ -201,11 +203,22 @@ package psq_model_pkg;
         bit           match_timeout;
         bit           fail_seen;
 
+        // halt on the fail that sets FAIL_SEEN
+        bit           halt_pending;
+        int           halt_seq;
+        bit [12:0]    halt_addr;
+        longint       halt_edge;
+        bit           halted;
+
         function new();
             bank_owner = 4'hF;
             timeout    = 0;
             log_wrap   = 0;
             log_match  = 0;
+            halt_on_fail = 0;
+            round_trip   = 17;
+            halt_pending = 0;
+            halted       = 0;
             clear_counters();
             started  = 0;
             finished = 1;
@@ -235,12 +248,15 @@ package psq_model_pkg;
             timeout    = 0;
             log_wrap   = 0;
             log_match  = 0;
+            halt_on_fail = 0;
             clear_counters();
             started   = 0;
             finished  = 1;
             issued    = 0;
             last_addr = '0;
             branch_pending = 0;
+            halt_pending   = 0;
+            halted         = 0;
         endfunction
 
         function void start(bit [12:0] address);
@@ -256,6 +272,8 @@ package psq_model_pkg;
             unmatched      = 0;
             decisions      = 0;
             repeats_cut    = 0;
+            halt_pending   = 0;
+            halted         = 0;
         endfunction
 
         // --------------------------------------------------------------------
@@ -464,7 +482,10 @@ package psq_model_pkg;
         // --------------------------------------------------------------------
         // A pending branch target is accepted only when the caller allows it
         // (from the cycle after the deciding result left the synchronizer).
-        function automatic observe_t observe(bit [39:0] vector, bit target_allowed, output issue_t issue);
+        // The vector at the first O edge after halt_edge is the last one of
+        // a halt on fail.
+        function automatic observe_t observe(bit [39:0] vector, bit target_allowed, output issue_t issue,
+                                             input longint cycle = 0);
             seq_state_t previous;
             seq_state_t candidate;
             issue_t     target_issue;
@@ -485,6 +506,7 @@ package psq_model_pkg;
                     target_issue.target  = 1;
                     record_issue(target_issue);
                     issue = target_issue;
+                    halt_check(cycle);
                     return OBSERVE_TARGET;
                 end
             end
@@ -522,7 +544,16 @@ package psq_model_pkg;
                 finished    = 1;
                 final_error = ERR_NONE;
             end
+            halt_check(cycle);
             return OBSERVE_OK;
+        endfunction
+
+        function void halt_check(longint cycle);
+            if (halt_pending && !finished && (cycle > halt_edge)) begin
+                finished    = 1;
+                final_error = ERR_NONE;
+                halted      = 1;
+            end
         endfunction
 
         function void record_issue(issue_t issue);
@@ -578,7 +609,10 @@ package psq_model_pkg;
         // --------------------------------------------------------------------
         // Result of one issued vector, in issue order
         // --------------------------------------------------------------------
-        function automatic decide_t result(issue_t issue, bit [11:0] returned);
+        // cycle is the vector's O edge. Its result is compared D cycles later,
+        // and a halt on fail sets STOP on the edge after the compare, so every
+        // vector up to O edge cycle + D + 2 is issued, and the one in M then.
+        function automatic decide_t result(issue_t issue, bit [11:0] returned, longint cycle = 0);
             bit [11:0]    mask;
             bit [11:0]    masked;
             fail_record_t record;
@@ -588,6 +622,15 @@ package psq_model_pkg;
             end
             mask   = compare_mask(issue.word);
             masked = returned & mask;
+
+            // halting event
+            if ((!issue.flag || log_match) && (masked != 0) && !fail_seen && halt_on_fail && !finished &&
+                !halt_pending) begin
+                halt_pending = 1;
+                halt_seq     = issue.seq;
+                halt_addr    = issue.addr;
+                halt_edge    = cycle + longint'(round_trip) + 2;
+            end
 
             // counting and logging
             if ((!issue.flag || log_match) && (masked != 0)) begin

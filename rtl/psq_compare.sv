@@ -13,6 +13,7 @@ module psq_compare (
     input  logic        log_wrap,
     input  logic        log_match,
     input  logic        log_freeze,
+    input  logic        halt_on_fail,
     input  logic        mem_quiet,
 
     input  logic        ret_valid,
@@ -38,6 +39,7 @@ module psq_compare (
     output logic [9:0]  log_count,
     output logic [31:0] match_count,
     output logic        fail_seen,
+    output logic        halt_request,
     output logic        log_full,
     output logic        log_wrapped,
     output logic        match_timeout,
@@ -67,6 +69,7 @@ module psq_compare (
     logic        wrap_set;
     logic        match_set;
     logic        freeze_set;
+    logic        halt_set;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -74,11 +77,13 @@ module psq_compare (
             wrap_set    <= 1'b0;
             match_set   <= 1'b0;
             freeze_set  <= 1'b0;
+            halt_set    <= 1'b0;
         end else begin
             timeout_set <= timeout;
             wrap_set    <= log_wrap;
             match_set   <= log_match;
             freeze_set  <= log_freeze;
+            halt_set    <= halt_on_fail;
         end
     end
 
@@ -206,6 +211,9 @@ module psq_compare (
             fail_seen <= 1'b1;
         end
     end
+
+    // the fail that sets fail_seen
+    assign halt_request = halt_set && failed && !fail_seen && !zero;
 
     // ------------------------------------------------------------------------
     // Fail log writer

@@ -26,6 +26,7 @@ module psq_host_port #(
     output logic        reg_log_wrap,
     output logic        reg_log_match,
     output logic        reg_log_freeze,
+    output logic        reg_halt_on_fail,
     output logic        reg_bist_start,
 
     output logic [10:0] load_addr,
@@ -49,6 +50,7 @@ module psq_host_port #(
     input  logic        log_full,
     input  logic        log_wrapped,
     input  logic        fail_seen,
+    input  logic        halt_request,
     input  logic        match_timeout,
     input  logic [7:0]  round_trip,
     input  logic [9:0]  log_count,
@@ -669,6 +671,12 @@ module psq_host_port #(
     // ------------------------------------------------------------------------
     // Register file
     // ------------------------------------------------------------------------
+    // A halt on fail sets the STOP register, so it reaches the sequencer as a
+    // STOP write does. A fail after the sequencer halted requests nothing.
+    logic halt_stop;
+
+    assign halt_stop = halt_request & seq_running;
+
     always_ff @(posedge vclk or negedge v_rst_n) begin
         if (!v_rst_n) begin
             reg_start_addr <= 13'd0;
@@ -677,6 +685,7 @@ module psq_host_port #(
             reg_log_wrap   <= 1'b0;
             reg_log_match  <= 1'b0;
             reg_log_freeze <= 1'b0;
+            reg_halt_on_fail <= 1'b0;
             reg_start      <= 1'b0;
             reg_stop       <= 1'b0;
             reg_clear      <= 1'b0;
@@ -684,7 +693,7 @@ module psq_host_port #(
             reg_bist_start <= 1'b0;
         end else begin
             reg_start      <= 1'b0;
-            reg_stop       <= 1'b0;
+            reg_stop       <= halt_stop;
             reg_clear      <= 1'b0;
             reg_calibrate  <= 1'b0;
             reg_bist_start <= execute & (head_command == CMD_BIST) & bist_allowed;
@@ -694,7 +703,7 @@ module psq_host_port #(
                     ADDR_CONTROL: begin
                         if (!control_refused) begin
                             reg_start     <= head_value[0];
-                            reg_stop      <= head_value[1];
+                            reg_stop      <= head_value[1] | halt_stop;
                             reg_clear     <= head_value[2];
                             reg_calibrate <= head_value[3];
                         end
@@ -706,6 +715,7 @@ module psq_host_port #(
                         reg_log_wrap   <= head_value[0];
                         reg_log_match  <= head_value[1];
                         reg_log_freeze <= head_value[2];
+                        reg_halt_on_fail <= head_value[3];
                     end
                     default: ;
                 endcase
@@ -718,7 +728,9 @@ module psq_host_port #(
     // ------------------------------------------------------------------------
     logic [7:0] revision;
 
-    psq_revision u_revision (
+    psq_revision #(
+        .METAL_REVISION (4'd1)
+    ) u_revision (
         .revision (revision)
     );
 
@@ -734,7 +746,8 @@ module psq_host_port #(
             ADDR_START_ADDR:   read_value = {19'h0, reg_start_addr};
             ADDR_BANK_OWNER:   read_value = {28'h0, reg_bank_owner};
             ADDR_TIMEOUT:      read_value = {16'h0, reg_timeout};
-            ADDR_FAIL_CTRL:    read_value = {29'h0, reg_log_freeze, reg_log_match, reg_log_wrap};
+            ADDR_FAIL_CTRL:    read_value = {28'h0, reg_halt_on_fail, reg_log_freeze, reg_log_match,
+                                             reg_log_wrap};
             ADDR_ROUND_TRIP:   read_value = {24'h0, round_trip};
             ADDR_LOG_COUNT:    read_value = {22'h0, log_count};
             ADDR_LAST_ADDR:    read_value = {19'h0, last_addr};

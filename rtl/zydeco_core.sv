@@ -83,6 +83,7 @@ module zydeco_core (
     logic        reg_log_wrap;
     logic        reg_log_match;
     logic        reg_log_freeze;
+    logic        reg_halt_on_fail;
     logic        reg_bist_start;
 
     // bank ports
@@ -148,6 +149,7 @@ module zydeco_core (
     logic [9:0]  log_count;
     logic [31:0] match_count;
     logic        fail_seen;
+    logic        halt_request;
     logic        log_full;
     logic        log_wrapped;
     logic        match_timeout;
@@ -210,6 +212,7 @@ module zydeco_core (
         .reg_log_wrap   (reg_log_wrap),
         .reg_log_match  (reg_log_match),
         .reg_log_freeze (reg_log_freeze),
+        .reg_halt_on_fail (reg_halt_on_fail),
         .reg_bist_start (reg_bist_start),
         .load_addr      (load_addr),
         .load_data      (load_data),
@@ -230,6 +233,7 @@ module zydeco_core (
         .log_full       (log_full),
         .log_wrapped    (log_wrapped),
         .fail_seen      (fail_seen),
+        .halt_request   (halt_request),
         .match_timeout  (match_timeout),
         .round_trip     (round_trip),
         .log_count      (log_count),
@@ -387,6 +391,7 @@ module zydeco_core (
         .log_wrap      (reg_log_wrap),
         .log_match     (reg_log_match),
         .log_freeze    (reg_log_freeze),
+        .halt_on_fail  (reg_halt_on_fail),
         .mem_quiet     (mem_quiet),
         .ret_valid     (ret_valid),
         .ret_data      (ret_data),
@@ -408,6 +413,7 @@ module zydeco_core (
         .log_count     (log_count),
         .match_count   (match_count),
         .fail_seen     (fail_seen),
+        .halt_request  (halt_request),
         .log_full      (log_full),
         .log_wrapped   (log_wrapped),
         .match_timeout (match_timeout),
