@@ -30,11 +30,12 @@ proc report_slack {label} {
 # Vector clock trunk
 # ----------------------------------------------------------------------------
 # Every net of the vclk tree from the pad down to the inputs of the leaf
-# buffers and clock gates, that is every net that drives no flip-flop or SRAM
-# clock pin, is trunk. The nets below a clock gate serve only its own group of
-# flip-flops and keep the default rule. With the rule on them too, global
-# routing overflowed in the window's part of the east region and took the
-# rule off nets of its own choice (GRT-0273).
+# buffers and clock gates is trunk: every net that drives a tree buffer or a
+# clock gate, whatever else it drives. A net that drives only flip-flop and
+# SRAM clock pins is a leaf net. The nets below a clock gate serve only its
+# own group of flip-flops and keep the default rule. With the rule on them
+# too, global routing overflowed in the window's part of the east region and
+# took the rule off nets of its own choice (GRT-0273).
 set block   [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
     create_ndr -name clock_trunk -width {*2} -spacing {*2}
@@ -48,17 +49,18 @@ while {[llength $pending] > 0} {
         continue
     }
     dict set visited $net 1
-    set leaf 0
+    set tree 0
     foreach term [$net getITerms] {
         set master [[$term getInst] getMaster]
         if {![$term isInputSignal] || [$master isPad] || [$master isCover]} {
             continue
         }
         if {[$master isBlock] || [$master isSequential]} {
-            if {![string match *gcp* [$master getName]]} {
-                set leaf 1
+            if {[string match *gcp* [$master getName]]} {
+                set tree 1
             }
         } else {
+            set tree 1
             foreach output [[$term getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
@@ -66,7 +68,7 @@ while {[llength $pending] > 0} {
             }
         }
     }
-    if {!$leaf} {
+    if {$tree} {
         lappend trunk $net
         assign_ndr -ndr clock_trunk -net [$net getName]
     }

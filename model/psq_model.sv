@@ -54,7 +54,7 @@ package psq_model_pkg;
     localparam int FAIL_COUNT_MAX = (1 << 24) - 1;
 
     // base-layer revision, then metal revision
-    localparam bit [7:0] REVISION = {4'd1, 4'd1};
+    localparam bit [7:0] REVISION = {4'd2, 4'd0};
 
     // ------------------------------------------------------------------------
     // Word helpers

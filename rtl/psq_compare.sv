@@ -15,6 +15,7 @@ module psq_compare (
     input  logic        log_freeze,
     input  logic        halt_on_fail,
     input  logic        mem_quiet,
+    input  logic        bist_busy,
 
     input  logic        ret_valid,
     input  logic [11:0] ret_data,
@@ -362,19 +363,32 @@ module psq_compare (
     // ------------------------------------------------------------------------
     // Calibration
     // ------------------------------------------------------------------------
+    // A request clears CAL_DONE and waits until 1,023 consecutive results
+    // have been all zero, so that no result of a vector or marker sent
+    // before it can still arrive while the round trip is at most 1,023
+    // cycles, and until BIST has ended. Only then does the marker leave. A
+    // request that finds no such run of results within 4,095 cycles ends
+    // with CALIBRATION.
     logic       started_seen;
+    logic       cal_request;
     logic       cal_pending;
     logic       cal_arm;
     logic       cal_counting;
     logic [7:0] cal_count;
+    logic [9:0] cal_quiet;
+    logic [11:0] cal_wait;
     logic       marker;
+    logic       quiet;
     logic       in_range;
 
-    assign marker   = ret_valid && ret_data == 12'hFFF;
-    assign in_range = cal_count >= ROUND_TRIP_MIN && cal_count <= ROUND_TRIP_MAX;
+    assign cal_request = calibrate || (ret_started && !started_seen);
+    assign marker      = ret_valid && ret_data == 12'hFFF;
+    assign quiet       = cal_quiet == 10'h3FF;
+    assign in_range    = cal_count >= ROUND_TRIP_MIN && cal_count <= ROUND_TRIP_MAX;
 
-    // The marker enters P on the edge after cal_send and O one edge later,
-    // which is where cal_count starts from zero.
+    // While pending, cal_quiet counts consecutive zero results. The marker
+    // enters P on the edge after cal_send and O one edge later, which is
+    // where cal_count starts again from zero to count the round trip.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             started_seen <= 1'b0;
@@ -383,6 +397,8 @@ module psq_compare (
             cal_arm      <= 1'b0;
             cal_counting <= 1'b0;
             cal_count    <= '0;
+            cal_quiet    <= '0;
+            cal_wait     <= '0;
             cal_busy     <= 1'b0;
             cal_done     <= 1'b0;
             cal_error    <= 1'b0;
@@ -393,16 +409,30 @@ module psq_compare (
             cal_arm      <= cal_send;
             cal_error    <= 1'b0;
 
-            if (calibrate || (ret_started && !started_seen)) begin
-                cal_pending <= 1'b1;
-            end else if (cal_pending && !cal_busy) begin
-                cal_pending <= 1'b0;
-                cal_send    <= 1'b1;
-                cal_busy    <= 1'b1;
-                cal_done    <= 1'b0;
-            end
-
-            if (cal_arm) begin
+            if (cal_request) begin
+                cal_pending  <= 1'b1;
+                cal_arm      <= 1'b0;
+                cal_counting <= 1'b0;
+                cal_quiet    <= '0;
+                cal_wait     <= '0;
+                cal_busy     <= 1'b1;
+                cal_done     <= 1'b0;
+            end else if (cal_pending) begin
+                if (quiet && !bist_busy) begin
+                    cal_pending <= 1'b0;
+                    cal_send    <= 1'b1;
+                end else if (!quiet && cal_wait == 12'hFFF) begin
+                    cal_pending <= 1'b0;
+                    cal_busy    <= 1'b0;
+                    cal_error   <= 1'b1;
+                end
+                if (!quiet) begin
+                    cal_wait <= cal_wait + 12'd1;
+                    if (ret_valid) begin
+                        cal_quiet <= (ret_data == 12'h000) ? cal_quiet + 10'd1 : 10'd0;
+                    end
+                end
+            end else if (cal_arm) begin
                 cal_counting <= 1'b1;
                 cal_count    <= '0;
             end else if (cal_counting) begin

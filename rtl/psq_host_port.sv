@@ -504,13 +504,16 @@ module psq_host_port #(
     assign load_word_last = load_word & (load_words_left == 8'd0);
     assign command_pop    = ((exec_state == EXEC_IDLE) & head_valid) | load_word;
 
-    // action rules
-    assign start_allowed     = ~seq_running & ~cal_busy & ~window_busy & cal_done & ~bist_busy;
+    // action rules. A CALIBRATE clears CAL_DONE for START from its own write
+    // on: START beside it is refused, and so is START in the cycle before
+    // the calibration sets cal_busy.
+    assign start_allowed     = ~seq_running & ~cal_busy & ~reg_calibrate & ~window_busy & cal_done
+                             & ~bist_busy;
     assign calibrate_allowed = ~seq_running & ~cal_busy & ~window_busy & ~bist_busy;
     assign bist_allowed      = ~seq_running & ~window_busy & ~bist_busy;
     assign control_write     = execute & (head_command == CMD_WRITE_REG)
                              & (head_register == ADDR_CONTROL);
-    assign control_refused   = (head_value[0] & ~start_allowed)
+    assign control_refused   = (head_value[0] & (~start_allowed | head_value[3]))
                              | (head_value[3] & ~calibrate_allowed);
 
     always_ff @(posedge vclk or negedge v_rst_n) begin
@@ -653,17 +656,22 @@ module psq_host_port #(
     // ------------------------------------------------------------------------
     // Bank write strobes
     // ------------------------------------------------------------------------
+    // The write address has no reset, so a reset against a LOAD can only
+    // clear load_write and cancel the write in flight; the address that a
+    // bank sees at a clock edge never changes before it.
+    always_ff @(posedge vclk) begin
+        if (load_word) begin
+            load_addr <= load_address[10:0];
+        end
+    end
+
     always_ff @(posedge vclk or negedge v_rst_n) begin
         if (!v_rst_n) begin
-            load_addr  <= 11'd0;
             load_write <= 4'h0;
         end else begin
             load_write <= 4'h0;
-            if (load_word) begin
-                load_addr <= load_address[10:0];
-                if (!load_blocked) begin
-                    load_write <= reg_bank_owner & (4'b0001 << load_address[12:11]);
-                end
+            if (load_word && !load_blocked) begin
+                load_write <= reg_bank_owner & (4'b0001 << load_address[12:11]);
             end
         end
     end
@@ -729,7 +737,8 @@ module psq_host_port #(
     logic [7:0] revision;
 
     psq_revision #(
-        .METAL_REVISION (4'd1)
+        .BASE_REVISION  (4'd2),
+        .METAL_REVISION (4'd0)
     ) u_revision (
         .revision (revision)
     );

@@ -393,6 +393,7 @@ module zydeco_core (
         .log_freeze    (reg_log_freeze),
         .halt_on_fail  (reg_halt_on_fail),
         .mem_quiet     (mem_quiet),
+        .bist_busy     (bist_busy),
         .ret_valid     (ret_valid),
         .ret_data      (ret_data),
         .ret_started   (ret_started),

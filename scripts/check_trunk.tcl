@@ -30,10 +30,10 @@ proc microns {value} {
 # ----------------------------------------------------------------------------
 # The tree is followed from the vclk pad through buffers and inverters. A
 # clock gate starts a local tree for its own group of flip-flops, so it ends
-# the trunk as a leaf buffer does. A net that drives a flip-flop or SRAM
-# clock pin, or logic, is a leaf net, and every other net is trunk, down to
-# the inputs of the leaf buffers and clock gates. Antenna diodes count as
-# neither.
+# the trunk as a leaf buffer does. A net that drives a tree buffer or a
+# clock gate is trunk, whatever else it drives, down to the inputs of the
+# leaf buffers and clock gates. A net that drives only flip-flop or SRAM
+# clock pins, or logic, is a leaf net. Antenna diodes count as neither.
 proc tree_buffer {master} {
     return [regexp {^sg13g2_(buf|inv)_} [$master getName]]
 }
@@ -55,7 +55,7 @@ while {[llength $pending] > 0} {
     }
     dict set seen $net 1
     set next {}
-    set leaf 0
+    set tree 0
     foreach term [$net getITerms] {
         set master [[$term getInst] getMaster]
         if {![$term isInputSignal] || [$master isPad] || [$master isCover]
@@ -63,22 +63,22 @@ while {[llength $pending] > 0} {
             continue
         }
         if {[tree_buffer $master]} {
+            set tree 1
             foreach output [[$term getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend next [$output getNet]
                 }
             }
         } elseif {[clock_gate $master] && [[$term getMTerm] getName] eq "CLK"} {
+            set tree 1
             incr gates
-        } else {
-            set leaf 1
         }
     }
     lappend pending {*}$next
-    if {$leaf} {
-        incr leaves
-    } else {
+    if {$tree} {
         lappend trunk $net
+    } else {
+        incr leaves
     }
 }
 judge "trunk from the vclk pad" [expr {[lsearch -exact $trunk $pad_net] >= 0 && $leaves > 0}] \
