@@ -40,7 +40,7 @@ SDC_FILES   := $(call stamp,$(SDC_FILE) constraints/common.sdc)
 .PRECIOUS: $(STAMPS)/%.sha1
 
 .PHONY: FORCE synth floorplan scan pdn global_place place cts route eco final gds report image image-final \
-        check-floorplan check-floorplan-cases ci-flow ci ci-eco1 clean-layout
+        check-floorplan check-floorplan-cases ci-flow ci clean-layout
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -163,17 +163,6 @@ ci:
 	$(MAKE) --no-print-directory sim-scan SCAN_ODB=$(BUILD)/place/5_place.odb
 	$(MAKE) --no-print-directory sim-four-state
 	$(SIGNOFF) --early $(BUILD)/place/5_place.odb --out build/signoff/ci_early
-	$(MAKE) --no-print-directory ci-eco1
-
-# Metal revision 1 in continuous integration: the function checks on the
-# patched sources, the four-state simulation of the patched RTL, and the
-# early sign-off of its synthesized netlist, which CI does not place.
-ci-eco1:
-	$(MAKE) --no-print-directory eco-synth
-	signoff run signoff/zydeco_psq_eco1.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/ci_eco1_function
-	$(MAKE) --no-print-directory sim-four-state FOUR_STATE_WORK=$(OWN)/eco1/four_state FOUR_STATE_PATCH=eco/metal1_rtl.patch
-	signoff run signoff/zydeco_psq_eco1.toml -j $(NUM_CORES) --early $(ECO_BUILD)/synth/1_synth.v \
-	    --out build/signoff/ci_eco1_early
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route \
@@ -577,73 +566,33 @@ decap-report: $(BASE_ODB)
 	mkdir -p $(BUILD)/reports
 	DECAP_ODB=$(BASE_ODB) $(OPENROAD) scripts/decap_report.tcl 2>&1 | tee $(BUILD)/reports/decap.rpt
 
-# GDS layer digests and the ECO's own cases
+# GDS layer digests
 include flow/gds_layers.mk
-include flow/eco_checks.mk
-
-# Metal revision 1. A make that builds the ECO's GDS sets BUILD to the ECO's
-# folder and takes only the flow's rules.
-ECO_BUILD ?= build/zydeco_psq_eco1
-ifneq ($(BUILD),$(ECO_BUILD))
-include eco/metal1.mk
-endif
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
-# Rebuilds release 1.1's GDS from the sources and runs its sign-off, builds
-# metal revision 1 on its final database while that runs, then the ECO's
-# sign-off once release 1.1's has ended, and every own check on both final
-# databases. The two sign-off runs never overlap: each holds about 13 GB in
-# its own process beside its DRC and LVS jobs, and two side by side ran the
-# 47 GB machine out of memory (runs 024 and 025). Each check runs even when an
-# earlier one fails, and the summary lists the verdict of each. The two
-# sign-off runs write their figures to runs/signoff.csv.
-FINAL_ODB     := $(BUILD)/final/final.odb
-OWN_SUMMARY   := $(OWN)/summary.txt
-SIGNOFF_JOBS  := $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-ECO_OWN       := $(OWN)/eco1
-ECO_FINAL_ODB := $(ECO_BUILD)/final/final.odb
-ECO_SIGNOFF   := build/signoff/zydeco_psq_eco1
+# Builds the GDS from the sources, runs sign-off, then every own check on the
+# final database. Each check runs even when an earlier one fails, and the
+# summary lists the verdict of each. Sign-off writes its figures to
+# runs/signoff.csv.
+FINAL_ODB   := $(BUILD)/final/final.odb
+OWN_SUMMARY := $(OWN)/summary.txt
 
 OWN_CHECKS := "check-floorplan CHECK_ODB=$(FINAL_ODB)" "sim-scan SCAN_ODB=$(FINAL_ODB)" sim-four-state \
-              "check-clock CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(BUILD)/final" check-trunk check-current \
-              check-io-current check-pinout check-own-cases check-pinout-case handoff check-gds-layers-case
+              "check-clock CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(BUILD)/final" check-trunk check-bank-write \
+              check-current check-io-current check-pinout check-own-cases check-pinout-case handoff
 
-# release 1.1's GDS against its committed layer digest, before the ECO runs
-GDS_CHECK := "check-gds-layers GDS_LAYERS_TABLE=$(OWN)/gds_layers/release_1.1.rst"
-
-ECO_CHECKS := "check-floorplan CHECK_ODB=$(ECO_FINAL_ODB) USED_SPARES=$(ECO_BUILD)/eco/spares_used.txt EXPECTED_REVISION=11" \
-              "sim-scan SCAN_ODB=$(ECO_FINAL_ODB) SCAN_WORK=$(ECO_OWN)/scan" \
-              "sim-four-state FOUR_STATE_WORK=$(ECO_OWN)/four_state FOUR_STATE_PATCH=eco/metal1_rtl.patch" \
-              "check-clock CLOCK_ODB=$(ECO_FINAL_ODB) CLOCK_SPEF_DIR=$(ECO_BUILD)/final CLOCK_WORK=$(ECO_OWN)/clock" \
-              "check-trunk TRUNK_ODB=$(ECO_FINAL_ODB) TRUNK_WORK=$(ECO_OWN)/trunk" \
-              "check-current CURRENT_DIR=$(ECO_SIGNOFF) CURRENT_WORK=$(ECO_OWN)/current" \
-              "check-io-current IO_CURRENT_DIR=$(ECO_SIGNOFF) IO_CURRENT_WORK=$(ECO_OWN)/io_current" \
-              "check-pinout PINOUT_ODB=$(ECO_FINAL_ODB) PINOUT_WORK=$(ECO_OWN)/pinout" \
-              "check-own-cases-eco ECO_ODB=$(ECO_FINAL_ODB) ECO_USED_SPARES=$(ECO_BUILD)/eco/spares_used.txt" \
-              "check-gds-layers-eco1 GDS_LAYERS_TABLE=$(ECO_OWN)/masks.rst" \
-              "handoff-eco1"
-
-.PHONY: signoff own-checks handoff-eco1
+.PHONY: signoff own-checks
 
 signoff: $(BUILD)/final/final.gds $(SPARE_TABLE) $(BASE_DIGEST) $(BASE_TOOLS) $(GDS_LAYERS_OUT)
-	mkdir -p $(OWN) $(ECO_OWN)
+	mkdir -p $(OWN)
 	status=0; \
 	: > $(OWN_SUMMARY); \
-	$(MAKE) --no-print-directory own-checks CHECKS='$(GDS_CHECK)' CHECK_LOGS=$(OWN) LEVEL=zydeco_psq || status=1; \
-	signoff run signoff/zydeco_psq.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/zydeco_psq \
-	    > $(OWN)/signoff.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-synth eco1 eco1-gds eco1-spare-table eco1-masks NUM_CORES=$(SIGNOFF_JOBS) \
-	    > $(OWN)/eco1_build.log 2>&1 || { tail -20 $(OWN)/eco1_build.log; status=1; }; \
-	wait $$release || status=1; \
-	signoff run signoff/zydeco_psq_eco1.toml -j $(NUM_CORES) --record --out $(ECO_SIGNOFF) \
-	    > $(ECO_OWN)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/zydeco_psq.toml -j $(NUM_CORES) --record --out build/signoff/zydeco_psq \
+	    > $(OWN)/signoff.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS='$(OWN_CHECKS)' CHECK_LOGS=$(OWN) LEVEL=zydeco_psq || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECKS='$(ECO_CHECKS)' CHECK_LOGS=$(ECO_OWN) LEVEL=zydeco_psq_eco1 \
-	    || status=1; \
-	echo "zydeco_psq:      $$(tail -1 $(OWN)/signoff.log)" | tee -a $(OWN_SUMMARY); \
-	echo "zydeco_psq_eco1: $$(tail -1 $(ECO_OWN)/signoff.log)" | tee -a $(OWN_SUMMARY); \
+	echo "zydeco_psq: $$(tail -1 $(OWN)/signoff.log)" | tee -a $(OWN_SUMMARY); \
 	exit $$status
 
 # Runs each check of CHECKS with its log in CHECK_LOGS and a line in the
@@ -659,10 +608,6 @@ own-checks:
 	    fi; \
 	done; \
 	exit $$status
-
-# Hand-off views of metal revision 1, from its final database and GDS
-handoff-eco1:
-	$(MAKE) --no-print-directory -o $(ECO_FINAL_ODB) -o $(ECO_BUILD)/final/final.gds BUILD=$(ECO_BUILD) handoff
 
 # Hand-off views, pinout and power figures
 include flow/handoff.mk
