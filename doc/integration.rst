@@ -112,7 +112,8 @@ Step  Action
       with ``vclk`` during reset, so the board's ``ret_clk`` can start from
       it.
 3     ``rst_n`` high. Once the return FIFO has started, the chip calibrates
-      the round trip by itself (one marker vector) and sets ``CAL_DONE``.
+      the round trip by itself (one marker vector, about 1,030 cycles
+      after the FIFO starts) and sets ``CAL_DONE``.
 4     ``host_rst_n`` high. The first packet that starts on or after the third
       ``host_clk`` rising edge after the release is executed.
 5     The host reads STATUS until ``CAL_DONE`` is set, loads banks and
@@ -123,9 +124,12 @@ The two resets are independent and may be released in either order. A
 packet that starts while the vector domain is still in reset is answered
 IN_RESET. Calibration needs the board to return all twelve bits set for the
 marker vector (``vec_out = 40'hF_924924924``, timing set 15), so the board's
-timing set 15 must strobe every channel outside its data eye. The measured
+timing set 15 must strobe every channel outside its data eye. The marker
+leaves only after 1,023 consecutive results have been zero, so the board must
+return zero for the idle vector, and it is held while BIST runs. The measured
 round trip D must lie in 8 to 239 cycles, or error ``CALIBRATION`` is raised
-and START is refused.
+and START is refused. A calibration ends with ``CAL_DONE`` or ``CALIBRATION``
+within 4,360 cycles of its start (Zydeco-PSQ specification, section 6.3).
 
 4.2 Each reset alone
 --------------------
@@ -275,7 +279,8 @@ checkpoint 0 and 1 (bits 7:6). A passing run reads ``0 00000100``. A failing
 run also raises error ``BIST_FAIL`` (code 11), which sets ``stat_err`` until
 CONTROL.CLEAR or the next START. While BIST runs, the pins show the idle
 vector, ``stat_run`` stays low, and START, CALIBRATE, LOAD and READ_LOG are
-refused. BIST passed on all eight macros in the gate-level simulation of the
+refused. A calibration that is waiting, such as the one after ``rst_n``
+when ``ret_clk`` starts during BIST, sends its marker after BIST ends. BIST passed on all eight macros in the gate-level simulation of the
 final netlist (runs 007, 008, 015 and 022). Timing mode ``mbist`` covers the macros'
 BIST ports at 90 MHz.
 
@@ -297,8 +302,8 @@ chip.
 ==================
 
 Register REVISION (8'h0F) reads the base-layer revision in bits 7:4 and the
-metal revision in bits 3:0 (Zydeco-PSQ interface, section 3.3). Release 1.1
-reads 8'h10. Each bit i (0 to 7) is set by two kit tie cells near the host
+metal revision in bits 3:0 (Zydeco-PSQ interface, section 3.3). Release 1.3
+reads 8'h20. Each bit i (0 to 7) is set by two kit tie cells near the host
 port and one net, named as below in the synthesized netlist.
 
 ===============  ==============================================================
@@ -309,13 +314,13 @@ alternate cell   ``u_core.u_host_port.u_revision.g_bit[i].g_cell.u_alternate``
 bit net          ``u_core.u_host_port.revision[i]``
 ===============  ==============================================================
 
-In release 1.1 the driving cell of bit 4 is ``sg13g2_tiehi`` (pin ``L_HI``)
+In release 1.3 the driving cell of bit 5 is ``sg13g2_tiehi`` (pin ``L_HI``)
 and its alternate ``sg13g2_tielo`` (pin ``L_LO``). Every other bit has them
 the other way round. The alternate cell's output is unconnected. To invert
 bit i, the bit net is cut from the output pin of ``u_value`` and joined to
 the output pin of ``u_alternate``, in metal and vias alone, and ``u_value``
-is left unloaded. Metal revision 1 (8'h11), for example, moves the net of
-bit 0 from the ``sg13g2_tielo`` to the ``sg13g2_tiehi`` of ``g_bit[0]``. Both
+is left unloaded. A metal revision 1 (8'h21), for example, would move the net
+of bit 0 from the ``sg13g2_tielo`` to the ``sg13g2_tiehi`` of ``g_bit[0]``. Both
 cells of every bit must carry dont_touch through every layout step, so that
 none removes or resizes them. A new base-layer build sets the parameters
 ``BASE_REVISION`` and ``METAL_REVISION`` of ``psq_revision`` instead.
@@ -342,80 +347,15 @@ base-layer change. In release 1.1 (run 022) the decap takes 73.7% of the
 free sites, 136,846 cells of 4.78 nF in all, with 21.8 to 186.5 pF within
 50 um of each SRAM (decap report, ``make decap-report``).
 
-12. Metal revision 1
-====================
+12. Release 1.2
+===============
 
-Release 1.2 is metal revision 1 of release 1.1 (Zydeco-PSQ specification,
-sections 5.4 and 10.6). It is built as an ECO on release 1.1's final
-database, which ``make`` rebuilds from release 1.1's unchanged RTL and
-scripts, and it changes the metal and via masks alone.
-
-12.1 Procedure
---------------
-
-The ECO's sources are release 1.1's RTL, model and bench with the patches
-in eco/ applied to a copy (``make eco-source``). Their synthesis (``make
-eco-synth``) is the reference against which sign-off proves the ECO's
-netlist. ``make eco1`` then runs the steps below on release 1.1's final
-database, each a script in eco/.
-
-=====================  ========================================================
-Script                 Step
-=====================  ========================================================
-metal1_edits.tcl       finds the nets that the change reads, chooses the two
-                       spare groups nearest to the cells that each part
-                       joins (of those whose tie nets stay below Metal4),
-                       cuts the spares' inputs from their ties, joins them
-                       and moves REVISION bit 0 to its tiehi; the nets whose
-                       pins change lose their wires
-metal1_route.py        in a scratch session from the edited DEF, turns every
-                       other wire into special wiring, which the router
-                       leaves alone, and routes the changed nets on Metal1
-                       to Metal3
-metal1_splice.py       copies the routed nets into the edited database
-metal1_final.tcl       checks placement, routing and antennas (a violation
-                       stops it, since the change adds no diode) and writes
-                       the final database, DEF and netlist
-=====================  ========================================================
-
-The GDS is made from the ECO's DEF by release 1.1's stream, seal ring and
-fill steps (``make eco1-gds``). Fill is placed where space allows, so it
-changes only beside the new wires, on their layers. The layers whose digest
-differs from release 1.1's are the changed masks (``make eco1-masks``).
-The router's result depends on its thread count, which the ECO holds at 8.
-
-12.2 Logic
-----------
-
-The change maps the logic below onto spares. Net names are those of the
-release 1.1 netlist, and the groups are those that the script chose.
-
-=============================  =================================================
-Function                       Cells
-=============================  =================================================
-HALT_ON_FAIL register          flip-flop of the register group, loaded by its
-                               MUX2 from write data bit 3 (inverted by its
-                               first inverter) under the FAIL_CTRL write select
-FAIL_CTRL read, bit 3          OAI21 and second inverter of the register group,
-                               into read value bit 3 ahead of its buffers
-copy beside the compare unit   flip-flop of the halt group, loaded from the
-                               register
-halt request                   NAND2, first inverter and AOI21 of the halt
-                               group (copy, ``fail_seen``'s next state and
-                               its output, ``fetch_active`` and ``m_valid``
-                               inverted), and the register group's AOI21 and
-                               the halt group's second inverter, ORed into the
-                               STOP register's next state
-REVISION bit 0                 ``g_bit[0].g_cell.u_alternate`` (tiehi) in place
-                               of ``u_value`` (tielo)
-=============================  =================================================
-
-The halt group's OAI21 and MUX2 lie under a ``vclk`` trunk wire on Metal2,
-which leaves their pins no access without moving the trunk, so the OR of the
-halt request takes the register group's AOI21. The two flip-flops join
-``vclk`` leaf nets and reset nets of neighbouring compare-unit flip-flops
-with room for one more load. Neither is on a scan chain, since the spare
-flip-flop has no scan input.
+Release 1.2 is metal revision 1 of release 1.1, which adds ``HALT_ON_FAIL``
+(Zydeco-PSQ specification, section 5.4) on spare cells and changes the metal
+and via masks alone. It was built as an ECO on release 1.1's final database
+by the scripts and patches in eco/, with ``make eco1``, which runs at commit
+e7ef620. Release 1.3 carries the same function in its RTL and is laid out by
+the flow alone.
 
 13. Open items at hand-off
 ==========================

@@ -120,7 +120,7 @@ Address  Name             Type  Reset       Content
                                             0 = no timeout
 8'h07    FAIL_CTRL        RW    0           bit 0 WRAP, bit 1 LOG_MATCH,
                                             bit 2 FREEZE, bit 3
-                                            HALT_ON_FAIL (release 1.2)
+                                            HALT_ON_FAIL (from release 1.2)
 8'h08    ROUND_TRIP       RO    0           bits 7:0, D in cycles
 8'h09    LOG_COUNT        RO    0           bits 9:0, records since START
 8'h0A    LAST_ADDR        RO    0           bits 12:0, last issued address
@@ -132,7 +132,7 @@ Address  Name             Type  Reset       Content
 8'h0E    CONFIG           RO    (build)     bits 7:0 WINDOW_ENTRIES, bits
                                             15:8 the larger return latency
                                             L (7)
-8'h0F    REVISION         RO    10 or 11    bits 7:4 base-layer revision,
+8'h0F    REVISION         RO    20          bits 7:4 base-layer revision,
                                             bits 3:0 metal revision
                                             (section 3.3)
 8'h10+i  FAIL_COUNT_i     RO    0           bits 23:0, fails of channel i,
@@ -142,7 +142,7 @@ Address  Name             Type  Reset       Content
 The BIST fail bits are banks 0 to 3 (bits 3:0), fail log 0 and 1 (bits 5:4)
 and checkpoint 0 and 1 (bits 7:6).
 
-``HALT_ON_FAIL`` exists in release 1.2 only. In release 1.1 FAIL_CTRL bit 3
+``HALT_ON_FAIL`` exists from release 1.2 on. In release 1.1 FAIL_CTRL bit 3
 reads 0 and ignores writes. While it is 1, the fail that sets ``FAIL_SEEN``
 halts the sequencer as a STOP written on the next edge would (Zydeco-PSQ
 specification, section 5.4).
@@ -161,10 +161,11 @@ Bit  Action      Allowed and effect
                  ERROR_CODE and ``stat_fail``, ``stat_err``, and the log's
                  full and wrapped flags; a return-path error is raised
                  again at once until ``rst_n``
-3    CALIBRATE   while halted with an empty window and no BIST; runs
-                 calibration again (clears ``CAL_DONE`` until it ends)
+3    CALIBRATE   while halted with an empty window and no BIST; clears
+                 ``CAL_DONE`` at once and runs calibration again
 0    START       while halted with an empty window, ``CAL_DONE`` set and no
-                 BIST; clears as CLEAR, zeroes VECTOR_COUNT and the
+                 BIST, and never in a write that also sets CALIBRATE;
+                 clears as CLEAR, zeroes VECTOR_COUNT and the
                  cycle count, and starts the sequencer at START_ADDR
 1    STOP        always; halts the sequencer at the next vector boundary
 ===  ==========  ============================================================
@@ -203,13 +204,14 @@ Bits   Field            Content
 =====  ===============  ===================================================
 31:8   zero             reads 0
 7:4    BASE_REVISION    revision of the base layers, 1 in releases 1.1
-                        and 1.2
+                        and 1.2, 2 in release 1.3
 3:0    METAL_REVISION   revision of the metal and via layers, 0 in
-                        release 1.1 and 1 in release 1.2
+                        releases 1.1 and 1.3, 1 in release 1.2
 =====  ===============  ===================================================
 
-In release 1.1 a READ_REG of 8'h0F therefore reads 32'h00000010 and is
-answered ``0 00000010``. In release 1.2 it reads 32'h00000011. Each bit is set by a tie cell in the layout and is
+In release 1.3 a READ_REG of 8'h0F therefore reads 32'h00000020 and is
+answered ``0 00000020``. Release 1.1 reads 32'h00000010 and release 1.2
+32'h00000011. Each bit is set by a tie cell in the layout and is
 held in no flip-flop, so the value is the same before, during and after
 either reset. A WRITE_REG to 8'h0F is ignored and answered OK, as for every
 read-only register, and the value read afterwards is unchanged. The value
@@ -255,7 +257,10 @@ Checkpoint write against restore       Never on one slot: D + 4 < 256.
 rst_n against a packet                 Cut packet answered ERROR; packets
                                        during reset answered IN_RESET; a
                                        packet whose response is in flight
-                                       may be answered ERROR.
+                                       may be answered ERROR. A cut LOAD
+                                       leaves the words that it wrote; only
+                                       the word under way may change, at its
+                                       own address.
 host_rst_n against a packet            Packet dropped with no response; a
                                        LOAD stops after the last whole word;
                                        no register write is half applied.
@@ -265,7 +270,7 @@ Two packets                            One at a time; a packet that starts
                                        ignored.
 =====================================  ======================================
 
-In release 1.2 the fail that halts the sequencer with ``HALT_ON_FAIL`` can
+The fail that halts the sequencer with ``HALT_ON_FAIL`` can
 meet the requests below in its compare cycle (R0 to R1) or in the cycle in
 which its STOP reaches the sequencer (R1 to R2). The outcome of each is
 given below.

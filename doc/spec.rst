@@ -390,10 +390,10 @@ that the host can read the log while a pattern runs.
 5.4 Halt on first fail
 ----------------------
 
-Release 1.2 adds ``FAIL_CTRL.HALT_ON_FAIL`` (bit 3), with which the first
-fail of a pattern halts the sequencer, so that a failing pattern stops
-within a round trip of its first fail instead of running to its end and
-filling the log. In release 1.1 the bit reads 0 and ignores writes.
+``FAIL_CTRL.HALT_ON_FAIL`` (bit 3, from release 1.2) makes the first fail
+of a pattern halt the sequencer, so that a failing pattern stops within a
+round trip of its first fail instead of running to its end and filling the
+log. In release 1.1 the bit reads 0 and ignores writes.
 
 The compare unit uses ``WRAP``, ``LOG_MATCH``, ``FREEZE`` and
 ``HALT_ON_FAIL`` through copies one cycle behind the register file, so a
@@ -421,8 +421,8 @@ compared, counted in ``FAIL_COUNT_i`` and logged as after any halt.
 ``WINDOW_BUSY`` clears when the last of them has returned. With one channel
 failing on every vector from the first and a vector issued in every cycle,
 ``VECTOR_COUNT``, ``FAIL_COUNT_i`` and ``LOG_COUNT`` therefore read D + 4
-once the window is empty (below 512 records). With ``HALT_ON_FAIL`` 0 the
-chip behaves as release 1.1 in every cycle.
+once the window is empty (below 512 records). With ``HALT_ON_FAIL`` 0 no
+fail halts the sequencer.
 
 6. Return path and calibration
 ==============================
@@ -448,12 +448,30 @@ each release, so L may differ between resets, and calibration runs again.
 ---------------
 
 Calibration runs automatically after every release of ``rst_n``, once the
-return FIFO has started, and again on ``CONTROL.CALIBRATE`` while halted. It
-sends one marker vector (section 2.4) with idle vectors before and after it,
-and counts the cycles from the marker's O edge to the first R0 edge whose
-twelve bits are all set. That count is D. If no such result comes within 255
-cycles, or D lies outside 8 to 239, ``CALIBRATION`` is raised and
-``CAL_DONE`` stays clear. START is refused until ``CAL_DONE`` is set.
+return FIFO has started, and again on ``CONTROL.CALIBRATE`` while halted.
+Either request clears ``CAL_DONE`` at once. The chip then waits, sending
+idle vectors, until 1,023 consecutive results have been all zero and no BIST
+runs. A result that is not zero starts the count again. Then one marker
+vector (section 2.4) leaves, with idle vectors after it, and the chip counts
+the cycles from the marker's O edge to the first R0 edge whose twelve bits
+are all set. That count is D. ``CALIBRATION`` is raised and ``CAL_DONE``
+stays clear if no run of 1,023 zero results comes within 4,095 cycles of the
+request, if no marker result comes within 255 cycles of the marker, or if D
+lies outside 8 to 239. START is refused from the request until ``CAL_DONE``
+is set.
+
+The wait makes sure that no result of a vector or marker sent before the
+request can be taken for the marker's, for round trips up to 1,023 cycles.
+A round trip of 256 to 1,023 cycles therefore raises ``CALIBRATION`` at
+every attempt. Longer round trips are outside this specification.
+
+With a quiet return path and no BIST, the marker is on ``vec_out`` 1,026
+cycles after the request, and ``CAL_DONE`` is set about D cycles later. For
+``CONTROL.CALIBRATE`` the request is the cycle after the write, and after
+``rst_n`` it is the start of the return FIFO. Every calibration ends, with
+``CAL_DONE`` or ``CALIBRATION``, within 4,360 cycles (48.5 us) of its request,
+or within 260 cycles of the end of a BIST run that held its marker. A host
+polls STATUS for that long.
 
 7. Host port
 ============
@@ -496,9 +514,9 @@ of every bit must be kept through synthesis and every layout step, and they
 are placed near the host port. Parameters ``BASE_REVISION`` and
 ``METAL_REVISION`` set the value that a new base-layer build starts from.
 
-Release 1.1 reads 8'h10 (base layers 1, metal 0). Release 1.2 reads 8'h11:
-its metal revision 1 moves the net of bit 0 from the ``sg13g2_tielo`` to the
-``sg13g2_tiehi`` beside it (section 10.6).
+Release 1.1 reads 8'h10 (base layers 1, metal 0), and release 1.2, its
+metal revision 1, reads 8'h11. Release 1.3 is a new base-layer build and
+reads 8'h20 (base layers 2, metal 0).
 
 8. Memory BIST
 ==============
@@ -577,7 +595,12 @@ Each reset acts alone as follows.
   vector-domain register returns to its reset value. The host port keeps
   running. A packet in progress is answered ERROR, and every packet that
   starts while the vector domain is in reset is answered IN_RESET. Once the
-  release has been seen in ``hclk``, packets are executed again.
+  release has been seen in ``hclk``, packets are executed again. The banks
+  are not reset. A LOAD cut by ``rst_n`` leaves every word that it wrote
+  before the cut as written. The word whose write is under way when
+  ``rst_n`` falls may be written, left as it was, or written in part, at its
+  own address only, and no other word of any bank changes. The bank write
+  address has no reset, so the reset can only cancel the write in flight.
 - ``host_rst_n`` low: the receiver, parser and transmitter clear, a packet in
   progress is dropped with no response, and a response in progress is cut.
   The bank loader and fail-log reader stop. The pattern, registers and banks
@@ -756,31 +779,31 @@ committed digest with the one built from the final database in
 ``make signoff``.
 
 The instance digest does not cover wires, vias, metal fill or the Activ and
-GatPoly fill drawn outside cells. A digest of every GDS layer of release
-1.1's GDS, each layer seen flat from the top cell, is therefore committed as
-well (signoff/gds_layers_digest.txt, written by scripts/gds_layers.py), and
-``make signoff`` compares the rebuilt GDS with it layer by layer. A
-metal-only revision is compared with the same digest, and the layers that
-differ are the masks that it changes.
+GatPoly fill drawn outside cells. A digest of every GDS layer, each layer
+seen flat from the top cell, is therefore committed as well
+(signoff/gds_layers_digest.txt, written by scripts/gds_layers.py), and
+sign-off compares the rebuilt GDS with it. A metal-only revision is
+compared with the same digest, and the layers that differ are the masks
+that it changes.
 
-10.6 Metal revision 1
----------------------
+10.6 Releases
+-------------
 
-Release 1.2 is metal revision 1 of release 1.1's base layers: release 1.1's
-final database, instance for instance and shape for shape below Metal1,
-with new metal and vias. It adds ``HALT_ON_FAIL`` (section 5.4) and sets
-REVISION to 8'h11. No cell is added, removed, moved or resized. The logic
-is mapped onto spare cells of two groups and onto the tiehi of REVISION
-bit 0, and only the nets whose pins change are routed again, on Metal1 to
-Metal3 and their vias. Every other net keeps its wires and vias.
+The releases and their masks are listed below.
 
-The two flip-flops of the change (the register bit and its copy beside the
-compare unit) are spare ``sg13g2_dfrbp_1`` cells, which have no scan input,
-so they are on no scan chain. Their clocks join ``vclk`` leaf nets and their
-resets the vector domain's reset nets, beside the compare unit's own
-flip-flops. The chains are those of release 1.1. The change, its spares and
-its masks are given in the integration notes (Zydeco-PSQ integration notes,
-section 12).
+=======  ============================================  ========
+Release  Masks                                         REVISION
+=======  ============================================  ========
+1.1      base layers 1                                 8'h10
+1.2      metal revision 1 of release 1.1, which adds   8'h11
+         ``HALT_ON_FAIL`` on spare cells
+1.3      base layers 2, with ``HALT_ON_FAIL`` in the   8'h20
+         RTL
+=======  ============================================  ========
+
+Release 1.2 was built as an ECO on release 1.1's final database by the
+scripts and patches in eco/, which run at commit e7ef620. Release 1.3 is
+laid out from its RTL by the flow alone.
 
 11. Power grid
 ==============
@@ -851,7 +874,8 @@ host port              20 - 10 - 0.33 = 9.7 ns each way
 The ``vclk`` tree is held to 0.6 ns of skew and 3.5 ns of insertion delay,
 pad to sink, over registers and macro clock pins, at the slow and fast
 corners. Its trunk, from the pad to the last branch above the leaf buffers,
-routes at twice minimum width and spacing.
+routes at twice minimum width and spacing. Every net that drives a tree
+buffer or clock gate is trunk, whatever else it drives.
 
 13. Size
 ========

@@ -1153,9 +1153,9 @@ proc tie_loads {inst} {
 }
 
 # The tie on each bit net sets the bit (tiehi 1, tielo 0), and
-# EXPECTED_REVISION gives the value as two hex digits, 10 unless set. The
+# EXPECTED_REVISION gives the value as two hex digits, 20 unless set. The
 # other tie of the bit stays unloaded.
-set expected_revision 10
+set expected_revision 20
 if {[info exists ::env(EXPECTED_REVISION)] && $::env(EXPECTED_REVISION) ne ""} {
     set expected_revision $::env(EXPECTED_REVISION)
 }
