@@ -31,11 +31,12 @@ proc report_slack {label} {
 # ----------------------------------------------------------------------------
 # Every net of the vclk tree from the pad down to the inputs of the leaf
 # buffers and clock gates is trunk: every net that drives a tree buffer or a
-# clock gate, whatever else it drives. A net that drives only flip-flop and
-# SRAM clock pins is a leaf net. The nets below a clock gate serve only its
-# own group of flip-flops and keep the default rule. With the rule on them
-# too, global routing overflowed in the window's part of the east region and
-# took the rule off nets of its own choice (GRT-0273).
+# clock gate, whatever else it drives, and every net that drives no
+# flip-flop or SRAM clock pin. A tree buffer is one whose output has loads,
+# so a dummy load of the tree builder is none. The nets below a clock gate
+# serve only its own group of flip-flops and keep the default rule. With the
+# rule on them too, global routing overflowed in the window's part of the
+# east region and took the rule off nets of its own choice (GRT-0273).
 set block   [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
     create_ndr -name clock_trunk -width {*2} -spacing {*2}
@@ -49,7 +50,8 @@ while {[llength $pending] > 0} {
         continue
     }
     dict set visited $net 1
-    set tree 0
+    set tree  0
+    set sinks 0
     foreach term [$net getITerms] {
         set master [[$term getInst] getMaster]
         if {![$term isInputSignal] || [$master isPad] || [$master isCover]} {
@@ -58,17 +60,21 @@ while {[llength $pending] > 0} {
         if {[$master isBlock] || [$master isSequential]} {
             if {[string match *gcp* [$master getName]]} {
                 set tree 1
+            } else {
+                incr sinks
             }
         } else {
-            set tree 1
             foreach output [[$term getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
+                    if {[llength [[$output getNet] getITerms]] > 1} {
+                        set tree 1
+                    }
                 }
             }
         }
     }
-    if {$tree} {
+    if {$tree || $sinks == 0} {
         lappend trunk $net
         assign_ndr -ndr clock_trunk -net [$net getName]
     }

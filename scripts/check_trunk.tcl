@@ -32,8 +32,11 @@ proc microns {value} {
 # clock gate starts a local tree for its own group of flip-flops, so it ends
 # the trunk as a leaf buffer does. A net that drives a tree buffer or a
 # clock gate is trunk, whatever else it drives, down to the inputs of the
-# leaf buffers and clock gates. A net that drives only flip-flop or SRAM
-# clock pins, or logic, is a leaf net. Antenna diodes count as neither.
+# leaf buffers and clock gates. A tree buffer is one whose output has loads,
+# so a dummy load of the tree builder is none. A net that drives a
+# flip-flop or SRAM clock pin, or logic, and no tree buffer or clock gate is
+# a leaf net, and every other net is trunk. Antenna diodes count as
+# neither.
 proc tree_buffer {master} {
     return [regexp {^sg13g2_(buf|inv)_} [$master getName]]
 }
@@ -56,6 +59,7 @@ while {[llength $pending] > 0} {
     dict set seen $net 1
     set next {}
     set tree 0
+    set leaf 0
     foreach term [$net getITerms] {
         set master [[$term getInst] getMaster]
         if {![$term isInputSignal] || [$master isPad] || [$master isCover]
@@ -63,19 +67,23 @@ while {[llength $pending] > 0} {
             continue
         }
         if {[tree_buffer $master]} {
-            set tree 1
             foreach output [[$term getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend next [$output getNet]
+                    if {[llength [[$output getNet] getITerms]] > 1} {
+                        set tree 1
+                    }
                 }
             }
         } elseif {[clock_gate $master] && [[$term getMTerm] getName] eq "CLK"} {
             set tree 1
             incr gates
+        } else {
+            set leaf 1
         }
     }
     lappend pending {*}$next
-    if {$tree} {
+    if {$tree || !$leaf} {
         lappend trunk $net
     } else {
         incr leaves
