@@ -74,6 +74,11 @@ module zydeco_tb;
     localparam int     RESULT_DEPTH = 4096;
     localparam int     ISSUE_DEPTH  = 65536;
 
+    // A calibration ends within 4,095 cycles of quiet wait and 255 of marker
+    // round trip, with a margin for the host port.
+    localparam int QUIET_RESULTS    = 1023;
+    localparam int CAL_LIMIT_CYCLES = 4095 + 255 + 300;
+
     // short names of channel codes
     localparam bit [2:0] D0 = CODE_DRIVE_0;
     localparam bit [2:0] D1 = CODE_DRIVE_1;
@@ -175,6 +180,7 @@ module zydeco_tb;
     int     ret_extra_pulses = 0;
     longint gap_cycle        = 0;
     int     gap_issued       = 0;
+    int     ret_noise_period = 0;
 
     initial begin : vector_clock
         real value;
@@ -252,8 +258,11 @@ module zydeco_tb;
         rst_fall_ps = longint'($realtime * 1000.0);
     end
 
+    // The request that follows a release comes once the return FIFO has
+    // started, so the release is the earliest cycle of that request.
     always @(posedge rst_n) begin
-        rst_shortest_ps = reset_width("rst_n", rst_fall_ps, rst_pulses, rst_shortest_ps);
+        rst_shortest_ps   = reset_width("rst_n", rst_fall_ps, rst_pulses, rst_shortest_ps);
+        cal_request_cycle = vcycle;
         rst_pulses++;
     end
 
@@ -306,6 +315,8 @@ module zydeco_tb;
     bit [39:0] dump_vectors [$];
     bit     cal_expected       = 1'b0;
     int     markers_seen       = 0;
+    longint marker_cycle       = 0;
+    longint cal_request_cycle  = 0;
     bit     pattern_broken     = 1'b0;
     bit     cut_allowed        = 1'b0;
     bit     first_issue_seen   = 1'b0;
@@ -530,6 +541,10 @@ module zydeco_tb;
             if (cycle < 0) begin
                 return '0;
             end
+            // a faulty board returns a stray fail bit every ret_noise_period cycles
+            if ((ret_noise_period > 0) && ((cycle % ret_noise_period) == 0)) begin
+                return 12'h801;
+            end
             index = int'(cycle % RESULT_DEPTH);
             if (result_cycle[index] != cycle) begin
                 return '0;
@@ -604,6 +619,7 @@ module zydeco_tb;
                 monitor_fail(cycle, "calibration marker on vec_out outside calibration");
             end
             markers_seen++;
+            marker_cycle = cycle;
         endfunction
 
         function automatic void vector_seen(longint cycle, bit [39:0] vector, bit [11:0] bits);
@@ -1149,18 +1165,18 @@ module zydeco_tb;
             bit        got;
             bit [3:0]  status;
             bit [31:0] value;
-            int        polls;
+            longint    deadline;
 
             // Locals read after the loop are set by calls, not constants. The
             // life analysis of Verilator 5 drops a loop-body assignment that
             // a method call follows, and folds the later read to the constant.
+            deadline = vcycle + CAL_LIMIT_CYCLES;
             reg_read_status(REG_STATUS, got, status, value);
-            polls = 1;
-            while (!(got && (status == STATUS_OK) && value[STATUS_CAL_DONE]) && (polls < 60)) begin
+            while (!(got && (status == STATUS_OK) && (value[STATUS_CAL_DONE] || value[STATUS_ERROR_BIT])) &&
+                   (vcycle < deadline)) begin
                 expect_true(got && ((status == STATUS_OK) || (status == STATUS_IN_RESET)),
                             $sformatf("%s: STATUS poll answered %0d", what, status));
                 reg_read_status(REG_STATUS, got, status, value);
-                polls++;
             end
             check(got && (status == STATUS_OK) && value[STATUS_CAL_DONE], $sformatf("%s: calibration done", what));
             reg_read(REG_ROUND_TRIP, value);
@@ -1172,8 +1188,61 @@ module zydeco_tb;
                   $sformatf("%s: ROUND_TRIP D = %0d with P = %0d gives L = %0d", what, round_trip, board_round_trip,
                             return_latency));
             check(markers_seen == 1, $sformatf("%s: %0d calibration marker(s) on vec_out", what, markers_seen));
+            check_marker_wait(what);
             cal_expected = 1'b0;
             markers_seen = 0;
+        endtask
+
+        // The marker waits for 1,023 results read since the request, one per
+        // cycle, so it cannot leave sooner after the request.
+        function automatic void check_marker_wait(string what);
+            if (markers_seen != 0) begin
+                check(marker_cycle - cal_request_cycle >= QUIET_RESULTS,
+                      $sformatf("%s: marker left %0d cycles after the request (at least 1023)", what,
+                                marker_cycle - cal_request_cycle));
+            end
+        endfunction
+
+        // Poll STATUS until a calibration has ended, with CAL_DONE or an error
+        task automatic wait_calibration_end(input string what, output bit [31:0] value);
+            bit       got;
+            bit [3:0] status;
+            longint   deadline;
+
+            deadline = vcycle + CAL_LIMIT_CYCLES;
+            reg_read_status(REG_STATUS, got, status, value);
+            while (!(got && (status == STATUS_OK) && (value[STATUS_CAL_DONE] || value[STATUS_ERROR_BIT])) &&
+                   (vcycle < deadline)) begin
+                expect_true(got && ((status == STATUS_OK) || (status == STATUS_IN_RESET)),
+                            $sformatf("%s: STATUS poll answered %0d", what, status));
+                reg_read_status(REG_STATUS, got, status, value);
+            end
+            expect_true(got && (status == STATUS_OK), $sformatf("%s: last STATUS poll answered %0d", what, status));
+        endtask
+
+        // A calibration that must fail leaves CAL_DONE clear, raises
+        // CALIBRATION and keeps START refused.
+        task automatic check_calibration_error(input string what);
+            bit [31:0] value;
+            wait_calibration_end(what, value);
+            check(!value[STATUS_CAL_DONE] && value[STATUS_ERROR_BIT],
+                  $sformatf("%s: calibration ended with STATUS %h (ERROR set, CAL_DONE clear)", what, value));
+            reg_check(REG_ERROR_CODE, ERR_CALIBRATION, 32'hF, what);
+            control(CONTROL_START, STATUS_REFUSED);
+        endtask
+
+        // CONTROL write whose answer the caller judges
+        task automatic control_answer(input bit [31:0] value, output bit [3:0] status);
+            bit        got;
+            bit [63:0] data;
+            packet.delete();
+            packet.push_back(4'h1);
+            packet_nibbles(64'(REG_CONTROL), 2);
+            packet_nibbles(64'(value), 8);
+            host_transact(PACKET_WRITE, "WRITE_REG CONTROL", got, status, data);
+            if (!got) begin
+                status = 4'hF;
+            end
         endtask
 
         // CONTROL.CLEAR, with the status pin checks held across it
@@ -1193,6 +1262,7 @@ module zydeco_tb;
             markers_seen = 0;
             cal_expected = 1'b1;
             control(CONTROL_CALIBRATE);
+            cal_request_cycle = packet_end_vcycle;
             wait_calibration(what);
         endtask
 
@@ -2868,13 +2938,13 @@ module zydeco_tb;
             // calibration with no marker result
             board_dead = 1'b1;
             cal_expected = 1'b1;
+            markers_seen = 0;
             error_possible = 1'b1;
             control(CONTROL_CALIBRATE);
-            wait_cycles(400);
-            reg_read(REG_STATUS, value);
-            check(!value[STATUS_CAL_DONE], $sformatf("calibration with no marker result: STATUS %h", value));
-            reg_check(REG_ERROR_CODE, ERR_CALIBRATION, 32'hF, "calibration with no marker result");
-            control(CONTROL_START, STATUS_REFUSED);
+            cal_request_cycle = packet_end_vcycle;
+            check_calibration_error("calibration with no marker result");
+            check(markers_seen == 1, $sformatf("calibration with no marker result: %0d marker(s)", markers_seen));
+            check_marker_wait("calibration with no marker result");
             board_dead = 1'b0;
 
             // calibration with D out of range
@@ -2882,12 +2952,11 @@ module zydeco_tb;
             error_possible = 1'b1;
             board_round_trip = 236;
             clear_results();
+            markers_seen = 0;
             control(CONTROL_CALIBRATE);
-            wait_cycles(400);
-            reg_read(REG_STATUS, value);
-            check(!value[STATUS_CAL_DONE], $sformatf("calibration with D above 239: STATUS %h", value));
-            reg_check(REG_ERROR_CODE, ERR_CALIBRATION, 32'hF, "calibration with D above 239");
-            control(CONTROL_START, STATUS_REFUSED);
+            cal_request_cycle = packet_end_vcycle;
+            check_calibration_error("calibration with D above 239");
+            check_marker_wait("calibration with D above 239");
             clear_all();
             set_round_trip(10, "calibration again");
             run_pattern("pattern after calibration errors", 1100, 400);
