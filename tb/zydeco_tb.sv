@@ -1172,8 +1172,7 @@ module zydeco_tb;
             // a method call follows, and folds the later read to the constant.
             deadline = vcycle + CAL_LIMIT_CYCLES;
             reg_read_status(REG_STATUS, got, status, value);
-            while (!(got && (status == STATUS_OK) && (value[STATUS_CAL_DONE] || value[STATUS_ERROR_BIT])) &&
-                   (vcycle < deadline)) begin
+            while (!(got && (status == STATUS_OK) && value[STATUS_CAL_DONE]) && (vcycle < deadline)) begin
                 expect_true(got && ((status == STATUS_OK) || (status == STATUS_IN_RESET)),
                             $sformatf("%s: STATUS poll answered %0d", what, status));
                 reg_read_status(REG_STATUS, got, status, value);
@@ -2370,6 +2369,62 @@ module zydeco_tb;
             end
             check((offset % 2) == 1, $sformatf("rst_n cut BIST at an odd word offset (%0d)", offset));
             bist_cut_banks(offset);
+
+            bist_before_ret_clk();
+        endtask
+
+        // Both resets released with ret_clk stopped, then BIST, and ret_clk
+        // starting 9,000 cycles into it. The automatic calibration's marker
+        // must wait for the end of BIST, and the pins show the idle vector
+        // until then.
+        task automatic bist_before_ret_clk();
+            bit [3:0]  status;
+            bit [31:0] value;
+            bit        got;
+            longint    poll_start;
+            longint    last_busy;
+            longint    done_seen;
+            int        polls;
+            string     what;
+
+            what = "ret_clk started during BIST";
+            ret_running = 1'b0;
+            clear_results();
+            fork
+                apply_rst_n(150.0);
+                pulse_host_reset(150.0, 20.0);
+            join
+            wait (host_rst_n === 1'b1);
+            wait_host_cycles(3);
+            flush_responses();
+            poll_until_answered(REG_ID, got, status, value);
+            check(got && (status == STATUS_OK) && (value == CHIP_ID),
+                  $sformatf("%s: first answer after both resets: status %0d, ID %h", what, status, value));
+            bist_request(status);
+            check(status == STATUS_OK, $sformatf("%s: BIST before ret_clk answered %0d (OK)", what, status));
+            bist_active = 1'b1;
+            wait_cycles(9000);
+            ret_running = 1'b1;
+
+            // A poll that still reads BUSY was sampled after it started, so
+            // BIST ran at least until then.
+            last_busy = 0;
+            polls     = 0;
+            do begin
+                poll_start = vcycle;
+                reg_read(REG_BIST_STATUS, value);
+                if (value[9]) begin
+                    last_busy = poll_start;
+                end
+                polls++;
+            end while (value[9] && (polls < 2000));
+            done_seen   = vcycle;
+            bist_active = 1'b0;
+            check(value[9:0] == 10'h100, $sformatf("%s: BIST_STATUS after BIST: %h (done, no macro failed)", what, value));
+            wait_calibration(what);
+            check((marker_cycle > last_busy) && (marker_cycle <= done_seen + 64),
+                  $sformatf("%s: marker %0d cycles after the last poll that read BIST busy, %0d after the first that read done",
+                            what, marker_cycle - last_busy, marker_cycle - done_seen));
         endtask
 
         // Bank 0 is read up to its first all-one word, which is an illegal
@@ -2744,6 +2799,64 @@ module zydeco_tb;
             own_banks(4'b1110);
             run_pattern("pattern after rst_n", 950, 9000);
             check_pattern("pattern after rst_n");
+
+            stale_fail_resets();
+            stale_marker_resets();
+        endtask
+
+        // rst_n of 10 cycles, 300 cycles into a REPEAT that fails on every
+        // channel. The board still returns 12'hFFF for the vectors of the
+        // last P cycles before the reset, which the calibration after the
+        // release must not take for its marker.
+        task automatic stale_fail_resets();
+            int    trips [$];
+            string what;
+
+            for (int channel = 0; channel < 12; channel++) begin
+                device_level[channel] = LEVEL_LOW;
+            end
+            put_raw(960, OP_REPEAT, 2000, 4'd3, all_codes(EH));
+            put_raw(961, OP_HALT, 0, 4'd4, all_codes(MK));
+            put_raw(962, OP_NEXT, 0, 4'd5, all_codes(MK));
+            own_banks(4'b1111);
+            load(960, 3);
+            trips = '{193, 159};
+            foreach (trips[index]) begin
+                what = $sformatf("rst_n 300 cycles into a failing REPEAT, P = %0d", trips[index]);
+                clear_all();
+                set_round_trip(trips[index], $sformatf("P = %0d before the failing REPEAT", trips[index]));
+                own_banks(4'b1110);
+                begin_pattern(960);
+                wait_cycles(300);
+                apply_rst_n(111.2);
+                wait_calibration(what);
+                reg_check(REG_ERROR_CODE, 0, 32'hF, what);
+            end
+        endtask
+
+        // rst_n of 10 cycles 10 to 93 cycles after a CALIBRATE's marker left,
+        // whose result returns after the release
+        task automatic stale_marker_resets();
+            int    offsets [$];
+            string what;
+
+            clear_all();
+            set_round_trip(186, "P = 186 before the CALIBRATE");
+            offsets = '{10, 37, 64, 93};
+            foreach (offsets[index]) begin
+                what = $sformatf("rst_n %0d cycles after a CALIBRATE's marker, P = 186", offsets[index]);
+                markers_seen = 0;
+                cal_expected = 1'b1;
+                control(CONTROL_CALIBRATE);
+                cal_request_cycle = packet_end_vcycle;
+                while ((markers_seen == 0) && (vcycle < cal_request_cycle + CAL_LIMIT_CYCLES)) @(posedge vclk);
+                check(markers_seen == 1, $sformatf("%s: marker of the CALIBRATE on vec_out", what));
+                check_marker_wait(what);
+                while (vcycle < marker_cycle + offsets[index]) @(posedge vclk);
+                apply_rst_n(111.2);
+                wait_calibration(what);
+                reg_check(REG_ERROR_CODE, 0, 32'hF, what);
+            end
         endtask
 
         // --------------------------------------------------------------------
@@ -2961,6 +3074,137 @@ module zydeco_tb;
             set_round_trip(10, "calibration again");
             run_pattern("pattern after calibration errors", 1100, 400);
             check_pattern("pattern after calibration errors");
+
+            noisy_calibration();
+            long_round_trip_resets();
+            calibrate_with_start();
+        endtask
+
+        // A stray fail bit every 600 cycles never lets 1,023 results in a row
+        // be zero, so no marker leaves and the request ends with CALIBRATION
+        // 4,095 cycles after it.
+        task automatic noisy_calibration();
+            bit        got;
+            bit [3:0]  status;
+            bit [31:0] value;
+            longint    last_clear;
+            longint    error_seen;
+            string     what;
+
+            what = "calibration with a stray fail bit every 600 results";
+            ret_noise_period = 600;
+            markers_seen     = 0;
+            cal_expected     = 1'b1;
+            error_possible   = 1'b1;
+            control(CONTROL_CALIBRATE);
+            cal_request_cycle = packet_end_vcycle;
+
+            // the last poll that found no error, and the first that found one
+            last_clear = cal_request_cycle;
+            error_seen = NEVER;
+            while ((error_seen == NEVER) && (vcycle < cal_request_cycle + CAL_LIMIT_CYCLES)) begin
+                reg_read_status(REG_STATUS, got, status, value);
+                expect_true(got && (status == STATUS_OK), $sformatf("%s: STATUS poll answered %0d", what, status));
+                if (value[STATUS_ERROR_BIT] || value[STATUS_CAL_DONE]) begin
+                    error_seen = vcycle;
+                end else begin
+                    last_clear = packet_end_vcycle;
+                end
+            end
+            check(!value[STATUS_CAL_DONE] && value[STATUS_ERROR_BIT] && (markers_seen == 0),
+                  $sformatf("%s: STATUS %h, %0d marker(s)", what, value, markers_seen));
+            check((error_seen - cal_request_cycle >= 4095) && (last_clear - cal_request_cycle <= 4095 + 40),
+                  $sformatf("%s: error between %0d and %0d cycles after the request (4,095 and the host port's few)",
+                            what, last_clear - cal_request_cycle, error_seen - cal_request_cycle));
+            reg_check(REG_ERROR_CODE, ERR_CALIBRATION, 32'hF, what);
+            control(CONTROL_START, STATUS_REFUSED);
+            ret_noise_period = 0;
+            clear_all();
+            set_round_trip(10, "calibration after the stray fail bits");
+        endtask
+
+        // A board round trip above the measurable range fails every
+        // calibration. CALIBRATE with CLEAR, written until it is taken, sends
+        // its marker while the first marker's result is still in flight.
+        task automatic long_round_trip_resets();
+            bit        got;
+            bit [3:0]  status;
+            bit [31:0] value;
+            int        trips [$];
+            int        attempts;
+            string     what;
+
+            trips = '{301, 313};
+            foreach (trips[index]) begin
+                what = $sformatf("CALIBRATE|CLEAR after the calibration that follows rst_n, P = %0d", trips[index]);
+                board_round_trip = trips[index];
+                clear_results();
+                apply_rst_n(100.0);
+                error_possible = 1'b1;
+                poll_until_answered(REG_ID, got, status, value);
+                attempts = 0;
+                do begin
+                    control_answer(CONTROL_CALIBRATE | CONTROL_CLEAR, status);
+                    attempts++;
+                end while ((status == STATUS_REFUSED) && (attempts < 200));
+                check(status == STATUS_OK, $sformatf("%s: taken at attempt %0d, answered %0d", what, attempts, status));
+                cal_request_cycle = packet_end_vcycle;
+                markers_seen      = 0;
+                error_possible    = 1'b1;
+                check_calibration_error(what);
+                check_marker_wait(what);
+            end
+            clear_all();
+            set_round_trip(10, "calibration after the long round trips");
+        endtask
+
+        // CONTROL = CALIBRATE|START once the round trip has grown is refused
+        // with nothing done: in the order of the actions, START finds
+        // CAL_DONE cleared by CALIBRATE.
+        task automatic calibrate_with_start();
+            bit [31:0] value;
+            int        old_trip;
+            string     what;
+
+            what = "CALIBRATE|START after the round trip grew";
+            set_round_trip(23, "round trip before it grows");
+            old_trip = round_trip;
+            for (int address = 'h199A; address < 'h199A + 200; address++) begin
+                put(address, OP_NEXT, 0, (address == 'h199F) ? EH : EL);
+            end
+            put('h199A + 200, OP_HALT);
+            put('h199A + 201, OP_NEXT);
+            device_level[8] = LEVEL_LOW;
+            own_banks(4'b1111);
+            load('h199A, 202);
+            own_banks(4'b0111);
+            reg_write(REG_START_ADDR, 'h199A);
+
+            board_round_trip = 23 + 21;
+            clear_results();
+            markers_seen = 0;
+            cal_expected = 1'b0;
+            control(CONTROL_CALIBRATE | CONTROL_START, STATUS_REFUSED);
+            wait_cycles(600);
+            check(markers_seen == 0, $sformatf("%s: %0d marker(s) on vec_out", what, markers_seen));
+            reg_check(REG_VECTOR_COUNT, 0, 32'hFFFF_FFFF, what);
+            reg_check(REG_LOG_COUNT, 0, 32'h3FF, what);
+            reg_check(REG_ROUND_TRIP, 32'(old_trip), 32'hFF, what);
+            reg_check(REG_STATUS, 32'h8, 32'h7FF, what);
+
+            // CALIBRATE alone, with START refused until CAL_DONE
+            cal_expected = 1'b1;
+            control(CONTROL_CALIBRATE);
+            cal_request_cycle = packet_end_vcycle;
+            control(CONTROL_START, STATUS_REFUSED);
+            reg_read(REG_STATUS, value);
+            check(!value[STATUS_CAL_DONE], $sformatf("STATUS right after CALIBRATE: %h (CAL_DONE clear)", value));
+            wait_calibration("round trip grown by 21 cycles");
+            check(round_trip == old_trip + 21, $sformatf("ROUND_TRIP grew from %0d to %0d (21 expected)", old_trip,
+                                                         round_trip));
+            run_pattern("pattern after the round trip grew", 'h199A, 2000);
+            check_pattern("pattern after the round trip grew");
+            check_record(0, 0, "pattern after the round trip grew");
         endtask
 
         // --------------------------------------------------------------------
