@@ -181,6 +181,7 @@ module zydeco_tb;
     longint gap_cycle        = 0;
     int     gap_issued       = 0;
     int     ret_noise_period = 0;
+    longint ret_stray_cycle  = -1;
 
     initial begin : vector_clock
         real value;
@@ -541,8 +542,9 @@ module zydeco_tb;
             if (cycle < 0) begin
                 return '0;
             end
-            // a faulty board returns a stray fail bit every ret_noise_period cycles
-            if ((ret_noise_period > 0) && ((cycle % ret_noise_period) == 0)) begin
+            // a faulty board returns a stray fail bit every ret_noise_period
+            // cycles, or once for the vector of ret_stray_cycle
+            if (((ret_noise_period > 0) && ((cycle % ret_noise_period) == 0)) || (cycle == ret_stray_cycle)) begin
                 return 12'h801;
             end
             index = int'(cycle % RESULT_DEPTH);
@@ -3041,7 +3043,18 @@ module zydeco_tb;
                   $sformatf("rst_n released without ret_clk: STATUS %h, stat_err %b, %0d marker(s) after 300 cycles", value,
                             stat_err, markers_seen));
             control(CONTROL_START, STATUS_REFUSED);
-            ret_running = 1'b1;
+
+            // CALIBRATE with no result read
+            markers_seen   = 0;
+            error_possible = 1'b1;
+            control(CONTROL_CALIBRATE);
+            cal_request_cycle = packet_end_vcycle;
+            check_calibration_error("CALIBRATE before ret_clk started");
+            check(markers_seen == 0, $sformatf("CALIBRATE before ret_clk started: %0d marker(s)", markers_seen));
+            clear_all();
+            markers_seen = 0;
+            cal_expected = 1'b1;
+            ret_running  = 1'b1;
             wait_calibration("ret_clk started after rst_n");
             reg_check(REG_ERROR_CODE, 0, 32'hF, "ret_clk started after rst_n");
             own_banks(4'b1110);
@@ -3076,6 +3089,7 @@ module zydeco_tb;
             check_pattern("pattern after calibration errors");
 
             noisy_calibration();
+            stray_after_timeout();
             long_round_trip_resets();
             calibrate_with_start();
         endtask
@@ -3123,9 +3137,39 @@ module zydeco_tb;
             set_round_trip(10, "calibration after the stray fail bits");
         endtask
 
+        // A marker result 254 cycles after the marker raises CALIBRATION and
+        // leaves the round-trip count at its limit. The next calibration, with
+        // one stray fail bit in its quiet wait at an even and then an odd
+        // offset, must succeed with no error.
+        task automatic stray_after_timeout();
+            string what;
+
+            for (int offset = 0; offset < 2; offset++) begin
+                what = $sformatf("calibration with one stray fail bit %0d cycles after one with D = 254", 300 + offset);
+                board_round_trip = 254 - return_latency;
+                clear_results();
+                cal_expected   = 1'b1;
+                markers_seen   = 0;
+                error_possible = 1'b1;
+                control(CONTROL_CALIBRATE);
+                cal_request_cycle = packet_end_vcycle;
+                check_calibration_error($sformatf("%s: first calibration", what));
+                board_round_trip = 10;
+                clear_results();
+                clear_all();
+                markers_seen = 0;
+                control(CONTROL_CALIBRATE);
+                cal_request_cycle = packet_end_vcycle;
+                ret_stray_cycle   = cal_request_cycle + 300 + offset;
+                wait_calibration(what);
+                reg_check(REG_ERROR_CODE, 0, 32'hF, what);
+                ret_stray_cycle = -1;
+            end
+        endtask
+
         // A board round trip above the measurable range fails every
-        // calibration. CALIBRATE with CLEAR, written until it is taken, sends
-        // its marker while the first marker's result is still in flight.
+        // calibration. CALIBRATE with CLEAR, written until it is taken, is
+        // taken while the first marker's result is still in flight.
         task automatic long_round_trip_resets();
             bit        got;
             bit [3:0]  status;
