@@ -506,11 +506,12 @@ module psq_host_port #(
 
     // action rules. A CALIBRATE clears CAL_DONE for START from its own write
     // on: START beside it is refused, and so is START in the cycle before
-    // the calibration sets cal_busy.
+    // the calibration sets cal_busy. BIST waits for a calibration to end, so
+    // that it never starts behind a marker that has just left.
     assign start_allowed     = ~seq_running & ~cal_busy & ~reg_calibrate & ~window_busy & cal_done
                              & ~bist_busy;
     assign calibrate_allowed = ~seq_running & ~cal_busy & ~window_busy & ~bist_busy;
-    assign bist_allowed      = ~seq_running & ~window_busy & ~bist_busy;
+    assign bist_allowed      = ~seq_running & ~window_busy & ~bist_busy & ~cal_busy;
     assign control_write     = execute & (head_command == CMD_WRITE_REG)
                              & (head_register == ADDR_CONTROL);
     assign control_refused   = (head_value[0] & (~start_allowed | head_value[3]))
