@@ -265,8 +265,9 @@ packets as nibbles in the order sent.
 Step  Packet                            Response and action
 ====  ================================  ===========================================
 1     ``2 02`` (READ_REG STATUS)        ``RUNNING`` and ``WINDOW_BUSY`` must read
-                                        0 and no LOAD be active, or BIST is
-                                        refused
+                                        0, no LOAD be active and the last
+                                        calibration have ended (``CAL_DONE``
+                                        or ``ERROR``), or BIST is refused
 2     ``5`` (BIST)                      ``0`` (OK) starts the run, ``2``
                                         (REFUSED) changes nothing
 3     ``2 0D`` (READ_REG BIST_STATUS)   repeated while bit 9 (BUSY) is set

@@ -245,10 +245,10 @@ READ_LOG against fail logging          A fail write wins. The read takes the
 READ_LOG of an unwritten record        Returns the macro's content; the host
                                        uses LOG_COUNT to know which are
                                        valid.
-BIST against a pattern                 Refused while RUNNING, WINDOW_BUSY or
-                                       a LOAD is active; START, CALIBRATE,
-                                       LOAD and READ_LOG are refused while
-                                       BIST_BUSY.
+BIST against a pattern                 Refused while RUNNING, WINDOW_BUSY, a
+                                       LOAD is active or a calibration runs;
+                                       START, CALIBRATE, LOAD and READ_LOG
+                                       are refused while BIST_BUSY.
 WRITE_REG against a running pattern    START_ADDR applies at the next START;
                                        TIMEOUT and FAIL_CTRL from the next
                                        cycle; BANK_OWNER as above. A write

@@ -523,8 +523,9 @@ reads 8'h20 (base layers 2, metal 0).
 
 A BIST packet starts March C- (solid background, ten operations per word) on
 all eight macros at once through their BIST ports, at speed. It is accepted
-only while the sequencer is halted, the window is empty and no bank load is
-active; otherwise the packet is answered REFUSED and nothing changes. The run
+only while the sequencer is halted, the window is empty, no bank load is
+active and no calibration runs; otherwise the packet is answered REFUSED and
+nothing changes. The run
 takes about 20,500 cycles. Register ``BIST_STATUS`` then holds a fail bit per
 macro (banks 0 to 3 in bits 3:0, fail log 0 and 1 in bits 5:4, checkpoint 0
 and 1 in bits 7:6) and ``BIST_DONE``. A failure raises ``BIST_FAIL``. BIST
