@@ -445,6 +445,24 @@ check-trunk:
 	TRUNK_ODB=$(TRUNK_ODB) $(OPENROAD) scripts/check_trunk.tcl 2>&1 | tee $(TRUNK_WORK)/check_trunk.log
 
 # ------------------------------------------------------------------------------
+# Bank write registers under the vector domain reset
+# ------------------------------------------------------------------------------
+# Judged in function, with every bank host-owned as BANK_OWNER's reset leaves
+# it.
+BANK_ODB       ?= $(BUILD)/final/final.odb
+BANK_SDC       ?= constraints/func.sdc
+BANK_WORK      ?= $(OWN)/bank_write
+BANK_CASE_BASE ?= $(BANK_ODB)
+
+.PHONY: check-bank-write
+
+check-bank-write:
+	mkdir -p $(BANK_WORK)
+	test -f $(BANK_ODB)
+	BANK_ODB=$(BANK_ODB) BANK_SDC=$(BANK_SDC) $(OPENROAD) scripts/check_bank_write.tcl \
+	    2>&1 | tee $(BANK_WORK)/check_bank_write.log
+
+# ------------------------------------------------------------------------------
 # Supply current density
 # ------------------------------------------------------------------------------
 # Reads the current of every grid resistor from a sign-off run's ir check,
@@ -515,6 +533,17 @@ check-own-cases:
 	! $(MAKE) --no-print-directory check-trunk TRUNK_ODB=$(CASE_WORK)/trunk_without_ndr.odb \
 	    TRUNK_WORK=$(CASE_WORK)/trunk > $(CASE_WORK)/check_trunk.log 2>&1
 	grep "^FAIL  non-default rule on every trunk net *1 without" $(CASE_WORK)/check_trunk.log
+
+	CASE_BASE=$(BANK_CASE_BASE) CASE_ODB=$(CASE_WORK)/bank_address_reset.odb \
+	    $(OPENROAD) tests/cases/bank_address_reset.tcl > $(CASE_WORK)/bank_address_reset.log 2>&1
+	! $(MAKE) --no-print-directory check-bank-write BANK_ODB=$(CASE_WORK)/bank_address_reset.odb \
+	    BANK_WORK=$(CASE_WORK)/bank_write > $(CASE_WORK)/check_bank_write.log 2>&1
+	grep "^FAIL  bank 0 address and data registers no reset .* set 1 .*load_addr.*RESET_B" $(CASE_WORK)/check_bank_write.log
+	CASE_BASE=$(BANK_CASE_BASE) CASE_ODB=$(CASE_WORK)/bank_strobe_inverted.odb \
+	    $(OPENROAD) tests/cases/bank_strobe_inverted.tcl > $(CASE_WORK)/bank_strobe_inverted.log 2>&1
+	! $(MAKE) --no-print-directory check-bank-write BANK_ODB=$(CASE_WORK)/bank_strobe_inverted.odb \
+	    BANK_WORK=$(CASE_WORK)/bank_strobe > $(CASE_WORK)/check_bank_strobe.log 2>&1
+	grep "^FAIL  bank 0 strobe reset only cancels the write .* high 2 .*load_write.*A_MEN" $(CASE_WORK)/check_bank_strobe.log
 
 	! $(MAKE) --no-print-directory check-current CURRENT_DIR=tests/cases/current_over_limit \
 	    CURRENT_ODB=$(CURRENT_CASE_ODB) CURRENT_WORK=$(CASE_WORK)/current > $(CASE_WORK)/check_current.log 2>&1
