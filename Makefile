@@ -533,6 +533,11 @@ check-own-cases:
 	! $(MAKE) --no-print-directory check-trunk TRUNK_ODB=$(CASE_WORK)/trunk_without_ndr.odb \
 	    TRUNK_WORK=$(CASE_WORK)/trunk > $(CASE_WORK)/check_trunk.log 2>&1
 	grep "^FAIL  non-default rule on every trunk net *1 without" $(CASE_WORK)/check_trunk.log
+	CASE_BASE=$(TRUNK_CASE_BASE) CASE_ODB=$(CASE_WORK)/trunk_sink_narrow.odb \
+	    $(OPENROAD) tests/cases/trunk_sink_narrow.tcl > $(CASE_WORK)/trunk_sink_narrow.log 2>&1
+	! $(MAKE) --no-print-directory check-trunk TRUNK_ODB=$(CASE_WORK)/trunk_sink_narrow.odb \
+	    TRUNK_WORK=$(CASE_WORK)/trunk_sink > $(CASE_WORK)/check_trunk_sink.log 2>&1
+	grep "^FAIL  trunk wires at least twice minimum width *[1-9][0-9]* of " $(CASE_WORK)/check_trunk_sink.log
 
 	CASE_BASE=$(BANK_CASE_BASE) CASE_ODB=$(CASE_WORK)/bank_address_reset.odb \
 	    $(OPENROAD) tests/cases/bank_address_reset.tcl > $(CASE_WORK)/bank_address_reset.log 2>&1
