@@ -488,8 +488,9 @@ check-io-current:
 # Each check must fail on its bad input, for the fault that the input plants:
 # a scan chain with two swapped scan inputs, a register left without reset,
 # a clock without a tree and a sink hung on the pad, a trunk net without its
-# rule, a grid segment over its current limit, and a pad ring segment over
-# its current limit.
+# rule, a trunk net with flip-flops routed at default width, a bank address
+# register with a live reset, inverted bank write strobes, a grid segment
+# over its current limit, and a pad ring segment over its current limit.
 CASE_WORK        ?= $(OWN)/cases
 CLOCK_CASE_BASE  ?= $(CLOCK_ODB)
 TRUNK_CASE_BASE  ?= $(TRUNK_ODB)
