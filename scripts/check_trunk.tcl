@@ -184,9 +184,9 @@ judge "rule twice minimum width and spacing" [expr {[llength $weak_rule] == 0}] 
 # ----------------------------------------------------------------------------
 # Routed widths
 # ----------------------------------------------------------------------------
-# The router reaches each pin at the default width, so a narrow segment with
-# both ends within 5 um of a pin of its own net is a pin taper. Any other
-# narrow segment fails.
+# The router reaches each pin at the default width, so a narrow segment of
+# at most 5 um with both ends within 5 um of a pin of its own net is a pin
+# taper. Any other narrow segment fails, however near its pins.
 set taper [expr {round(5.0 * $dbu)}]
 
 proc pin_distance {boxes x y} {
@@ -202,6 +202,7 @@ set unrouted {}
 set narrow   {}
 set tapers   0
 set farthest 0
+set longest  0
 set segments 0
 foreach net $trunk {
     if {[$net getWire] eq "NULL"} {
@@ -220,9 +221,11 @@ foreach net $trunk {
             continue
         }
         set distance [expr {max([pin_distance $pins $x0 $y0], [pin_distance $pins $x1 $y1])}]
-        if {$distance <= $taper} {
+        set length   [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $taper && $length <= $taper} {
             incr tapers
             set farthest [expr {max($farthest, $distance)}]
+            set longest  [expr {max($longest, $length)}]
         } else {
             lappend narrow [format "%s:%s:%s at (%s %s)" [$net getName] [$layer getName] [microns $width] \
                 [microns $x0] [microns $y0]]
@@ -233,7 +236,8 @@ judge "every trunk net routed" [expr {[llength $unrouted] == 0}] \
     "[llength $unrouted] unrouted [lrange $unrouted 0 3]"
 judge "trunk wires at least twice minimum width" [expr {$segments > 0 && [llength $narrow] == 0}] \
     "[llength $narrow] of $segments segments narrow [lrange $narrow 0 2]"
-puts [format "%d pin tapers at default width, up to %s um from a pin" $tapers [microns $farthest]]
+puts [format "%d pin tapers at default width, up to %s um long and %s um from a pin" $tapers \
+    [microns $longest] [microns $farthest]]
 
 # ----------------------------------------------------------------------------
 # Verdict
