@@ -79,6 +79,13 @@ module zydeco_tb;
     localparam int QUIET_RESULTS    = 1023;
     localparam int CAL_LIMIT_CYCLES = 4095 + 255 + 300;
 
+    // With a quiet return path and no BIST the marker leaves 1,026 cycles
+    // after the request, which the bench marks up to 20 cycles early: at the
+    // CALIBRATE write's last nibble, or at the rst_n release before the
+    // return FIFO starts.
+    localparam int MARKER_CYCLES = 1026;
+    localparam int REQUEST_SLACK = 20;
+
     // short names of channel codes
     localparam bit [2:0] D0 = CODE_DRIVE_0;
     localparam bit [2:0] D1 = CODE_DRIVE_1;
@@ -352,6 +359,8 @@ module zydeco_tb;
     bit     model_fail_ctrl    = 1'b1;
     bit     align_packets      = 1'b0;
     longint packet_end_vcycle  = 0;
+    longint last_active_cycle  = -1;
+    bit [39:0] last_active_vector = '0;
 
     // model_fail_ctrl = 0 keeps LOG_MATCH and HALT_ON_FAIL out of the model
     // for writes during a pattern, whose compare cycle the model cannot place.
@@ -601,6 +610,11 @@ module zydeco_tb;
                     monitor_fail(cycle, $sformatf("vec_out %h during rst_n, expected the idle vector", vector));
                 end
                 return;
+            end
+            // last vector other than idle
+            if (vector != IDLE_VECTOR) begin
+                last_active_cycle  = cycle;
+                last_active_vector = vector;
             end
             if (vector == MARKER_VECTOR) begin
                 marker_seen(cycle);
@@ -2305,6 +2319,8 @@ module zydeco_tb;
             check_pattern("short pattern, long round trip");
             set_round_trip(10, "short round trip");
 
+            bist_during_calibration();
+
             // BIST on all eight macros
             bist_request(status);
             check(status == STATUS_OK, $sformatf("BIST while halted answered %0d (OK)", status));
@@ -2428,6 +2444,140 @@ module zydeco_tb;
                   $sformatf("%s: marker %0d cycles after the last poll that read BIST busy, %0d after the first that read done",
                             what, marker_cycle - last_busy, marker_cycle - done_seen));
         endtask
+
+        // BIST packets sent at set delays after a CALIBRATE write, in the
+        // quiet wait, in the cycles around the marker's departure and during
+        // the round-trip count, then one right after CAL_DONE and one right
+        // after an rst_n release with ret_clk running.
+        task automatic bist_during_calibration();
+            int        delays [$];
+            int        trips [$];
+            int        shifts [$];
+            int        phases [3];
+            bit [31:0] bist_status;
+            bit [31:0] value;
+            bit [3:0]  status;
+            bit        got;
+            bit        busy_seen;
+            longint    sent;
+            longint    offset;
+            int        polls;
+            string     what;
+
+            // Delays from the write's last nibble, with the board round trip.
+            // The second pass around the marker writes CALIBRATE one host
+            // cycle later, on another host_clk phase against vclk, so that
+            // its BIST packets are taken in other cycles than the first's.
+            delays = '{1100, 1150, 40, 600};
+            trips  = '{150, 150, 10, 10};
+            shifts = '{0, 0, 0, 0};
+            for (int delay = 1012; delay <= 1030; delay++) begin
+                delays.push_back(delay);
+                trips.push_back(10);
+                shifts.push_back(0);
+            end
+            for (int delay = 1018; delay <= 1026; delay++) begin
+                delays.push_back(delay);
+                trips.push_back(10);
+                shifts.push_back(1);
+            end
+
+            // refused while a calibration runs
+            phases = '{0, 0, 0};
+            reg_read(REG_BIST_STATUS, bist_status);
+            foreach (delays[index]) begin
+                what = $sformatf("BIST %0d cycles after CALIBRATE, P = %0d, shift %0d", delays[index], trips[index],
+                                 shifts[index]);
+                if (board_round_trip != trips[index]) begin
+                    board_round_trip = trips[index];
+                    clear_results();
+                end
+                markers_seen = 0;
+                cal_expected = 1'b1;
+                wait_host_cycles(shifts[index]);
+                control(CONTROL_CALIBRATE);
+                cal_request_cycle = packet_end_vcycle;
+                while (vcycle < cal_request_cycle + delays[index]) @(posedge vclk);
+                refused_bist(what, bist_status, sent);
+                wait_calibration(what);
+                check_marker_time(what);
+                offset = sent - marker_cycle;
+                note($sformatf("%s: last nibble %0d cycles from the marker on vec_out, D = %0d", what, offset, round_trip));
+                if (offset < -100) begin
+                    phases[0]++;
+                end else if ((offset >= -16) && (offset < 0)) begin
+                    phases[1]++;
+                end else if ((offset >= 0) && (offset < round_trip - 8)) begin
+                    phases[2]++;
+                end
+            end
+            check((phases[0] != 0) && (phases[1] != 0) && (phases[2] != 0),
+                  $sformatf("BIST during calibration: %0d packets in the quiet wait, %0d in the 16 cycles before the marker, %0d in the count",
+                            phases[0], phases[1], phases[2]));
+
+            // taken right after CAL_DONE, with the idle vector on the pins
+            what = "BIST right after CAL_DONE";
+            bist_request(status);
+            sent = packet_end_vcycle;
+            check(status == STATUS_OK, $sformatf("%s answered %0d (OK)", what, status));
+            bist_active = 1'b1;
+            reg_read(REG_BIST_STATUS, value);
+            busy_seen = value[9];
+            polls     = 0;
+            while (value[9] && (polls < 60)) begin
+                wait_cycles(1000);
+                reg_read(REG_BIST_STATUS, value);
+                polls++;
+            end
+            bist_active = 1'b0;
+            check(busy_seen && (value[9:0] == 10'h100),
+                  $sformatf("%s: BIST_STATUS %h after BIST (busy first, then done with no macro failed)", what, value[9:0]));
+            check(last_active_cycle < sent,
+                  $sformatf("%s: vec_out %h at cycle %0d, %0d cycles after the BIST packet's last nibble", what,
+                            last_active_vector, last_active_cycle, last_active_cycle - sent));
+
+            // refused right after rst_n, while the automatic calibration runs
+            what = "BIST right after rst_n with ret_clk running";
+            clear_results();
+            apply_rst_n(100.0);
+            poll_until_answered(REG_ID, got, status, value);
+            check(got && (status == STATUS_OK) && (value == CHIP_ID),
+                  $sformatf("%s: first answer after rst_n: status %0d, ID %h", what, status, value));
+            refused_bist(what, 32'h0, sent);
+            wait_calibration(what);
+            check_marker_time(what);
+        endtask
+
+        // A BIST packet must be answered REFUSED with nothing done. One that
+        // is taken must leave the idle vector on the pins, and is cut by rst_n
+        // so that the test can go on.
+        task automatic refused_bist(input string what, input bit [31:0] expected, output longint sent);
+            bit [3:0]  status;
+            bit [31:0] value;
+
+            bist_request(status);
+            sent = packet_end_vcycle;
+            check(status == STATUS_REFUSED, $sformatf("%s: answered %0d (REFUSED)", what, status));
+            reg_read(REG_BIST_STATUS, value);
+            check(value[9:0] == expected[9:0],
+                  $sformatf("%s: BIST_STATUS %h after the packet, expected %h", what, value[9:0], expected[9:0]));
+            if (value[9]) begin
+                check(last_active_cycle < sent,
+                      $sformatf("%s: vec_out %h at cycle %0d, %0d cycles after the taken BIST's last nibble", what,
+                                last_active_vector, last_active_cycle, last_active_cycle - sent));
+                bist_active = 1'b1;
+                clear_results();
+                apply_rst_n(100.0);
+                bist_active = 1'b0;
+            end
+        endtask
+
+        function automatic void check_marker_time(string what);
+            check((marker_cycle - cal_request_cycle >= MARKER_CYCLES) &&
+                  (marker_cycle - cal_request_cycle <= MARKER_CYCLES + REQUEST_SLACK),
+                  $sformatf("%s: marker left %0d cycles after the request's mark (1,026 plus at most 20)", what,
+                            marker_cycle - cal_request_cycle));
+        endfunction
 
         // Bank 0 is read up to its first all-one word, which is an illegal
         // opcode.
