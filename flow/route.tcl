@@ -124,11 +124,20 @@ if {[info exists ::env(ROUTE_PINS)]} {
     global_route -congestion_report_file ${report}_congestion.rpt -verbose
 }
 
+# Global routing takes the rule off a trunk net that it cannot fit in its
+# capacity model (GRT-0273), which holds back most of Metal2 and Metal3.
+# Trunk nets that cross the checkpoint macros must share the narrow gaps
+# beside them, so the rule goes back on before detailed routing, which
+# draws them at its width in their guides, and check-trunk judges the
+# routed widths.
+set restored {}
 foreach net $trunk {
     if {[$net getNonDefaultRule] eq "NULL"} {
-        utl::error FLW 51 "global routing took the trunk rule off [$net getName]"
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        lappend restored [$net getName]
     }
 }
+puts "vclk trunk: rule restored on [llength $restored] nets after global routing $restored"
 
 # The ECO's global routing holds only the nets that it routed; its timing
 # is read after extraction.
