@@ -34,9 +34,7 @@ proc report_slack {label} {
 # clock gate, whatever else it drives, and every net that drives no
 # flip-flop or SRAM clock pin. A tree buffer is one whose output has loads,
 # so a dummy load of the tree builder is none. The nets below a clock gate
-# serve only its own group of flip-flops and keep the default rule. With the
-# rule on them too, global routing overflowed in the window's part of the
-# east region and took the rule off nets of its own choice (GRT-0273).
+# serve only its own group of flip-flops and keep the default rule.
 set block   [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
     create_ndr -name clock_trunk -width {*2} -spacing {*2}
@@ -76,10 +74,8 @@ while {[llength $pending] > 0} {
     }
     if {$tree || $sinks == 0} {
         lappend trunk $net
-        assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
-puts "vclk trunk: [llength $trunk] nets on the rule clock_trunk"
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -124,20 +120,16 @@ if {[info exists ::env(ROUTE_PINS)]} {
     global_route -congestion_report_file ${report}_congestion.rpt -verbose
 }
 
-# Global routing takes the rule off a trunk net that it cannot fit in its
-# capacity model (GRT-0273), which holds back most of Metal2 and Metal3.
-# Trunk nets that cross the checkpoint macros must share the narrow gaps
-# beside them, so the rule goes back on before detailed routing, which
-# draws them at its width in their guides, and check-trunk judges the
-# routed widths.
-set restored {}
+# The rule goes on after global routing, so detailed routing draws the trunk
+# at its width within guides found at the default width. With the rule
+# during global routing, the trunk nets that cross the checkpoint macros
+# through the 41 um gap beside them took about 45 extra passes and came
+# out with detours that left -13.5 ns of setup; without it, 12 passes and
+# -0.4 ns (run 027). check-trunk judges the routed widths.
 foreach net $trunk {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        lappend restored [$net getName]
-    }
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "vclk trunk: rule restored on [llength $restored] nets after global routing $restored"
+puts "vclk trunk: [llength $trunk] nets on the rule clock_trunk"
 
 # The ECO's global routing holds only the nets that it routed; its timing
 # is read after extraction.
