@@ -73,7 +73,7 @@ set output_clock_window     0.15
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set routing_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing_adjustments   {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_ratio_margin  30
 set antenna_rounds        2
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
