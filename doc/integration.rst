@@ -20,7 +20,7 @@ their numbers and bond-pad centres are listed in the Zydeco-PSQ pad list.
 Power, static drop and current density are reported in the Zydeco-PSQ power
 report.
 
-The design is not signed off. Section 12 lists what is open.
+The design is not signed off. Section 13 lists what is open.
 
 2. Hand-off views
 =================
@@ -225,19 +225,19 @@ no lockup latches, on functional pads. ``test_mode`` is held at 1 for the
 whole test, and ``host_rx_valid`` is the scan enable: 1 shifts, 0 captures.
 Both resets are held high while shifting. Clock gates take the scan enable
 on their test pin, so they are open during shift. The chains and their pads
-are listed below, with the lengths of the final netlist of run 022.
+are listed below, with the lengths of the final netlist of run 028.
 
 =====  ============  ===========  ==========================  ==========================
 Chain  Clock pad     Flip-flops   Scan in, pad                Scan out, pad
 =====  ============  ===========  ==========================  ==========================
-0      ``vclk``      559          ``ret_in[0]``, 64           ``vec_out[0]``, 31
-1      ``vclk``      559          ``ret_in[1]``, 65           ``vec_out[1]``, 32
-2      ``vclk``      559          ``ret_in[2]``, 66           ``vec_out[2]``, 33
-3      ``vclk``      559          ``ret_in[3]``, 67           ``vec_out[3]``, 36
-4      ``vclk``      559          ``ret_in[4]``, 70           ``vec_out[4]``, 37
-5      ``vclk``      559          ``ret_in[5]``, 71           ``vec_out[5]``, 38
-6      ``vclk``      559          ``ret_in[6]``, 73           ``vec_out[6]``, 39
-7      ``vclk``      553          ``ret_in[7]``, 74           ``vec_out[7]``, 42
+0      ``vclk``      562          ``ret_in[0]``, 64           ``vec_out[0]``, 31
+1      ``vclk``      562          ``ret_in[1]``, 65           ``vec_out[1]``, 32
+2      ``vclk``      562          ``ret_in[2]``, 66           ``vec_out[2]``, 33
+3      ``vclk``      562          ``ret_in[3]``, 67           ``vec_out[3]``, 36
+4      ``vclk``      562          ``ret_in[4]``, 70           ``vec_out[4]``, 37
+5      ``vclk``      562          ``ret_in[5]``, 71           ``vec_out[5]``, 38
+6      ``vclk``      562          ``ret_in[6]``, 73           ``vec_out[6]``, 39
+7      ``vclk``      556          ``ret_in[7]``, 74           ``vec_out[7]``, 42
 8      ``ret_clk``   128          ``ret_in[8]``, 75           ``vec_out[8]``, 43
 9      ``host_clk``  235          ``host_rx_data[0]``, 95     ``host_tx_data[0]``, 87
 10     ``host_clk``  235          ``host_rx_data[1]``, 94     ``host_tx_data[1]``, 86
@@ -245,7 +245,7 @@ Chain  Clock pad     Flip-flops   Scan in, pad                Scan out, pad
 
 Shift runs at 20 MHz on all three clock pads, with their rising edges
 together, as the ``shift`` constraints time it, so a full load of the
-longest chain takes 559 cycles (27.95 us). A scan-in bit is taken on the
+longest chain takes 562 cycles (28.1 us). A scan-in bit is taken on the
 rising edge of its chain's clock, and the scan outputs change after it.
 Every chain shifted correctly in the simulation of the final netlist (runs
 007, 008, 015 and 022). Shift is the only test-mode timing mode in sign-off. Capture
@@ -362,7 +362,9 @@ the flow alone.
 ==========================
 
 The design is not signed off in the sense of the sign-off command, whose
-only signed-off verdict is SIGNOFF PASS. Run 022, ``make signoff`` from a
+only signed-off verdict is SIGNOFF PASS. Release 1.3's layout has had no
+sign-off yet, so the figures of these notes that name run 022 are release
+1.1's, and the hand-off views below are those of release 1.1. Run 022, ``make signoff`` from a
 clean checkout of commit b302958 (release 1.1), ended SIGNOFF OPEN: every
 check passed but the one item on its list of open items (signoff/pending),
 listed below. Setup, hold, output setup and hold, removal, slew,

@@ -20,58 +20,43 @@ edge, the four banks and the east macros under their Metal5 grids, and the
 empty north-east notch of the L-shaped core. The placed chip of run 004 is
 in doc/images/placed.png.
 
+## Release 1.3, base layers 2
+
+Release 1.3 is a new base-layer build of release 1.2's function, laid out
+from its RTL by the flow alone. REVISION reads 8'h20. It mends the faults
+below, each with the test or check that fails without the mend.
+
+| Fault of release 1.2 | Mend | Documents | Test or check |
+|------|------|-----------|----------|
+| Calibration after `rst_n` or CALIBRATE could take a stale result, of a vector or marker sent before, for the marker's | The marker leaves only after 1,023 consecutive zero results and outside BIST; a request clears `CAL_DONE` at once, and one that finds no quiet run within 4,095 cycles ends with CALIBRATION | specification 6.3, integration notes 4.1 | `test=resets`: `rst_n` 300 cycles into a pattern that fails every channel at P = 193 and 159, and 10 to 93 cycles after a marker at P = 186; `test=phase`: P = 301 and 313 with CALIBRATE and CLEAR written until taken, a stray fail bit every 600 results, CALIBRATE with `ret_clk` stopped |
+| CONTROL with CALIBRATE and START started the pattern during the calibration | START is refused beside CALIBRATE and until `CAL_DONE` | interface 3.1 | `test=phase`: CONTROL = 9 after the round trip grew from 29 to 50 is REFUSED, with nothing done |
+| The automatic calibration's marker left while BIST ran, and a BIST accepted just after the marker left ran behind it | The marker waits for BIST's end, and BIST is refused while a calibration runs | specification 6.3, 8; interface 4; integration notes 8 | `test=bist`: `ret_clk` starting during BIST, and BIST packets at 32 delays across a calibration |
+| `rst_n` during a LOAD could write the word in flight at another address | The bank write address has no reset, so the reset can only cancel the write | specification 9.2, interface 4 | check-bank-write on the final database, failing on a live reset of one address register and on inverted strobes (check-own-cases); by hand it failed on the synthesized netlist of the RTL before the mend, 11 address registers per bank |
+| The `vclk` trunk rule skipped nets that also drive flip-flops | Every net that drives a tree buffer or clock gate carries the rule, which goes on after global routing | specification 12, runs/027 | check-trunk on the final database, failing on such a net at default width (check-own-cases) |
+
+Release 1.3 has no release run yet. Run 028, `make signoff` in the
+project's folder at commit eade805 (runs/028_base_layers_2.rst), is the
+first full flow of its sources; its state at this commit is given in its
+record. Release 1.3 is not signed off.
+
+Metal revision 1's scripts and patches (eco/, flow/eco_checks.mk,
+signoff/zydeco_psq_eco1.toml) are outside the build and CI; they run at
+commit e7ef620, where `make signoff` rebuilds release 1.1 and release 1.2.
+Its patches are folded into rtl/, model/ and tb/.
+
 ## Release 1.2, metal revision 1
 
-Release 1.2 adds halt on first fail: with `FAIL_CTRL.HALT_ON_FAIL` (bit 3)
-set, the fail that sets `FAIL_SEEN` halts the sequencer as a STOP would, so
-that a failing pattern stops D + 3 vectors after its first failing one
-(specification 5.4, interface section 4). REVISION reads 8'h11. The change
-is metal revision 1 of release 1.1's base layers, built as an ECO on
-release 1.1's final database (`make eco1`, integration notes 12): release
-1.1's RTL, model, bench and flow are unchanged, eco/ holds the RTL, model
-and bench patches and the ECO's scripts, and the ECO is its own level,
-`zydeco_psq_eco1`, with its own sign-off configuration, whose `[frozen]`
-table keeps release 1.1's base layers, ports, pins, pin order, outline and
-the wires of Via3 to TopMetal2. `make signoff` rebuilds release 1.1, runs
-its sign-off, builds the ECO beside it, runs the ECO's sign-off once release
-1.1's has ended, and then every own check on both final databases.
-
-Release 1.2 is the design of commit bda3d85. Run 026, `make signoff
-NUM_CORES=14` on a clean checkout of that commit in one command (3 h 32
-min, exit status 0; record runs/026_release_run.rst), rebuilt release 1.1
-exactly (sign-off `rebuilt` 3 of 3, all 58 GDS layers equal to the
-committed digest before the ECO ran) and ended:
-
-- `zydeco_psq` (release 1.1): SIGNOFF OPEN, 29 passed, open only on the
-  bond-pad routing row of signoff/pending; its 13 own checks passed.
-- `zydeco_psq_eco1` (metal revision 1): SIGNOFF OPEN, 28 passed, open on
-  the bond-pad routing row and on `goals`' `cells_added` row (1, the tiehi
-  of REVISION bit 0, which release 1.1's layout holds with its output
-  unconnected), both `tool:` rows of signoff/pending; `frozen` 13 of 13
-  with `base_layers` kept, `drc` 3 of 3, `lvs` 26 of 26, `slack` 60 of 60;
-  its 11 own checks passed, the two ECO cases and the masks comparison
-  among them.
-
-Neither level is signed off: only SIGNOFF PASS is. The ECO level stands
-open on one row more than the bond-pad row that the release's plan
-admits. In its place, sign-off's `frozen` finds every cell of release 1.1
-in its place and no other, and, by hand after run 026, the instance digest
-that scripts/base_layers.tcl writes from the ECO's final database equals
-release 1.1's committed one (238,957 instances); that probe is not part of
-`make signoff`.
-
-The change and its evidence are listed below; figures are from run 026
-(commit bda3d85), unless another run is named.
-
-| Item | Documents | Evidence |
-|------|-----------|----------|
-| HALT_ON_FAIL, its exact halt point and counts, REVISION 8'h11 | specification 5.4, 7.3; interface 3, 4 | `test=halt` (the bench's twelfth run): a stuck channel at D = 8, 40, 48 and 62 (throttled) with exact VECTOR_COUNT, LAST_ADDR, FAIL_COUNT and LOG_COUNT, the FAIL_CTRL write stepped across a failing match-loop result, the same-cycle meetings; sign-off `bench` 17 of 17, `gatesim` 24 of 24, `coverage` 99.8% of lines, `mutants` 28 of 30 and 20 of 20 |
-| Logic on two spare groups (20 and 80, 11 spares) and the tiehi of REVISION bit 0; no cell added, removed, moved or resized | integration notes 12, doc/spares_metal1.rst | sign-off `equiv` 6 of 6 against the synthesized patched RTL (5067 registers); `frozen` 13 of 13; `goals` cells removed, moved and resized 0, 34 nets routed again (the nets of the change, at most 34); cells added 1, the bit 0 tiehi, a `tool:` row in signoff/pending |
-| Only the changed nets routed again, on Metal1 to Metal3, every other wire held | integration notes 12.1 | 32 nets, 4,175 um, 407 vias, no marker of the router's checker on them; `frozen` wires and vias of Via3 to TopMetal2 unchanged; `routing` passed but for the bond-pad row |
-| Changed masks | specification 10.5, doc/masks_metal1.rst | Metal1, Metal2, Metal3, Via1 and Via2 and the fill of the three metals differ from release 1.1's GDS; the 21 base layers and every other layer equal (check-gds-layers-eco1, 58 layers in both GDS); one moved Metal4 shape fails the comparison (check-gds-layers-case) |
-| Own checks on the ECO's database | specification 10.3, 10.6 | check-floorplan (11 used spares by their connections, REVISION 8'h11 read and expected), sim-scan (the 11 chains unchanged; the two new flip-flops are on none), check-clock, check-pinout, patched four-state simulation; the two ECO cases fail as they must (check-own-cases-eco) |
-| Timing with the new paths | runs 023, 026 | setup +0.281 ns, hold +0.047 ns, every mode and corner (sign-off `slack` 60 of 60); the flow's final reports differ from release 1.1's only in the `vclk` sink count, 4,476 to 4,478; the new register's and copy's hold at the fast corner +0.240 and +0.105 ns (run 023e) |
-| F1 to F5 of the plan's review | design review | the table gives the check or test of each |
+Release 1.2 adds halt on first fail (`FAIL_CTRL.HALT_ON_FAIL`, specification
+5.4) and reads REVISION 8'h11. It is metal revision 1 of release 1.1's
+base layers, built as an ECO on release 1.1's final database, and is the
+design of commit bda3d85. Run 026, `make signoff NUM_CORES=14` on a clean
+checkout of that commit (3 h 32 min; runs/026_release_run.rst), rebuilt
+release 1.1 exactly and ended SIGNOFF OPEN at both levels: `zydeco_psq`
+(release 1.1) on the bond-pad routing row alone, and `zydeco_psq_eco1` on
+that row and on `goals`' `cells_added` row (1, the tiehi of REVISION bit 0,
+which release 1.1's layout holds unconnected), both `tool:` rows. Every own
+check of both levels passed. Neither level is signed off. The README at
+commit e7ef620 gives the ECO's evidence table and targets.
 
 ## Release 1.1
 
@@ -177,6 +162,12 @@ window in which the peak load runs.
 
 ## Targets and results
 
+Release 1.3 has no sign-off yet, so the table below gives release 1.1's
+figures (run 022), which are not figures of release 1.3's layout; run
+028's flow figures for release 1.3 are in its record. Release 1.1's trunk
+figure counts trunk nets by the narrower definition of its flow, under
+which a net that also drives a flip-flop was a leaf net.
+
 Run records are in runs/. Run 007 is the first full `signoff run`; run 010
 the first GDS that passed DRC and LVS. Run 022 is `make signoff` from a
 clean checkout of commit b302958 (release 1.1) in one command, at 14
@@ -240,10 +231,11 @@ bond-pad row and the `cells_added` row, both `tool:` rows.
 
 RTL freeze: the RTL of commit 6cc656e is frozen. A later RTL change needs a
 reason from a report, a review or a failing test, given in its commit
-message. The freeze was declared after run 007, whose bench, equivalence,
-gate-level and mutant checks all passed on that RTL. The one change since,
-commit e78edf3, adds the REVISION register for the release 1.0 review's
-finding that no field told one revision of the chip from another.
+message. The changes since are the REVISION register (e78edf3), metal
+revision 1's halt on first fail, folded into the sources (6320885), and
+release 1.3's mends of calibration, the CONTROL and BIST action rules and
+the bank write address (4cac44b, 22cc675), each with the failing test
+named in its section above.
 
 Closed in this state of the repository: the specification, interface and
 review table (doc/), the reference model, the RTL, the self-checking
@@ -252,44 +244,33 @@ synthesis to a GDS with seal ring and fill: scan chains by clock domain,
 clock trees with their balance and fanout within 8, the `vclk` trunk on its
 rule, routing with antenna repair, extraction that matches sign-off's, a
 routed ECO in three rounds that keeps the routes of every net it does not
-change (two that move far leaf buffers, with their dummy loads, and balance
-the clocks, then one that repairs, moves stray clock sinks to leaf nets and
-places the decap before its detailed routing), with hold repaired in every
-mode and a buffer at each SRAM output near its load limit, the spare groups
-and revision ties, the pad straps clear of the mesh, fill that passes the
-kit's density check, the hand-off views (`make handoff`), the generated pad
-list doc/pinout.rst and spare table doc/spares.rst with their checks, the
-base-layer digest, the integration notes and the power report at the peak
-window, and the own checks with their failing cases. Release 1.0 (run 015,
-commit b5b4a0d) and release 1.1 (run 022, commit b302958) each ended `make
-signoff` from a clean checkout with every check of sign-off passed but the
-routing row that signoff/pending lists, and every own check passed. `make
-ci` (through .ci/run, with an empty `HOME`) passed on a clean checkout of
-commit a556b0f in 10 min 54 s, metal revision 1's checks included. Release
-1.2, metal revision 1 (run 026, commit bda3d85), ended `make signoff` from
-a clean checkout with release 1.1's level open on the bond-pad row alone
-and the ECO level open on that row and the `cells_added` row, both `tool:`
-rows, and every own check of both levels passed; its section at the top
-gives its state.
+change, hold repaired in every mode, the spare groups and revision ties,
+fill that passes the kit's density check, the hand-off views (`make
+handoff`), the generated pad list doc/pinout.rst and spare table
+doc/spares.rst with their checks, the base-layer and GDS layer digests,
+the integration notes and the power report, and the own checks with their
+failing cases. Releases 1.0 (run 015), 1.1 (run 022) and 1.2 (run 026)
+each ended `make signoff` from a clean checkout with every check of
+sign-off passed but `tool:` rows, and every own check passed.
 
 Open:
 
+- Release 1.3 has no release run yet. Its sources are complete; run 028
+  (below) is `make signoff` in the project's folder, not a clean checkout,
+  and it built the spare table and the instance and GDS layer digests that
+  the release's sign-off compares with.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
-  runs 010, 015, 020, 022 and 026: the same 72 ports); the floorplan
+  runs 010, 015, 020, 022, 026 and 028: the same 72 ports); the floorplan
   check's own test of every routed signal wire (Metal1 to Metal5) stands
-  in. It is release 1.1's one row in signoff/pending, and the ECO level has
-  the same row.
+  in. It is the one row in signoff/pending.
 - In a checkout outside the project's folder sign-off finds no lock to
   compare and reports `lock` as N/A (runs 012, 015, 020, 022, 025 and
-  026); in the
-  project's folder it compared the limits and passed (`signoff run --only
-  lock`, beside runs 015 and 022, and at both levels beside run 026).
-- Two mutants survive on the release 1.1 RTL in run 022 (28 of 30 caught
-  against a bar of 26, 20 of 20 in control logic against 14), and no output
-  within the specification shows them, so no test was added (run 016 gives
-  the trace of each):
+  026); in the project's folder it compared the limits and passed.
+- Two mutants survive (28 of 30 caught against a bar of 26, 20 of 20 in
+  control logic against 14), and no output within the specification shows
+  them, so no test was added (run 016 gives the trace of each):
   - 13, `psq_reset_sync.sv` line 16, the `ret_clk` reset synchronizer's
     first stage stuck at 1: it releases the return domain one edge early,
     but the FIFO still starts half full with the same latency, and the
@@ -297,39 +278,32 @@ Open:
   - 16, `psq_fail_ram.sv` line 24, the read enable of fail-log half 1
     stuck at 1: a fail write also puts the record on the macro's output,
     but the log reader always takes the word of its own read.
-
-  Mutant 15 (the checkpoint macro's port B BIST enable stuck at 1, which
-  changes only BIST cycles in which that port neither reads nor writes)
-  survived in run 016; in run 022 sign-off set it aside by its rule for
-  mutants of a RAM's idle pins and drew another, which was caught.
-- The spares are 3.0% of the standard cells at placement (run 018) and
-  2.44% of the final database's (run 022), over the 2% aimed at, since the arm of the L holds few
-  cells but must be covered.
+- A mutant that drops the halt request's "sequencer running" term survives
+  the bench: no specified output shows it, since a fail after the
+  sequencer has halted finds nothing left to stop, and START never meets a
+  halting fail (interface section 4). This was found with a planted copy of
+  the RTL, not by sign-off's mutant draw.
+- The throttled case of `test=halt` takes the throttle's issue schedule
+  from an unhalted run of the same pattern and expects the halted run to
+  follow it up to the halt; a halt that moved the schedule would show only
+  as a count mismatch.
+- The bench reads only the pins, so the BIST packets of `test=bist` that
+  meet a calibration are placed by delay from the CALIBRATE write; a
+  probe with internal signals placed them from 13 cycles before the
+  marker's send to 8 after, and an edit earlier in the run can move them.
+  The bench's bounds of 20 cycles for a write to reach the vector domain
+  and of 64 cycles from BIST's end to the held marker are its own; the
+  specification does not state them.
+- check-bank-write judges the four banks in `func` alone and finds the
+  owner registers by name; the BIST port pins are not judged.
+- The trunk rule goes on after global routing (run 027), so global routing
+  does not reserve the rule's width; detailed routing draws it, and
+  check-trunk judges the routed widths.
+- The spares are about 2.4% of the standard cells, over the 2% aimed at,
+  since the arm of the L holds few cells but must be covered.
 - The host port's register read logic, with the revision ties, lies in the
   east region and the channel rather than in the arm that the floorplan of
-  the specification gives it; the arm holds about 70 cells.
-- Each ECO round routes every net again in detail inside its global route,
-  so the third round, which changes 69 cells and places the decap, takes
-  29 min (run 022).
-- The fast-corner hold margin after the last reroute is small: +0.050 ns
-  on the repair's estimates, +0.047 ns after the reroute (run 022).
-- Neither release is signed off. Release 1.2's release run (run 026,
-  commit bda3d85) ended OPEN at both levels: `zydeco_psq` on the bond-pad
-  row alone, `zydeco_psq_eco1` on the bond-pad row and the `cells_added`
-  row below, both `tool:` rows.
-- Sign-off's `goals` counts the tiehi of REVISION bit 0 as an added cell
-  once the ECO joins it, since release 1.1's layout holds it unconnected;
-  `frozen` finds every cell of release 1.1 in place and no other, and the
-  instance digest of the ECO's final database equals release 1.1's (by
-  hand, run 026; that probe is not one of `make signoff`'s own checks). It
-  is a `tool:` row in signoff/pending for
-  `zydeco_psq_eco1`, beside that level's bond-pad row; the plan of release
-  1.2 admits the bond-pad row alone.
-- A mutant of the patched RTL that drops the halt request's "sequencer
-  running" term survives the bench: no specified output shows it, since a
-  fail after the sequencer has halted finds nothing left to stop, and START
-  never meets a halting fail (interface section 4). This was found with a
-  planted copy of the RTL, not by sign-off's mutant draw.
+  the specification gives it.
 
 ## Build and test
 
@@ -340,13 +314,9 @@ sign-off and is needed to run the tests.
 
 | Command | What it does |
 |---------|--------------|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the floorplan check and its failing cases, the scan shift and four-state simulations, and the early sign-off of the placed database; then for metal revision 1 the same function checks on the patched sources, the patched four-state simulation and the early sign-off of its synthesized netlist |
-| `make signoff` | rebuilds release 1.1 to the GDS and compares its GDS layers with the committed digest, runs `signoff run` in full on it, builds metal revision 1 beside that sign-off and runs the ECO's sign-off after it, then every own check, the pad list check and the hand-off build on both final databases, and lists each verdict |
-| `make eco-source`, `eco-synth` | the patched copy of the RTL, model and bench, and its synthesis, the reference of the ECO's equivalence |
-| `make eco1`, `eco1-gds` | metal revision 1 on release 1.1's final database: edits, routing of the changed nets, final database, and its GDS |
-| `make eco1-spare-table`, `eco1-masks` | the ECO's spare table and the table of GDS layers that differ from release 1.1's; the `-doc` targets copy them to doc/spares_metal1.rst and doc/masks_metal1.rst |
-| `make gds-layers`, `check-gds-layers`, `check-gds-layers-case` | a GDS's layer digest, its comparison with signoff/gds_layers_digest.txt, and the comparison failing on one moved Metal4 shape |
-| `make check-own-cases-eco` | the floorplan check failing on a used spare back on its tie and on both ties of a revision bit loaded |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the floorplan check and its failing cases, the scan shift and four-state simulations, and the early sign-off of the placed database |
+| `make signoff` | builds the GDS from the sources, its spare table, instance digest and GDS layer digest, runs `signoff run` in full, then every own check, the pad list check and the hand-off build on the final database, and lists each verdict |
+| `make gds-layers`, `check-gds-layers`, `check-gds-layers-case` | a GDS's layer digest (`gds-layers-doc` copies it to signoff/gds_layers_digest.txt), its comparison with the committed digest, and the comparison failing on one moved Metal4 shape |
 | `make synth` | synthesis with OpenROAD-flow-scripts into `build/zydeco_psq/synth/1_synth.v` |
 | `make place` | floorplan, scan, power grid, global and detailed placement, one database per stage |
 | `make cts`, `route`, `eco`, `final`, `gds` | clock trees, routing, the three rounds of the routed ECO, the final database and the GDS with seal ring and fill |
@@ -354,6 +324,7 @@ sign-off and is needed to run the tests.
 | `make check-floorplan` | the floorplan and scan check (utilization over the L, notch, pad sides, macros, chains, spare groups, revision ties, layers) |
 | `make sim-scan`, `sim-four-state` | the scan shift simulation of a netlist, the Icarus four-state run after reset |
 | `make check-clock`, `check-trunk`, `check-current` | `vclk` skew and insertion delay, the trunk rule on the routed database, current density from sign-off's drop analysis |
+| `make check-bank-write` | on a layout database, that no register driving a host-owned bank's address or data pins has a live asynchronous clear or set, and that a reset of a write strobe register can only end a write |
 | `make check-floorplan-cases`, `check-own-cases` | show each own check failing on its input in tests/cases |
 | `make handoff` | the hand-off views of the final database: GDS, abstract LEF, Liberty models at three corners, netlists, SPEF and each mode's SDC |
 | `make check-pinout`, `check-pinout-case` | compare doc/pinout.rst with the final database, and show the comparison failing on two swapped pads |
@@ -364,11 +335,11 @@ sign-off and is needed to run the tests.
 
 `NUM_CORES` sets the thread count (4 by default); compare figures at one
 thread count. A stage is redone when the content of one of its inputs
-changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 10
-min 54 s on a clean checkout of commit a556b0f, the ECO's checks included,
-with nothing else on the machine (8 min 21 s on 69ee68c); a556b0f differs
-from release 1.2's commit bda3d85 only in documents, run records and the
-reasons' text in signoff/pending. In run 022 (`make signoff
+changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 18
+min 53 s on a clean checkout of commit 0ee44bf, beside a 14-thread flow
+run (run 028) on the same 15 cores; the commits after it change documents
+and run records only. Release 1.2's `make ci`, with the ECO's checks,
+passed in 10 min 54 s on a clean checkout of a556b0f. In run 022 (`make signoff
 NUM_CORES=14` on a clean checkout of commit b302958) the flow took 1 h 53
 min to the GDS: synthesis to the placed database 3 min, the clock trees 2
 min, routing 27 min, the three ECO rounds 19, 18 and 29 min (most of each
