@@ -364,7 +364,8 @@ the flow alone.
 The design is not signed off in the sense of the sign-off command, whose
 only signed-off verdict is SIGNOFF PASS. Release 1.3's layout has had no
 sign-off yet, so the figures of these notes that name run 022 are release
-1.1's, and the hand-off views below are those of release 1.1. Run 022, ``make signoff`` from a
+1.1's, and the hand-off views of section 2 were last built for release
+1.1. Run 022, ``make signoff`` from a
 clean checkout of commit b302958 (release 1.1), ended SIGNOFF OPEN: every
 check passed but the one item on its list of open items (signoff/pending),
 listed below. Setup, hold, output setup and hold, removal, slew,

@@ -57,4 +57,5 @@ Run   Commit   Stage reached        WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell
 027b  a58fb21  global routing        -10.78  -128.1  -4.334   0         --   --                 027
 027c  a360abf  global routing        -13.52  -910.7  -4.142   0         --   --                 027
 027d  18a67b2  route stage, failed   -7.374  -169.1  -3.976   0         --   --                 027
+028   eade805  second ECO round      +0.155  0.000   +0.012   0         0    --                 028
 ====  =======  ===================  ======  ======  =======  ========  ===  =================  ======
