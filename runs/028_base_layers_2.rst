@@ -54,7 +54,7 @@ registers of each bank with no live clear or set).
 
 At the commit that adds this record the run had not reached the third
 ECO round's result, so there is no final database, GDS, sign-off verdict
-or own check of release 1.3 yet. Each ECO round took about 35 minutes, 
+or own check of release 1.3 yet. Each ECO round took about 35 minutes,
 against 18 to 29 in run 022, most of it in detailed routing. The release
 run of release 1.3 is still to be made, from a clean checkout, once the
 spare table and the instance and GDS layer digests of this flow are
