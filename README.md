@@ -255,10 +255,12 @@ sign-off passed but `tool:` rows, and every own check passed.
 
 Open:
 
-- Release 1.3 has no release run yet. Its sources are complete; run 028
-  (below) is `make signoff` in the project's folder, not a clean checkout,
-  and it built the spare table and the instance and GDS layer digests that
-  the release's sign-off compares with.
+- Release 1.3 has no release run, final database, GDS or sign-off yet.
+  Its sources are complete. Run 028, `make signoff` in the project's
+  folder, had reached the third ECO round at this commit; its spare table
+  and instance and GDS layer digests are to be committed before the
+  release run, whose sign-off compares with them. The committed ones are
+  release 1.1's.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
