@@ -30,34 +30,34 @@ spare_00_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_00_tielo_1  L_LO = 0                                         sg13g2_tielo    00     2669.760  680.400   R0
 spare_00_tielo_2  L_LO = 0                                         sg13g2_tielo    00     2688.960  676.620   MX
 spare_00_tiehi    L_HI = 1                                         sg13g2_tiehi    00     2690.880  676.620   MX
-spare_01_inv_a    Y = !(A)                                         sg13g2_inv_2    01     2218.560  1644.300  MX
-spare_01_inv_b    Y = !(A)                                         sg13g2_inv_2    01     2238.240  1629.180  MX
-spare_01_nand2    Y = !(A & B)                                     sg13g2_nand2_2  01     2235.360  1644.300  MX
-spare_01_nor2     Y = !(A | B)                                     sg13g2_nor2_2   01     2238.240  1644.300  MX
-spare_01_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  01     2241.120  1644.300  MX
-spare_01_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  01     2244.960  1644.300  MX
-spare_01_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   01     2247.360  1644.300  MX
-spare_01_xor2     X = (A ^ B)                                      sg13g2_xor2_1   01     2227.200  1632.960  R0
-spare_01_buf      X = A                                            sg13g2_buf_4    01     2231.040  1632.960  R0
-spare_01_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  01     2237.280  1640.520  R0
-spare_01_tielo_0  L_LO = 0                                         sg13g2_tielo    01     2238.240  1636.740  MX
-spare_01_tielo_1  L_LO = 0                                         sg13g2_tielo    01     2232.960  1659.420  MX
-spare_01_tielo_2  L_LO = 0                                         sg13g2_tielo    01     2253.600  1640.520  R0
-spare_01_tiehi    L_HI = 1                                         sg13g2_tiehi    01     2250.720  1629.180  MX
+spare_01_inv_a    Y = !(A)                                         sg13g2_inv_2    01     2232.960  1636.740  MX
+spare_01_inv_b    Y = !(A)                                         sg13g2_inv_2    01     2232.480  1632.960  R0
+spare_01_nand2    Y = !(A & B)                                     sg13g2_nand2_2  01     2235.360  1640.520  R0
+spare_01_nor2     Y = !(A | B)                                     sg13g2_nor2_2   01     2240.640  1644.300  MX
+spare_01_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  01     2239.200  1640.520  R0
+spare_01_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  01     2248.800  1636.740  MX
+spare_01_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   01     2247.360  1640.520  R0
+spare_01_xor2     X = (A ^ B)                                      sg13g2_xor2_1   01     2227.200  1640.520  R0
+spare_01_buf      X = A                                            sg13g2_buf_4    01     2231.040  1640.520  R0
+spare_01_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  01     2234.880  1636.740  MX
+spare_01_tielo_0  L_LO = 0                                         sg13g2_tielo    01     2225.280  1640.520  R0
+spare_01_tielo_1  L_LO = 0                                         sg13g2_tielo    01     2228.640  1644.300  MX
+spare_01_tielo_2  L_LO = 0                                         sg13g2_tielo    01     2258.400  1636.740  MX
+spare_01_tiehi    L_HI = 1                                         sg13g2_tiehi    01     2252.640  1640.520  R0
 spare_02_inv_a    Y = !(A)                                         sg13g2_inv_2    02     2615.520  1640.520  R0
-spare_02_inv_b    Y = !(A)                                         sg13g2_inv_2    02     2613.600  1648.080  R0
-spare_02_nand2    Y = !(A & B)                                     sg13g2_nand2_2  02     2612.640  1644.300  MX
-spare_02_nor2     Y = !(A | B)                                     sg13g2_nor2_2   02     2618.400  1632.960  R0
-spare_02_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  02     2621.280  1632.960  R0
-spare_02_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  02     2625.120  1632.960  R0
-spare_02_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   02     2629.920  1636.740  MX
-spare_02_xor2     X = (A ^ B)                                      sg13g2_xor2_1   02     2607.360  1632.960  R0
-spare_02_buf      X = A                                            sg13g2_buf_4    02     2611.200  1632.960  R0
-spare_02_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  02     2616.000  1636.740  MX
-spare_02_tielo_0  L_LO = 0                                         sg13g2_tielo    02     2606.400  1644.300  MX
-spare_02_tielo_1  L_LO = 0                                         sg13g2_tielo    02     2610.240  1644.300  MX
-spare_02_tielo_2  L_LO = 0                                         sg13g2_tielo    02     2635.200  1636.740  MX
-spare_02_tiehi    L_HI = 1                                         sg13g2_tiehi    02     2637.120  1636.740  MX
+spare_02_inv_b    Y = !(A)                                         sg13g2_inv_2    02     2612.640  1629.180  MX
+spare_02_nand2    Y = !(A & B)                                     sg13g2_nand2_2  02     2612.160  1644.300  MX
+spare_02_nor2     Y = !(A | B)                                     sg13g2_nor2_2   02     2620.800  1629.180  MX
+spare_02_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  02     2620.800  1636.740  MX
+spare_02_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  02     2627.040  1632.960  R0
+spare_02_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   02     2628.960  1644.300  MX
+spare_02_xor2     X = (A ^ B)                                      sg13g2_xor2_1   02     2607.360  1640.520  R0
+spare_02_buf      X = A                                            sg13g2_buf_4    02     2611.200  1640.520  R0
+spare_02_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  02     2615.040  1644.300  MX
+spare_02_tielo_0  L_LO = 0                                         sg13g2_tielo    02     2607.360  1648.080  R0
+spare_02_tielo_1  L_LO = 0                                         sg13g2_tielo    02     2602.080  1640.520  R0
+spare_02_tielo_2  L_LO = 0                                         sg13g2_tielo    02     2633.280  1632.960  R0
+spare_02_tiehi    L_HI = 1                                         sg13g2_tiehi    02     2641.920  1636.740  MX
 spare_03_inv_a    Y = !(A)                                         sg13g2_inv_2    03     551.520   2139.480  R0
 spare_03_inv_b    Y = !(A)                                         sg13g2_inv_2    03     553.440   2139.480  R0
 spare_03_nand2    Y = !(A & B)                                     sg13g2_nand2_2  03     555.360   2139.480  R0
@@ -170,20 +170,20 @@ spare_10_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_10_tielo_1  L_LO = 0                                         sg13g2_tielo    10     529.440   2698.920  R0
 spare_10_tielo_2  L_LO = 0                                         sg13g2_tielo    10     549.120   2695.140  MX
 spare_10_tiehi    L_HI = 1                                         sg13g2_tiehi    10     551.040   2695.140  MX
-spare_11_inv_a    Y = !(A)                                         sg13g2_inv_2    11     1209.600  1183.140  MX
-spare_11_inv_b    Y = !(A)                                         sg13g2_inv_2    11     1213.440  1186.920  R0
-spare_11_nand2    Y = !(A & B)                                     sg13g2_nand2_2  11     1215.360  1183.140  MX
-spare_11_nor2     Y = !(A | B)                                     sg13g2_nor2_2   11     1218.240  1183.140  MX
-spare_11_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  11     1221.120  1183.140  MX
-spare_11_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  11     1224.960  1183.140  MX
+spare_11_inv_a    Y = !(A)                                         sg13g2_inv_2    11     1209.600  1186.920  R0
+spare_11_inv_b    Y = !(A)                                         sg13g2_inv_2    11     1207.200  1186.920  R0
+spare_11_nand2    Y = !(A & B)                                     sg13g2_nand2_2  11     1215.360  1186.920  R0
+spare_11_nor2     Y = !(A | B)                                     sg13g2_nor2_2   11     1218.240  1186.920  R0
+spare_11_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  11     1221.120  1171.800  R0
+spare_11_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  11     1224.960  1171.800  R0
 spare_11_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   11     1227.360  1183.140  MX
-spare_11_xor2     X = (A ^ B)                                      sg13g2_xor2_1   11     1206.240  1175.580  MX
-spare_11_buf      X = A                                            sg13g2_buf_4    11     1211.040  1179.360  R0
-spare_11_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  11     1214.880  1171.800  R0
-spare_11_tielo_0  L_LO = 0                                         sg13g2_tielo    11     1200.000  1179.360  R0
-spare_11_tielo_1  L_LO = 0                                         sg13g2_tielo    11     1201.920  1179.360  R0
-spare_11_tielo_2  L_LO = 0                                         sg13g2_tielo    11     1228.800  1168.020  MX
-spare_11_tiehi    L_HI = 1                                         sg13g2_tiehi    11     1230.720  1168.020  MX
+spare_11_xor2     X = (A ^ B)                                      sg13g2_xor2_1   11     1207.200  1175.580  MX
+spare_11_buf      X = A                                            sg13g2_buf_4    11     1211.040  1175.580  MX
+spare_11_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  11     1214.880  1175.580  MX
+spare_11_tielo_0  L_LO = 0                                         sg13g2_tielo    11     1201.920  1183.140  MX
+spare_11_tielo_1  L_LO = 0                                         sg13g2_tielo    11     1205.280  1179.360  R0
+spare_11_tielo_2  L_LO = 0                                         sg13g2_tielo    11     1237.920  1175.580  MX
+spare_11_tiehi    L_HI = 1                                         sg13g2_tiehi    11     1232.160  1175.580  MX
 spare_12_inv_a    Y = !(A)                                         sg13g2_inv_2    12     911.520   2740.500  MX
 spare_12_inv_b    Y = !(A)                                         sg13g2_inv_2    12     913.440   2740.500  MX
 spare_12_nand2    Y = !(A & B)                                     sg13g2_nand2_2  12     915.360   2740.500  MX
@@ -226,90 +226,90 @@ spare_14_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_14_tielo_1  L_LO = 0                                         sg13g2_tielo    14     549.600   1179.360  R0
 spare_14_tielo_2  L_LO = 0                                         sg13g2_tielo    14     568.800   1175.580  MX
 spare_14_tiehi    L_HI = 1                                         sg13g2_tiehi    14     570.720   1175.580  MX
-spare_15_inv_a    Y = !(A)                                         sg13g2_inv_2    15     1582.080  1175.580  MX
-spare_15_inv_b    Y = !(A)                                         sg13g2_inv_2    15     1594.560  1190.700  MX
-spare_15_nand2    Y = !(A & B)                                     sg13g2_nand2_2  15     1588.800  1179.360  R0
-spare_15_nor2     Y = !(A | B)                                     sg13g2_nor2_2   15     1596.000  1179.360  R0
-spare_15_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  15     1598.880  1179.360  R0
-spare_15_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  15     1605.120  1171.800  R0
+spare_15_inv_a    Y = !(A)                                         sg13g2_inv_2    15     1591.200  1171.800  R0
+spare_15_inv_b    Y = !(A)                                         sg13g2_inv_2    15     1587.360  1183.140  MX
+spare_15_nand2    Y = !(A & B)                                     sg13g2_nand2_2  15     1594.080  1183.140  MX
+spare_15_nor2     Y = !(A | B)                                     sg13g2_nor2_2   15     1596.960  1183.140  MX
+spare_15_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  15     1599.840  1183.140  MX
+spare_15_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  15     1605.120  1186.920  R0
 spare_15_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   15     1607.520  1183.140  MX
-spare_15_xor2     X = (A ^ B)                                      sg13g2_xor2_1   15     1587.360  1175.580  MX
+spare_15_xor2     X = (A ^ B)                                      sg13g2_xor2_1   15     1587.360  1171.800  R0
 spare_15_buf      X = A                                            sg13g2_buf_4    15     1591.200  1175.580  MX
-spare_15_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  15     1595.040  1175.580  MX
-spare_15_tielo_0  L_LO = 0                                         sg13g2_tielo    15     1576.320  1175.580  MX
-spare_15_tielo_1  L_LO = 0                                         sg13g2_tielo    15     1580.160  1175.580  MX
-spare_15_tielo_2  L_LO = 0                                         sg13g2_tielo    15     1606.080  1168.020  MX
-spare_15_tiehi    L_HI = 1                                         sg13g2_tiehi    15     1608.480  1171.800  R0
-spare_16_inv_a    Y = !(A)                                         sg13g2_inv_2    16     1965.600  1183.140  MX
-spare_16_inv_b    Y = !(A)                                         sg13g2_inv_2    16     1971.840  1183.140  MX
-spare_16_nand2    Y = !(A & B)                                     sg13g2_nand2_2  16     1975.200  1179.360  R0
-spare_16_nor2     Y = !(A | B)                                     sg13g2_nor2_2   16     1978.080  1179.360  R0
+spare_15_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  15     1595.040  1168.020  MX
+spare_15_tielo_0  L_LO = 0                                         sg13g2_tielo    15     1570.560  1175.580  MX
+spare_15_tielo_1  L_LO = 0                                         sg13g2_tielo    15     1589.280  1175.580  MX
+spare_15_tielo_2  L_LO = 0                                         sg13g2_tielo    15     1603.680  1156.680  R0
+spare_15_tiehi    L_HI = 1                                         sg13g2_tiehi    15     1627.200  1171.800  R0
+spare_16_inv_a    Y = !(A)                                         sg13g2_inv_2    16     1961.280  1175.580  MX
+spare_16_inv_b    Y = !(A)                                         sg13g2_inv_2    16     1963.200  1175.580  MX
+spare_16_nand2    Y = !(A & B)                                     sg13g2_nand2_2  16     1975.200  1183.140  MX
+spare_16_nor2     Y = !(A | B)                                     sg13g2_nor2_2   16     1972.320  1183.140  MX
 spare_16_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  16     1980.960  1179.360  R0
-spare_16_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  16     1984.320  1183.140  MX
-spare_16_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   16     1986.240  1179.360  R0
-spare_16_xor2     X = (A ^ B)                                      sg13g2_xor2_1   16     1967.520  1179.360  R0
-spare_16_buf      X = A                                            sg13g2_buf_4    16     1971.360  1179.360  R0
-spare_16_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  16     1975.200  1171.800  R0
-spare_16_tielo_0  L_LO = 0                                         sg13g2_tielo    16     1956.960  1179.360  R0
-spare_16_tielo_1  L_LO = 0                                         sg13g2_tielo    16     1967.520  1183.140  MX
-spare_16_tielo_2  L_LO = 0                                         sg13g2_tielo    16     1989.120  1171.800  R0
+spare_16_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  16     1984.800  1171.800  R0
+spare_16_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   16     1987.200  1183.140  MX
+spare_16_xor2     X = (A ^ B)                                      sg13g2_xor2_1   16     1967.520  1175.580  MX
+spare_16_buf      X = A                                            sg13g2_buf_4    16     1971.360  1175.580  MX
+spare_16_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  16     1975.200  1175.580  MX
+spare_16_tielo_0  L_LO = 0                                         sg13g2_tielo    16     1954.080  1175.580  MX
+spare_16_tielo_1  L_LO = 0                                         sg13g2_tielo    16     1958.880  1179.360  R0
+spare_16_tielo_2  L_LO = 0                                         sg13g2_tielo    16     1989.120  1168.020  MX
 spare_16_tiehi    L_HI = 1                                         sg13g2_tiehi    16     1991.040  1171.800  R0
-spare_17_inv_a    Y = !(A)                                         sg13g2_inv_2    17     2410.080  1878.660  MX
-spare_17_inv_b    Y = !(A)                                         sg13g2_inv_2    17     2435.040  1897.560  R0
-spare_17_nand2    Y = !(A & B)                                     sg13g2_nand2_2  17     2394.720  1901.340  MX
-spare_17_nor2     Y = !(A | B)                                     sg13g2_nor2_2   17     2396.640  1905.120  R0
-spare_17_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  17     2397.600  1901.340  MX
+spare_17_inv_a    Y = !(A)                                         sg13g2_inv_2    17     2403.840  1886.220  MX
+spare_17_inv_b    Y = !(A)                                         sg13g2_inv_2    17     2388.960  1878.660  MX
+spare_17_nand2    Y = !(A & B)                                     sg13g2_nand2_2  17     2388.480  1901.340  MX
+spare_17_nor2     Y = !(A | B)                                     sg13g2_nor2_2   17     2398.080  1890.000  R0
+spare_17_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  17     2396.640  1901.340  MX
 spare_17_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  17     2404.800  1893.780  MX
 spare_17_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   17     2407.200  1893.780  MX
-spare_17_xor2     X = (A ^ B)                                      sg13g2_xor2_1   17     2387.520  1893.780  MX
-spare_17_buf      X = A                                            sg13g2_buf_4    17     2391.360  1893.780  MX
-spare_17_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  17     2398.080  1897.560  R0
-spare_17_tielo_0  L_LO = 0                                         sg13g2_tielo    17     2412.000  1878.660  MX
-spare_17_tielo_1  L_LO = 0                                         sg13g2_tielo    17     2408.160  1878.660  MX
-spare_17_tielo_2  L_LO = 0                                         sg13g2_tielo    17     2450.400  1897.560  R0
-spare_17_tiehi    L_HI = 1                                         sg13g2_tiehi    17     2417.760  1878.660  MX
-spare_18_inv_a    Y = !(A)                                         sg13g2_inv_2    18     2671.680  1186.920  R0
-spare_18_inv_b    Y = !(A)                                         sg13g2_inv_2    18     2673.600  1186.920  R0
-spare_18_nand2    Y = !(A & B)                                     sg13g2_nand2_2  18     2674.560  1183.140  MX
-spare_18_nor2     Y = !(A | B)                                     sg13g2_nor2_2   18     2676.480  1186.920  R0
-spare_18_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  18     2679.360  1186.920  R0
-spare_18_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  18     2685.600  1190.700  MX
-spare_18_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   18     2688.480  1175.580  MX
-spare_18_xor2     X = (A ^ B)                                      sg13g2_xor2_1   18     2669.280  1171.800  R0
-spare_18_buf      X = A                                            sg13g2_buf_4    18     2673.600  1164.240  R0
-spare_18_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  18     2675.040  1171.800  R0
-spare_18_tielo_0  L_LO = 0                                         sg13g2_tielo    18     2657.760  1179.360  R0
-spare_18_tielo_1  L_LO = 0                                         sg13g2_tielo    18     2676.480  1179.360  R0
-spare_18_tielo_2  L_LO = 0                                         sg13g2_tielo    18     2689.920  1194.480  R0
-spare_18_tiehi    L_HI = 1                                         sg13g2_tiehi    18     2690.400  1164.240  R0
-spare_19_inv_a    Y = !(A)                                         sg13g2_inv_2    19     869.280   1179.360  R0
-spare_19_inv_b    Y = !(A)                                         sg13g2_inv_2    19     871.200   1179.360  R0
+spare_17_xor2     X = (A ^ B)                                      sg13g2_xor2_1   17     2384.160  1897.560  R0
+spare_17_buf      X = A                                            sg13g2_buf_4    17     2391.360  1901.340  MX
+spare_17_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  17     2388.000  1897.560  R0
+spare_17_tielo_0  L_LO = 0                                         sg13g2_tielo    17     2392.320  1882.440  R0
+spare_17_tielo_1  L_LO = 0                                         sg13g2_tielo    17     2380.800  1882.440  R0
+spare_17_tielo_2  L_LO = 0                                         sg13g2_tielo    17     2418.240  1874.880  R0
+spare_17_tiehi    L_HI = 1                                         sg13g2_tiehi    17     2424.960  1874.880  R0
+spare_18_inv_a    Y = !(A)                                         sg13g2_inv_2    18     2671.200  1183.140  MX
+spare_18_inv_b    Y = !(A)                                         sg13g2_inv_2    18     2675.520  1171.800  R0
+spare_18_nand2    Y = !(A & B)                                     sg13g2_nand2_2  18     2673.120  1183.140  MX
+spare_18_nor2     Y = !(A | B)                                     sg13g2_nor2_2   18     2677.440  1186.920  R0
+spare_18_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  18     2676.000  1183.140  MX
+spare_18_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  18     2692.320  1186.920  R0
+spare_18_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   18     2691.840  1183.140  MX
+spare_18_xor2     X = (A ^ B)                                      sg13g2_xor2_1   18     2664.000  1179.360  R0
+spare_18_buf      X = A                                            sg13g2_buf_4    18     2671.680  1171.800  R0
+spare_18_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  18     2671.680  1175.580  MX
+spare_18_tielo_0  L_LO = 0                                         sg13g2_tielo    18     2667.840  1183.140  MX
+spare_18_tielo_1  L_LO = 0                                         sg13g2_tielo    18     2669.760  1175.580  MX
+spare_18_tielo_2  L_LO = 0                                         sg13g2_tielo    18     2698.560  1168.020  MX
+spare_18_tiehi    L_HI = 1                                         sg13g2_tiehi    18     2700.960  1171.800  R0
+spare_19_inv_a    Y = !(A)                                         sg13g2_inv_2    19     869.760   1179.360  R0
+spare_19_inv_b    Y = !(A)                                         sg13g2_inv_2    19     871.680   1179.360  R0
 spare_19_nand2    Y = !(A & B)                                     sg13g2_nand2_2  19     875.520   1179.360  R0
 spare_19_nor2     Y = !(A | B)                                     sg13g2_nor2_2   19     878.400   1179.360  R0
 spare_19_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  19     881.280   1179.360  R0
-spare_19_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  19     885.120   1171.800  R0
-spare_19_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   19     885.120   1179.360  R0
-spare_19_xor2     X = (A ^ B)                                      sg13g2_xor2_1   19     867.360   1175.580  MX
-spare_19_buf      X = A                                            sg13g2_buf_4    19     871.200   1175.580  MX
-spare_19_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  19     875.040   1175.580  MX
-spare_19_tielo_0  L_LO = 0                                         sg13g2_tielo    19     865.440   1179.360  R0
-spare_19_tielo_1  L_LO = 0                                         sg13g2_tielo    19     867.360   1179.360  R0
+spare_19_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  19     885.120   1179.360  R0
+spare_19_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   19     887.520   1179.360  R0
+spare_19_xor2     X = (A ^ B)                                      sg13g2_xor2_1   19     866.400   1175.580  MX
+spare_19_buf      X = A                                            sg13g2_buf_4    19     870.240   1175.580  MX
+spare_19_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  19     875.040   1171.800  R0
+spare_19_tielo_0  L_LO = 0                                         sg13g2_tielo    19     865.920   1179.360  R0
+spare_19_tielo_1  L_LO = 0                                         sg13g2_tielo    19     867.840   1179.360  R0
 spare_19_tielo_2  L_LO = 0                                         sg13g2_tielo    19     888.960   1171.800  R0
-spare_19_tiehi    L_HI = 1                                         sg13g2_tiehi    19     890.880   1171.800  R0
-spare_20_inv_a    Y = !(A)                                         sg13g2_inv_2    20     2313.120  1209.600  R0
-spare_20_inv_b    Y = !(A)                                         sg13g2_inv_2    20     2302.560  1202.040  R0
-spare_20_nand2    Y = !(A & B)                                     sg13g2_nand2_2  20     2308.320  1202.040  R0
-spare_20_nor2     Y = !(A | B)                                     sg13g2_nor2_2   20     2321.760  1205.820  MX
-spare_20_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  20     2323.200  1202.040  R0
-spare_20_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  20     2325.120  1194.480  R0
-spare_20_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   20     2327.520  1202.040  R0
-spare_20_xor2     X = (A ^ B)                                      sg13g2_xor2_1   20     2307.360  1194.480  R0
-spare_20_buf      X = A                                            sg13g2_buf_4    20     2311.200  1194.480  R0
-spare_20_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  20     2315.040  1198.260  MX
-spare_20_tielo_0  L_LO = 0                                         sg13g2_tielo    20     2306.400  1202.040  R0
-spare_20_tielo_1  L_LO = 0                                         sg13g2_tielo    20     2304.480  1202.040  R0
-spare_20_tielo_2  L_LO = 0                                         sg13g2_tielo    20     2335.200  1194.480  R0
-spare_20_tiehi    L_HI = 1                                         sg13g2_tiehi    20     2334.720  1198.260  MX
+spare_19_tiehi    L_HI = 1                                         sg13g2_tiehi    19     893.280   1175.580  MX
+spare_20_inv_a    Y = !(A)                                         sg13g2_inv_2    20     2314.080  1209.600  R0
+spare_20_inv_b    Y = !(A)                                         sg13g2_inv_2    20     2316.000  1209.600  R0
+spare_20_nand2    Y = !(A & B)                                     sg13g2_nand2_2  20     2312.160  1202.040  R0
+spare_20_nor2     Y = !(A | B)                                     sg13g2_nor2_2   20     2318.400  1205.820  MX
+spare_20_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  20     2321.280  1205.820  MX
+spare_20_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  20     2325.120  1209.600  R0
+spare_20_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   20     2328.960  1202.040  R0
+spare_20_xor2     X = (A ^ B)                                      sg13g2_xor2_1   20     2307.360  1202.040  R0
+spare_20_buf      X = A                                            sg13g2_buf_4    20     2313.600  1198.260  MX
+spare_20_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  20     2315.040  1202.040  R0
+spare_20_tielo_0  L_LO = 0                                         sg13g2_tielo    20     2305.440  1202.040  R0
+spare_20_tielo_1  L_LO = 0                                         sg13g2_tielo    20     2303.520  1202.040  R0
+spare_20_tielo_2  L_LO = 0                                         sg13g2_tielo    20     2328.960  1190.700  MX
+spare_20_tiehi    L_HI = 1                                         sg13g2_tiehi    20     2334.720  1194.480  R0
 spare_21_inv_a    Y = !(A)                                         sg13g2_inv_2    21     2711.520  1878.660  MX
 spare_21_inv_b    Y = !(A)                                         sg13g2_inv_2    21     2713.440  1878.660  MX
 spare_21_nand2    Y = !(A & B)                                     sg13g2_nand2_2  21     2715.360  1878.660  MX
@@ -324,20 +324,20 @@ spare_21_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_21_tielo_1  L_LO = 0                                         sg13g2_tielo    21     2709.600  1878.660  MX
 spare_21_tielo_2  L_LO = 0                                         sg13g2_tielo    21     2728.800  1874.880  R0
 spare_21_tiehi    L_HI = 1                                         sg13g2_tiehi    21     2730.720  1874.880  R0
-spare_22_inv_a    Y = !(A)                                         sg13g2_inv_2    22     2020.800  2003.400  R0
-spare_22_inv_b    Y = !(A)                                         sg13g2_inv_2    22     2036.640  2007.180  MX
-spare_22_nand2    Y = !(A & B)                                     sg13g2_nand2_2  22     2035.200  2003.400  R0
-spare_22_nor2     Y = !(A | B)                                     sg13g2_nor2_2   22     2038.080  2003.400  R0
-spare_22_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  22     2040.960  2003.400  R0
-spare_22_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  22     2044.800  2007.180  MX
-spare_22_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   22     2047.200  1999.620  MX
-spare_22_xor2     X = (A ^ B)                                      sg13g2_xor2_1   22     2028.000  1995.840  R0
-spare_22_buf      X = A                                            sg13g2_buf_4    22     2031.840  1995.840  R0
-spare_22_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  22     2035.200  1992.060  MX
-spare_22_tielo_0  L_LO = 0                                         sg13g2_tielo    22     2018.880  2003.400  R0
-spare_22_tielo_1  L_LO = 0                                         sg13g2_tielo    22     2030.880  2007.180  MX
-spare_22_tielo_2  L_LO = 0                                         sg13g2_tielo    22     2052.480  1999.620  MX
-spare_22_tiehi    L_HI = 1                                         sg13g2_tiehi    22     2053.920  1992.060  MX
+spare_22_inv_a    Y = !(A)                                         sg13g2_inv_2    22     2025.600  1992.060  MX
+spare_22_inv_b    Y = !(A)                                         sg13g2_inv_2    22     2045.760  1984.500  MX
+spare_22_nand2    Y = !(A & B)                                     sg13g2_nand2_2  22     2039.040  1999.620  MX
+spare_22_nor2     Y = !(A | B)                                     sg13g2_nor2_2   22     2031.840  1999.620  MX
+spare_22_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  22     2041.920  1984.500  MX
+spare_22_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  22     2045.280  2007.180  MX
+spare_22_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   22     2050.560  1995.840  R0
+spare_22_xor2     X = (A ^ B)                                      sg13g2_xor2_1   22     2027.520  1992.060  MX
+spare_22_buf      X = A                                            sg13g2_buf_4    22     2031.360  1992.060  MX
+spare_22_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  22     2036.640  1995.840  R0
+spare_22_tielo_0  L_LO = 0                                         sg13g2_tielo    22     2014.560  2007.180  MX
+spare_22_tielo_1  L_LO = 0                                         sg13g2_tielo    22     2041.920  2018.520  R0
+spare_22_tielo_2  L_LO = 0                                         sg13g2_tielo    22     2066.880  1984.500  MX
+spare_22_tiehi    L_HI = 1                                         sg13g2_tiehi    22     2072.640  1988.280  R0
 spare_23_inv_a    Y = !(A)                                         sg13g2_inv_2    23     1851.360  2320.920  R0
 spare_23_inv_b    Y = !(A)                                         sg13g2_inv_2    23     1853.280  2320.920  R0
 spare_23_nand2    Y = !(A & B)                                     sg13g2_nand2_2  23     1855.200  2320.920  R0
@@ -394,20 +394,20 @@ spare_26_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_26_tielo_1  L_LO = 0                                         sg13g2_tielo    26     389.760   2381.400  R0
 spare_26_tielo_2  L_LO = 0                                         sg13g2_tielo    26     408.960   2377.620  MX
 spare_26_tiehi    L_HI = 1                                         sg13g2_tiehi    26     410.880   2377.620  MX
-spare_27_inv_a    Y = !(A)                                         sg13g2_inv_2    27     2230.560  687.960   R0
-spare_27_inv_b    Y = !(A)                                         sg13g2_inv_2    27     2233.440  665.280   R0
-spare_27_nand2    Y = !(A & B)                                     sg13g2_nand2_2  27     2235.360  687.960   R0
-spare_27_nor2     Y = !(A | B)                                     sg13g2_nor2_2   27     2238.240  687.960   R0
-spare_27_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  27     2242.080  669.060   MX
-spare_27_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  27     2244.000  687.960   R0
-spare_27_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   27     2247.360  676.620   MX
-spare_27_xor2     X = (A ^ B)                                      sg13g2_xor2_1   27     2227.200  672.840   R0
-spare_27_buf      X = A                                            sg13g2_buf_4    27     2231.040  672.840   R0
-spare_27_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  27     2234.880  672.840   R0
-spare_27_tielo_0  L_LO = 0                                         sg13g2_tielo    27     2221.440  680.400   R0
-spare_27_tielo_1  L_LO = 0                                         sg13g2_tielo    27     2227.200  684.180   MX
-spare_27_tielo_2  L_LO = 0                                         sg13g2_tielo    27     2250.240  665.280   R0
-spare_27_tiehi    L_HI = 1                                         sg13g2_tiehi    27     2252.160  665.280   R0
+spare_27_inv_a    Y = !(A)                                         sg13g2_inv_2    27     2228.160  684.180   MX
+spare_27_inv_b    Y = !(A)                                         sg13g2_inv_2    27     2233.440  672.840   R0
+spare_27_nand2    Y = !(A & B)                                     sg13g2_nand2_2  27     2232.960  680.400   R0
+spare_27_nor2     Y = !(A | B)                                     sg13g2_nor2_2   27     2230.080  680.400   R0
+spare_27_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  27     2241.120  680.400   R0
+spare_27_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  27     2244.960  680.400   R0
+spare_27_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   27     2247.360  680.400   R0
+spare_27_xor2     X = (A ^ B)                                      sg13g2_xor2_1   27     2227.200  676.620   MX
+spare_27_buf      X = A                                            sg13g2_buf_4    27     2231.040  676.620   MX
+spare_27_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  27     2234.880  676.620   MX
+spare_27_tielo_0  L_LO = 0                                         sg13g2_tielo    27     2227.680  680.400   R0
+spare_27_tielo_1  L_LO = 0                                         sg13g2_tielo    27     2225.760  680.400   R0
+spare_27_tielo_2  L_LO = 0                                         sg13g2_tielo    27     2258.400  676.620   MX
+spare_27_tiehi    L_HI = 1                                         sg13g2_tiehi    27     2252.640  680.400   R0
 spare_28_inv_a    Y = !(A)                                         sg13g2_inv_2    28     2691.360  899.640   R0
 spare_28_inv_b    Y = !(A)                                         sg13g2_inv_2    28     2693.280  899.640   R0
 spare_28_nand2    Y = !(A & B)                                     sg13g2_nand2_2  28     2695.200  899.640   R0
@@ -548,18 +548,18 @@ spare_37_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_37_tielo_1  L_LO = 0                                         sg13g2_tielo    37     389.760   740.880   R0
 spare_37_tielo_2  L_LO = 0                                         sg13g2_tielo    37     408.960   737.100   MX
 spare_37_tiehi    L_HI = 1                                         sg13g2_tiehi    37     410.880   737.100   MX
-spare_38_inv_a    Y = !(A)                                         sg13g2_inv_2    38     1231.680  1564.920  R0
-spare_38_inv_b    Y = !(A)                                         sg13g2_inv_2    38     1233.600  1564.920  R0
-spare_38_nand2    Y = !(A & B)                                     sg13g2_nand2_2  38     1235.520  1564.920  R0
+spare_38_inv_a    Y = !(A)                                         sg13g2_inv_2    38     1231.680  1561.140  MX
+spare_38_inv_b    Y = !(A)                                         sg13g2_inv_2    38     1233.600  1561.140  MX
+spare_38_nand2    Y = !(A & B)                                     sg13g2_nand2_2  38     1235.520  1561.140  MX
 spare_38_nor2     Y = !(A | B)                                     sg13g2_nor2_2   38     1238.400  1561.140  MX
 spare_38_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  38     1241.280  1561.140  MX
 spare_38_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  38     1245.120  1561.140  MX
 spare_38_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   38     1247.520  1561.140  MX
-spare_38_xor2     X = (A ^ B)                                      sg13g2_xor2_1   38     1227.360  1553.580  MX
+spare_38_xor2     X = (A ^ B)                                      sg13g2_xor2_1   38     1227.360  1557.360  R0
 spare_38_buf      X = A                                            sg13g2_buf_4    38     1231.200  1557.360  R0
 spare_38_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  38     1235.040  1557.360  R0
-spare_38_tielo_0  L_LO = 0                                         sg13g2_tielo    38     1227.840  1564.920  R0
-spare_38_tielo_1  L_LO = 0                                         sg13g2_tielo    38     1229.760  1564.920  R0
+spare_38_tielo_0  L_LO = 0                                         sg13g2_tielo    38     1227.840  1561.140  MX
+spare_38_tielo_1  L_LO = 0                                         sg13g2_tielo    38     1229.760  1561.140  MX
 spare_38_tielo_2  L_LO = 0                                         sg13g2_tielo    38     1248.960  1557.360  R0
 spare_38_tiehi    L_HI = 1                                         sg13g2_tiehi    38     1250.880  1557.360  R0
 spare_39_inv_a    Y = !(A)                                         sg13g2_inv_2    39     731.520   2079.000  R0
@@ -590,32 +590,32 @@ spare_40_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_40_tielo_1  L_LO = 0                                         sg13g2_tielo    40     869.760   400.680   R0
 spare_40_tielo_2  L_LO = 0                                         sg13g2_tielo    40     888.960   396.900   MX
 spare_40_tiehi    L_HI = 1                                         sg13g2_tiehi    40     890.880   396.900   MX
-spare_41_inv_a    Y = !(A)                                         sg13g2_inv_2    41     391.680   1443.960  R0
-spare_41_inv_b    Y = !(A)                                         sg13g2_inv_2    41     393.600   1443.960  R0
-spare_41_nand2    Y = !(A & B)                                     sg13g2_nand2_2  41     395.520   1443.960  R0
-spare_41_nor2     Y = !(A | B)                                     sg13g2_nor2_2   41     398.400   1440.180  MX
+spare_41_inv_a    Y = !(A)                                         sg13g2_inv_2    41     396.480   1443.960  R0
+spare_41_inv_b    Y = !(A)                                         sg13g2_inv_2    41     398.880   1440.180  MX
+spare_41_nand2    Y = !(A & B)                                     sg13g2_nand2_2  41     395.520   1432.620  MX
+spare_41_nor2     Y = !(A | B)                                     sg13g2_nor2_2   41     398.400   1443.960  R0
 spare_41_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  41     401.280   1440.180  MX
 spare_41_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  41     405.120   1440.180  MX
 spare_41_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   41     407.520   1440.180  MX
 spare_41_xor2     X = (A ^ B)                                      sg13g2_xor2_1   41     387.360   1436.400  R0
 spare_41_buf      X = A                                            sg13g2_buf_4    41     391.200   1436.400  R0
 spare_41_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  41     395.040   1436.400  R0
-spare_41_tielo_0  L_LO = 0                                         sg13g2_tielo    41     387.840   1443.960  R0
-spare_41_tielo_1  L_LO = 0                                         sg13g2_tielo    41     389.760   1443.960  R0
+spare_41_tielo_0  L_LO = 0                                         sg13g2_tielo    41     387.840   1455.300  MX
+spare_41_tielo_1  L_LO = 0                                         sg13g2_tielo    41     389.760   1455.300  MX
 spare_41_tielo_2  L_LO = 0                                         sg13g2_tielo    41     408.960   1436.400  R0
 spare_41_tiehi    L_HI = 1                                         sg13g2_tiehi    41     410.880   1436.400  R0
-spare_42_inv_a    Y = !(A)                                         sg13g2_inv_2    42     2368.320  404.460   MX
+spare_42_inv_a    Y = !(A)                                         sg13g2_inv_2    42     2365.920  400.680   R0
 spare_42_inv_b    Y = !(A)                                         sg13g2_inv_2    42     2373.600  393.120   R0
-spare_42_nand2    Y = !(A & B)                                     sg13g2_nand2_2  42     2375.520  393.120   R0
-spare_42_nor2     Y = !(A | B)                                     sg13g2_nor2_2   42     2378.400  393.120   R0
-spare_42_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  42     2381.280  400.680   R0
+spare_42_nand2    Y = !(A & B)                                     sg13g2_nand2_2  42     2374.560  400.680   R0
+spare_42_nor2     Y = !(A | B)                                     sg13g2_nor2_2   42     2371.680  400.680   R0
+spare_42_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  42     2381.280  393.120   R0
 spare_42_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  42     2385.120  393.120   R0
 spare_42_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   42     2388.960  396.900   MX
 spare_42_xor2     X = (A ^ B)                                      sg13g2_xor2_1   42     2367.360  396.900   MX
 spare_42_buf      X = A                                            sg13g2_buf_4    42     2371.200  396.900   MX
 spare_42_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  42     2375.040  396.900   MX
-spare_42_tielo_0  L_LO = 0                                         sg13g2_tielo    42     2366.880  400.680   R0
-spare_42_tielo_1  L_LO = 0                                         sg13g2_tielo    42     2364.960  400.680   R0
+spare_42_tielo_0  L_LO = 0                                         sg13g2_tielo    42     2367.840  400.680   R0
+spare_42_tielo_1  L_LO = 0                                         sg13g2_tielo    42     2369.760  400.680   R0
 spare_42_tielo_2  L_LO = 0                                         sg13g2_tielo    42     2388.960  393.120   R0
 spare_42_tiehi    L_HI = 1                                         sg13g2_tiehi    42     2394.240  396.900   MX
 spare_43_inv_a    Y = !(A)                                         sg13g2_inv_2    43     1231.680  801.360   R0
@@ -646,34 +646,34 @@ spare_44_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_44_tielo_1  L_LO = 0                                         sg13g2_tielo    44     1509.600  2101.680  R0
 spare_44_tielo_2  L_LO = 0                                         sg13g2_tielo    44     1528.800  2097.900  MX
 spare_44_tiehi    L_HI = 1                                         sg13g2_tiehi    44     1530.720  2097.900  MX
-spare_45_inv_a    Y = !(A)                                         sg13g2_inv_2    45     2485.920  1474.200  R0
-spare_45_inv_b    Y = !(A)                                         sg13g2_inv_2    45     2472.960  1496.880  R0
-spare_45_nand2    Y = !(A & B)                                     sg13g2_nand2_2  45     2476.800  1485.540  MX
-spare_45_nor2     Y = !(A | B)                                     sg13g2_nor2_2   45     2476.800  1496.880  R0
-spare_45_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  45     2479.680  1500.660  MX
-spare_45_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  45     2484.960  1489.320  R0
-spare_45_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   45     2492.160  1485.540  MX
-spare_45_xor2     X = (A ^ B)                                      sg13g2_xor2_1   45     2463.360  1477.980  MX
-spare_45_buf      X = A                                            sg13g2_buf_4    45     2471.520  1493.100  MX
-spare_45_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  45     2474.880  1477.980  MX
-spare_45_tielo_0  L_LO = 0                                         sg13g2_tielo    45     2468.160  1481.760  R0
-spare_45_tielo_1  L_LO = 0                                         sg13g2_tielo    45     2461.440  1477.980  MX
-spare_45_tielo_2  L_LO = 0                                         sg13g2_tielo    45     2511.360  1489.320  R0
-spare_45_tiehi    L_HI = 1                                         sg13g2_tiehi    45     2517.600  1477.980  MX
+spare_45_inv_a    Y = !(A)                                         sg13g2_inv_2    45     2458.560  1485.540  MX
+spare_45_inv_b    Y = !(A)                                         sg13g2_inv_2    45     2474.880  1470.420  MX
+spare_45_nand2    Y = !(A & B)                                     sg13g2_nand2_2  45     2481.120  1470.420  MX
+spare_45_nor2     Y = !(A | B)                                     sg13g2_nor2_2   45     2477.760  1485.540  MX
+spare_45_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  45     2481.120  1477.980  MX
+spare_45_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  45     2492.640  1489.320  R0
+spare_45_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   45     2487.360  1489.320  R0
+spare_45_xor2     X = (A ^ B)                                      sg13g2_xor2_1   45     2467.200  1470.420  MX
+spare_45_buf      X = A                                            sg13g2_buf_4    45     2471.040  1470.420  MX
+spare_45_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  45     2475.840  1474.200  R0
+spare_45_tielo_0  L_LO = 0                                         sg13g2_tielo    45     2457.120  1477.980  MX
+spare_45_tielo_1  L_LO = 0                                         sg13g2_tielo    45     2460.480  1477.980  MX
+spare_45_tielo_2  L_LO = 0                                         sg13g2_tielo    45     2489.760  1474.200  R0
+spare_45_tiehi    L_HI = 1                                         sg13g2_tiehi    45     2491.680  1474.200  R0
 spare_46_inv_a    Y = !(A)                                         sg13g2_inv_2    46     2131.680  1644.300  MX
-spare_46_inv_b    Y = !(A)                                         sg13g2_inv_2    46     2137.920  1644.300  MX
-spare_46_nand2    Y = !(A & B)                                     sg13g2_nand2_2  46     2135.520  1640.520  R0
-spare_46_nor2     Y = !(A | B)                                     sg13g2_nor2_2   46     2138.400  1640.520  R0
-spare_46_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  46     2141.280  1640.520  R0
-spare_46_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  46     2145.120  1640.520  R0
-spare_46_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   46     2147.520  1640.520  R0
-spare_46_xor2     X = (A ^ B)                                      sg13g2_xor2_1   46     2127.360  1636.740  MX
-spare_46_buf      X = A                                            sg13g2_buf_4    46     2131.200  1640.520  R0
-spare_46_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  46     2134.080  1636.740  MX
-spare_46_tielo_0  L_LO = 0                                         sg13g2_tielo    46     2124.960  1640.520  R0
+spare_46_inv_b    Y = !(A)                                         sg13g2_inv_2    46     2133.600  1644.300  MX
+spare_46_nand2    Y = !(A & B)                                     sg13g2_nand2_2  46     2135.520  1644.300  MX
+spare_46_nor2     Y = !(A | B)                                     sg13g2_nor2_2   46     2138.400  1644.300  MX
+spare_46_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  46     2141.280  1648.080  R0
+spare_46_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  46     2138.400  1640.520  R0
+spare_46_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   46     2145.120  1648.080  R0
+spare_46_xor2     X = (A ^ B)                                      sg13g2_xor2_1   46     2124.000  1629.180  MX
+spare_46_buf      X = A                                            sg13g2_buf_4    46     2132.160  1629.180  MX
+spare_46_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  46     2137.440  1632.960  R0
+spare_46_tielo_0  L_LO = 0                                         sg13g2_tielo    46     2131.200  1640.520  R0
 spare_46_tielo_1  L_LO = 0                                         sg13g2_tielo    46     2129.760  1644.300  MX
-spare_46_tielo_2  L_LO = 0                                         sg13g2_tielo    46     2148.960  1632.960  R0
-spare_46_tiehi    L_HI = 1                                         sg13g2_tiehi    46     2150.880  1629.180  MX
+spare_46_tielo_2  L_LO = 0                                         sg13g2_tielo    46     2151.360  1632.960  R0
+spare_46_tiehi    L_HI = 1                                         sg13g2_tiehi    46     2156.640  1636.740  MX
 spare_47_inv_a    Y = !(A)                                         sg13g2_inv_2    47     1271.520  2218.860  MX
 spare_47_inv_b    Y = !(A)                                         sg13g2_inv_2    47     1273.440  2218.860  MX
 spare_47_nand2    Y = !(A & B)                                     sg13g2_nand2_2  47     1275.360  2218.860  MX
@@ -716,62 +716,62 @@ spare_49_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_49_tielo_1  L_LO = 0                                         sg13g2_tielo    49     389.760   1062.180  MX
 spare_49_tielo_2  L_LO = 0                                         sg13g2_tielo    49     408.960   1058.400  R0
 spare_49_tiehi    L_HI = 1                                         sg13g2_tiehi    49     410.880   1058.400  R0
-spare_50_inv_a    Y = !(A)                                         sg13g2_inv_2    50     1385.280  1111.320  R0
-spare_50_inv_b    Y = !(A)                                         sg13g2_inv_2    50     1386.240  1115.100  MX
-spare_50_nand2    Y = !(A & B)                                     sg13g2_nand2_2  50     1386.720  1122.660  MX
-spare_50_nor2     Y = !(A | B)                                     sg13g2_nor2_2   50     1398.240  1122.660  MX
-spare_50_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  50     1398.240  1118.880  R0
-spare_50_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  50     1404.960  1122.660  MX
-spare_50_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   50     1407.360  1122.660  MX
-spare_50_xor2     X = (A ^ B)                                      sg13g2_xor2_1   50     1387.200  1111.320  R0
-spare_50_buf      X = A                                            sg13g2_buf_4    50     1388.160  1115.100  MX
-spare_50_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  50     1394.880  1107.540  MX
-spare_50_tielo_0  L_LO = 0                                         sg13g2_tielo    50     1379.040  1115.100  MX
-spare_50_tielo_1  L_LO = 0                                         sg13g2_tielo    50     1383.360  1111.320  R0
-spare_50_tielo_2  L_LO = 0                                         sg13g2_tielo    50     1414.080  1115.100  MX
-spare_50_tiehi    L_HI = 1                                         sg13g2_tiehi    50     1410.240  1115.100  MX
-spare_51_inv_a    Y = !(A)                                         sg13g2_inv_2    51     1771.680  1130.220  MX
-spare_51_inv_b    Y = !(A)                                         sg13g2_inv_2    51     1755.840  1111.320  R0
-spare_51_nand2    Y = !(A & B)                                     sg13g2_nand2_2  51     1773.120  1126.440  R0
-spare_51_nor2     Y = !(A | B)                                     sg13g2_nor2_2   51     1776.000  1126.440  R0
-spare_51_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  51     1778.880  1126.440  R0
-spare_51_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  51     1785.120  1115.100  MX
-spare_51_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   51     1787.520  1122.660  MX
-spare_51_xor2     X = (A ^ B)                                      sg13g2_xor2_1   51     1764.480  1096.200  R0
-spare_51_buf      X = A                                            sg13g2_buf_4    51     1774.080  1107.540  MX
-spare_51_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  51     1775.040  1111.320  R0
-spare_51_tielo_0  L_LO = 0                                         sg13g2_tielo    51     1748.160  1111.320  R0
-spare_51_tielo_1  L_LO = 0                                         sg13g2_tielo    51     1753.920  1111.320  R0
-spare_51_tielo_2  L_LO = 0                                         sg13g2_tielo    51     1776.480  1092.420  MX
-spare_51_tiehi    L_HI = 1                                         sg13g2_tiehi    51     1764.480  1115.100  MX
-spare_52_inv_a    Y = !(A)                                         sg13g2_inv_2    52     2551.680  778.680   R0
-spare_52_inv_b    Y = !(A)                                         sg13g2_inv_2    52     2553.600  778.680   R0
-spare_52_nand2    Y = !(A & B)                                     sg13g2_nand2_2  52     2555.520  778.680   R0
-spare_52_nor2     Y = !(A | B)                                     sg13g2_nor2_2   52     2558.400  778.680   R0
+spare_50_inv_a    Y = !(A)                                         sg13g2_inv_2    50     1380.480  1126.440  R0
+spare_50_inv_b    Y = !(A)                                         sg13g2_inv_2    50     1410.240  1118.880  R0
+spare_50_nand2    Y = !(A & B)                                     sg13g2_nand2_2  50     1393.440  1126.440  R0
+spare_50_nor2     Y = !(A | B)                                     sg13g2_nor2_2   50     1395.840  1122.660  MX
+spare_50_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  50     1399.200  1126.440  R0
+spare_50_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  50     1399.680  1137.780  MX
+spare_50_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   50     1409.280  1122.660  MX
+spare_50_xor2     X = (A ^ B)                                      sg13g2_xor2_1   50     1387.200  1122.660  MX
+spare_50_buf      X = A                                            sg13g2_buf_4    50     1391.040  1122.660  MX
+spare_50_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  50     1394.880  1111.320  R0
+spare_50_tielo_0  L_LO = 0                                         sg13g2_tielo    50     1382.400  1122.660  MX
+spare_50_tielo_1  L_LO = 0                                         sg13g2_tielo    50     1380.480  1122.660  MX
+spare_50_tielo_2  L_LO = 0                                         sg13g2_tielo    50     1402.560  1103.760  R0
+spare_50_tiehi    L_HI = 1                                         sg13g2_tiehi    50     1404.480  1103.760  R0
+spare_51_inv_a    Y = !(A)                                         sg13g2_inv_2    51     1764.960  1118.880  R0
+spare_51_inv_b    Y = !(A)                                         sg13g2_inv_2    51     1771.200  1122.660  MX
+spare_51_nand2    Y = !(A & B)                                     sg13g2_nand2_2  51     1769.280  1118.880  R0
+spare_51_nor2     Y = !(A | B)                                     sg13g2_nor2_2   51     1772.160  1118.880  R0
+spare_51_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  51     1777.920  1118.880  R0
+spare_51_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  51     1783.200  1126.440  R0
+spare_51_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   51     1789.920  1115.100  MX
+spare_51_xor2     X = (A ^ B)                                      sg13g2_xor2_1   51     1767.360  1111.320  R0
+spare_51_buf      X = A                                            sg13g2_buf_4    51     1771.200  1111.320  R0
+spare_51_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  51     1776.000  1115.100  MX
+spare_51_tielo_0  L_LO = 0                                         sg13g2_tielo    51     1764.480  1122.660  MX
+spare_51_tielo_1  L_LO = 0                                         sg13g2_tielo    51     1766.400  1122.660  MX
+spare_51_tielo_2  L_LO = 0                                         sg13g2_tielo    51     1788.480  1107.540  MX
+spare_51_tiehi    L_HI = 1                                         sg13g2_tiehi    51     1793.760  1111.320  R0
+spare_52_inv_a    Y = !(A)                                         sg13g2_inv_2    52     2551.680  790.020   MX
+spare_52_inv_b    Y = !(A)                                         sg13g2_inv_2    52     2553.600  790.020   MX
+spare_52_nand2    Y = !(A & B)                                     sg13g2_nand2_2  52     2557.920  782.460   MX
+spare_52_nor2     Y = !(A | B)                                     sg13g2_nor2_2   52     2560.800  782.460   MX
 spare_52_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  52     2561.280  778.680   R0
 spare_52_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  52     2565.120  778.680   R0
 spare_52_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   52     2567.520  778.680   R0
-spare_52_xor2     X = (A ^ B)                                      sg13g2_xor2_1   52     2547.360  774.900   MX
-spare_52_buf      X = A                                            sg13g2_buf_4    52     2551.200  774.900   MX
-spare_52_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  52     2555.040  774.900   MX
-spare_52_tielo_0  L_LO = 0                                         sg13g2_tielo    52     2547.840  778.680   R0
-spare_52_tielo_1  L_LO = 0                                         sg13g2_tielo    52     2549.760  778.680   R0
-spare_52_tielo_2  L_LO = 0                                         sg13g2_tielo    52     2568.960  774.900   MX
-spare_52_tiehi    L_HI = 1                                         sg13g2_tiehi    52     2570.880  774.900   MX
-spare_53_inv_a    Y = !(A)                                         sg13g2_inv_2    53     2809.920  1149.120  R0
-spare_53_inv_b    Y = !(A)                                         sg13g2_inv_2    53     2815.680  1149.120  R0
-spare_53_nand2    Y = !(A & B)                                     sg13g2_nand2_2  53     2815.200  1134.000  R0
-spare_53_nor2     Y = !(A | B)                                     sg13g2_nor2_2   53     2818.080  1134.000  R0
-spare_53_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  53     2820.000  1141.560  R0
-spare_53_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  53     2824.800  1134.000  R0
-spare_53_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   53     2827.200  1145.340  MX
+spare_52_xor2     X = (A ^ B)                                      sg13g2_xor2_1   52     2547.840  774.900   MX
+spare_52_buf      X = A                                            sg13g2_buf_4    52     2551.200  771.120   R0
+spare_52_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  52     2555.040  771.120   R0
+spare_52_tielo_0  L_LO = 0                                         sg13g2_tielo    52     2544.960  778.680   R0
+spare_52_tielo_1  L_LO = 0                                         sg13g2_tielo    52     2545.440  771.120   R0
+spare_52_tielo_2  L_LO = 0                                         sg13g2_tielo    52     2569.440  774.900   MX
+spare_52_tiehi    L_HI = 1                                         sg13g2_tiehi    52     2571.360  774.900   MX
+spare_53_inv_a    Y = !(A)                                         sg13g2_inv_2    53     2811.360  1145.340  MX
+spare_53_inv_b    Y = !(A)                                         sg13g2_inv_2    53     2813.280  1145.340  MX
+spare_53_nand2    Y = !(A & B)                                     sg13g2_nand2_2  53     2815.200  1141.560  R0
+spare_53_nor2     Y = !(A | B)                                     sg13g2_nor2_2   53     2818.080  1141.560  R0
+spare_53_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  53     2820.960  1141.560  R0
+spare_53_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  53     2824.800  1141.560  R0
+spare_53_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   53     2827.200  1141.560  R0
 spare_53_xor2     X = (A ^ B)                                      sg13g2_xor2_1   53     2807.520  1137.780  MX
-spare_53_buf      X = A                                            sg13g2_buf_4    53     2811.360  1134.000  R0
-spare_53_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  53     2814.240  1137.780  MX
-spare_53_tielo_0  L_LO = 0                                         sg13g2_tielo    53     2807.520  1134.000  R0
-spare_53_tielo_1  L_LO = 0                                         sg13g2_tielo    53     2811.360  1137.780  MX
-spare_53_tielo_2  L_LO = 0                                         sg13g2_tielo    53     2827.200  1134.000  R0
-spare_53_tiehi    L_HI = 1                                         sg13g2_tiehi    53     2831.520  1134.000  R0
+spare_53_buf      X = A                                            sg13g2_buf_4    53     2811.360  1137.780  MX
+spare_53_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  53     2815.200  1137.780  MX
+spare_53_tielo_0  L_LO = 0                                         sg13g2_tielo    53     2810.880  1141.560  R0
+spare_53_tielo_1  L_LO = 0                                         sg13g2_tielo    53     2812.800  1141.560  R0
+spare_53_tielo_2  L_LO = 0                                         sg13g2_tielo    53     2829.120  1137.780  MX
+spare_53_tiehi    L_HI = 1                                         sg13g2_tiehi    53     2831.040  1137.780  MX
 spare_54_inv_a    Y = !(A)                                         sg13g2_inv_2    54     891.360   2358.720  R0
 spare_54_inv_b    Y = !(A)                                         sg13g2_inv_2    54     893.280   2358.720  R0
 spare_54_nand2    Y = !(A & B)                                     sg13g2_nand2_2  54     895.200   2358.720  R0
@@ -800,20 +800,20 @@ spare_55_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_55_tielo_1  L_LO = 0                                         sg13g2_tielo    55     1089.600  2680.020  MX
 spare_55_tielo_2  L_LO = 0                                         sg13g2_tielo    55     1108.800  2676.240  R0
 spare_55_tiehi    L_HI = 1                                         sg13g2_tiehi    55     1110.720  2676.240  R0
-spare_56_inv_a    Y = !(A)                                         sg13g2_inv_2    56     2297.760  1126.440  R0
-spare_56_inv_b    Y = !(A)                                         sg13g2_inv_2    56     2319.360  1126.440  R0
-spare_56_nand2    Y = !(A & B)                                     sg13g2_nand2_2  56     2304.480  1111.320  R0
-spare_56_nor2     Y = !(A | B)                                     sg13g2_nor2_2   56     2337.600  1111.320  R0
-spare_56_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  56     2321.280  1115.100  MX
-spare_56_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  56     2346.240  1103.760  R0
-spare_56_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   56     2328.960  1103.760  R0
-spare_56_xor2     X = (A ^ B)                                      sg13g2_xor2_1   56     2315.040  1115.100  MX
-spare_56_buf      X = A                                            sg13g2_buf_4    56     2311.200  1111.320  R0
+spare_56_inv_a    Y = !(A)                                         sg13g2_inv_2    56     2314.080  1134.000  R0
+spare_56_inv_b    Y = !(A)                                         sg13g2_inv_2    56     2337.120  1107.540  MX
+spare_56_nand2    Y = !(A & B)                                     sg13g2_nand2_2  56     2318.880  1107.540  MX
+spare_56_nor2     Y = !(A | B)                                     sg13g2_nor2_2   56     2321.760  1107.540  MX
+spare_56_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  56     2323.680  1099.980  MX
+spare_56_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  56     2325.120  1107.540  MX
+spare_56_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   56     2327.520  1099.980  MX
+spare_56_xor2     X = (A ^ B)                                      sg13g2_xor2_1   56     2307.360  1103.760  R0
+spare_56_buf      X = A                                            sg13g2_buf_4    56     2311.200  1107.540  MX
 spare_56_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  56     2315.040  1092.420  MX
-spare_56_tielo_0  L_LO = 0                                         sg13g2_tielo    56     2317.440  1126.440  R0
-spare_56_tielo_1  L_LO = 0                                         sg13g2_tielo    56     2292.000  1122.660  MX
-spare_56_tielo_2  L_LO = 0                                         sg13g2_tielo    56     2341.920  1118.880  R0
-spare_56_tiehi    L_HI = 1                                         sg13g2_tiehi    56     2375.040  1111.320  R0
+spare_56_tielo_0  L_LO = 0                                         sg13g2_tielo    56     2307.840  1115.100  MX
+spare_56_tielo_1  L_LO = 0                                         sg13g2_tielo    56     2333.280  1111.320  R0
+spare_56_tielo_2  L_LO = 0                                         sg13g2_tielo    56     2335.680  1118.880  R0
+spare_56_tiehi    L_HI = 1                                         sg13g2_tiehi    56     2352.000  1103.760  R0
 spare_57_inv_a    Y = !(A)                                         sg13g2_inv_2    57     1851.360  2419.200  R0
 spare_57_inv_b    Y = !(A)                                         sg13g2_inv_2    57     1853.280  2419.200  R0
 spare_57_nand2    Y = !(A & B)                                     sg13g2_nand2_2  57     1855.200  2419.200  R0
@@ -828,34 +828,34 @@ spare_57_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_57_tielo_1  L_LO = 0                                         sg13g2_tielo    57     1849.440  2419.200  R0
 spare_57_tielo_2  L_LO = 0                                         sg13g2_tielo    57     1869.120  2415.420  MX
 spare_57_tiehi    L_HI = 1                                         sg13g2_tiehi    57     1871.040  2415.420  MX
-spare_58_inv_a    Y = !(A)                                         sg13g2_inv_2    58     2336.640  1848.420  MX
-spare_58_inv_b    Y = !(A)                                         sg13g2_inv_2    58     2319.360  1829.520  R0
-spare_58_nand2    Y = !(A & B)                                     sg13g2_nand2_2  58     2315.520  1848.420  MX
-spare_58_nor2     Y = !(A | B)                                     sg13g2_nor2_2   58     2318.400  1848.420  MX
-spare_58_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  58     2324.160  1837.080  R0
-spare_58_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  58     2328.000  1837.080  R0
-spare_58_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   58     2326.080  1840.860  MX
+spare_58_inv_a    Y = !(A)                                         sg13g2_inv_2    58     2315.040  1825.740  MX
+spare_58_inv_b    Y = !(A)                                         sg13g2_inv_2    58     2311.200  1833.300  MX
+spare_58_nand2    Y = !(A & B)                                     sg13g2_nand2_2  58     2317.440  1840.860  MX
+spare_58_nor2     Y = !(A | B)                                     sg13g2_nor2_2   58     2318.400  1844.640  R0
+spare_58_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  58     2321.280  1840.860  MX
+spare_58_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  58     2325.120  1829.520  R0
+spare_58_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   58     2327.520  1840.860  MX
 spare_58_xor2     X = (A ^ B)                                      sg13g2_xor2_1   58     2307.360  1833.300  MX
-spare_58_buf      X = A                                            sg13g2_buf_4    58     2311.200  1833.300  MX
-spare_58_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  58     2315.040  1833.300  MX
-spare_58_tielo_0  L_LO = 0                                         sg13g2_tielo    58     2305.440  1833.300  MX
-spare_58_tielo_1  L_LO = 0                                         sg13g2_tielo    58     2332.800  1848.420  MX
-spare_58_tielo_2  L_LO = 0                                         sg13g2_tielo    58     2331.840  1825.740  MX
-spare_58_tiehi    L_HI = 1                                         sg13g2_tiehi    58     2332.800  1821.960  R0
-spare_59_inv_a    Y = !(A)                                         sg13g2_inv_2    59     1891.680  2079.000  R0
-spare_59_inv_b    Y = !(A)                                         sg13g2_inv_2    59     1893.600  2079.000  R0
-spare_59_nand2    Y = !(A & B)                                     sg13g2_nand2_2  59     1895.520  2079.000  R0
-spare_59_nor2     Y = !(A | B)                                     sg13g2_nor2_2   59     1898.400  2079.000  R0
+spare_58_buf      X = A                                            sg13g2_buf_4    58     2311.200  1829.520  R0
+spare_58_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  58     2315.040  1837.080  R0
+spare_58_tielo_0  L_LO = 0                                         sg13g2_tielo    58     2315.040  1844.640  R0
+spare_58_tielo_1  L_LO = 0                                         sg13g2_tielo    58     2321.280  1844.640  R0
+spare_58_tielo_2  L_LO = 0                                         sg13g2_tielo    58     2328.960  1837.080  R0
+spare_58_tiehi    L_HI = 1                                         sg13g2_tiehi    58     2330.880  1837.080  R0
+spare_59_inv_a    Y = !(A)                                         sg13g2_inv_2    59     1891.680  2086.560  R0
+spare_59_inv_b    Y = !(A)                                         sg13g2_inv_2    59     1893.600  2086.560  R0
+spare_59_nand2    Y = !(A & B)                                     sg13g2_nand2_2  59     1895.520  2086.560  R0
+spare_59_nor2     Y = !(A | B)                                     sg13g2_nor2_2   59     1898.400  2086.560  R0
 spare_59_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  59     1901.280  2079.000  R0
 spare_59_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  59     1905.120  2079.000  R0
 spare_59_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   59     1907.520  2079.000  R0
-spare_59_xor2     X = (A ^ B)                                      sg13g2_xor2_1   59     1887.360  2075.220  MX
-spare_59_buf      X = A                                            sg13g2_buf_4    59     1891.200  2075.220  MX
+spare_59_xor2     X = (A ^ B)                                      sg13g2_xor2_1   59     1883.040  2075.220  MX
+spare_59_buf      X = A                                            sg13g2_buf_4    59     1886.880  2075.220  MX
 spare_59_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  59     1895.040  2075.220  MX
-spare_59_tielo_0  L_LO = 0                                         sg13g2_tielo    59     1887.840  2079.000  R0
-spare_59_tielo_1  L_LO = 0                                         sg13g2_tielo    59     1889.760  2079.000  R0
-spare_59_tielo_2  L_LO = 0                                         sg13g2_tielo    59     1908.960  2075.220  MX
-spare_59_tiehi    L_HI = 1                                         sg13g2_tiehi    59     1910.880  2075.220  MX
+spare_59_tielo_0  L_LO = 0                                         sg13g2_tielo    59     1884.960  2071.440  R0
+spare_59_tielo_1  L_LO = 0                                         sg13g2_tielo    59     1882.560  2079.000  R0
+spare_59_tielo_2  L_LO = 0                                         sg13g2_tielo    59     1905.600  2082.780  MX
+spare_59_tiehi    L_HI = 1                                         sg13g2_tiehi    59     1918.560  2075.220  MX
 spare_60_inv_a    Y = !(A)                                         sg13g2_inv_2    60     2811.360  619.920   R0
 spare_60_inv_b    Y = !(A)                                         sg13g2_inv_2    60     2813.280  619.920   R0
 spare_60_nand2    Y = !(A & B)                                     sg13g2_nand2_2  60     2815.200  619.920   R0
@@ -870,34 +870,34 @@ spare_60_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_60_tielo_1  L_LO = 0                                         sg13g2_tielo    60     2809.440  619.920   R0
 spare_60_tielo_2  L_LO = 0                                         sg13g2_tielo    60     2829.120  616.140   MX
 spare_60_tiehi    L_HI = 1                                         sg13g2_tiehi    60     2831.040  616.140   MX
-spare_61_inv_a    Y = !(A)                                         sg13g2_inv_2    61     1011.360  1118.880  R0
-spare_61_inv_b    Y = !(A)                                         sg13g2_inv_2    61     1013.280  1118.880  R0
-spare_61_nand2    Y = !(A & B)                                     sg13g2_nand2_2  61     1015.200  1118.880  R0
-spare_61_nor2     Y = !(A | B)                                     sg13g2_nor2_2   61     1018.080  1118.880  R0
+spare_61_inv_a    Y = !(A)                                         sg13g2_inv_2    61     1009.440  1118.880  R0
+spare_61_inv_b    Y = !(A)                                         sg13g2_inv_2    61     1011.360  1118.880  R0
+spare_61_nand2    Y = !(A & B)                                     sg13g2_nand2_2  61     1015.200  1122.660  MX
+spare_61_nor2     Y = !(A | B)                                     sg13g2_nor2_2   61     1018.080  1122.660  MX
 spare_61_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  61     1020.960  1118.880  R0
 spare_61_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  61     1024.800  1118.880  R0
-spare_61_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   61     1027.200  1122.660  MX
+spare_61_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   61     1027.200  1118.880  R0
 spare_61_xor2     X = (A ^ B)                                      sg13g2_xor2_1   61     1007.520  1115.100  MX
 spare_61_buf      X = A                                            sg13g2_buf_4    61     1011.360  1115.100  MX
 spare_61_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  61     1015.200  1115.100  MX
-spare_61_tielo_0  L_LO = 0                                         sg13g2_tielo    61     1007.520  1118.880  R0
-spare_61_tielo_1  L_LO = 0                                         sg13g2_tielo    61     1009.440  1118.880  R0
+spare_61_tielo_0  L_LO = 0                                         sg13g2_tielo    61     1005.600  1118.880  R0
+spare_61_tielo_1  L_LO = 0                                         sg13g2_tielo    61     1007.520  1118.880  R0
 spare_61_tielo_2  L_LO = 0                                         sg13g2_tielo    61     1029.120  1115.100  MX
 spare_61_tiehi    L_HI = 1                                         sg13g2_tiehi    61     1031.040  1115.100  MX
-spare_62_inv_a    Y = !(A)                                         sg13g2_inv_2    62     2085.600  1130.220  MX
-spare_62_inv_b    Y = !(A)                                         sg13g2_inv_2    62     2091.840  1126.440  R0
-spare_62_nand2    Y = !(A & B)                                     sg13g2_nand2_2  62     2110.560  1088.640  R0
-spare_62_nor2     Y = !(A | B)                                     sg13g2_nor2_2   62     2079.360  1103.760  R0
-spare_62_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  62     2100.960  1103.760  R0
-spare_62_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  62     2112.480  1103.760  R0
-spare_62_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   62     2107.200  1103.760  R0
-spare_62_xor2     X = (A ^ B)                                      sg13g2_xor2_1   62     2087.520  1096.200  R0
-spare_62_buf      X = A                                            sg13g2_buf_4    62     2094.240  1092.420  MX
-spare_62_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  62     2092.800  1096.200  R0
-spare_62_tielo_0  L_LO = 0                                         sg13g2_tielo    62     2083.680  1130.220  MX
-spare_62_tielo_1  L_LO = 0                                         sg13g2_tielo    62     2087.520  1130.220  MX
-spare_62_tielo_2  L_LO = 0                                         sg13g2_tielo    62     2140.320  1092.420  MX
-spare_62_tiehi    L_HI = 1                                         sg13g2_tiehi    62     2166.720  1088.640  R0
+spare_62_inv_a    Y = !(A)                                         sg13g2_inv_2    62     2108.160  1115.100  MX
+spare_62_inv_b    Y = !(A)                                         sg13g2_inv_2    62     2102.400  1111.320  R0
+spare_62_nand2    Y = !(A & B)                                     sg13g2_nand2_2  62     2091.840  1099.980  MX
+spare_62_nor2     Y = !(A | B)                                     sg13g2_nor2_2   62     2098.560  1103.760  R0
+spare_62_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  62     2100.960  1099.980  MX
+spare_62_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  62     2104.800  1099.980  MX
+spare_62_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   62     2107.200  1099.980  MX
+spare_62_xor2     X = (A ^ B)                                      sg13g2_xor2_1   62     2089.920  1096.200  R0
+spare_62_buf      X = A                                            sg13g2_buf_4    62     2091.360  1092.420  MX
+spare_62_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  62     2095.200  1096.200  R0
+spare_62_tielo_0  L_LO = 0                                         sg13g2_tielo    62     2113.440  1103.760  R0
+spare_62_tielo_1  L_LO = 0                                         sg13g2_tielo    62     2101.920  1103.760  R0
+spare_62_tielo_2  L_LO = 0                                         sg13g2_tielo    62     2114.400  1084.860  MX
+spare_62_tiehi    L_HI = 1                                         sg13g2_tiehi    62     2120.160  1084.860  MX
 spare_63_inv_a    Y = !(A)                                         sg13g2_inv_2    63     391.680   1901.340  MX
 spare_63_inv_b    Y = !(A)                                         sg13g2_inv_2    63     393.600   1901.340  MX
 spare_63_nand2    Y = !(A & B)                                     sg13g2_nand2_2  63     395.520   1901.340  MX
@@ -912,34 +912,34 @@ spare_63_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_63_tielo_1  L_LO = 0                                         sg13g2_tielo    63     389.760   1901.340  MX
 spare_63_tielo_2  L_LO = 0                                         sg13g2_tielo    63     408.960   1897.560  R0
 spare_63_tiehi    L_HI = 1                                         sg13g2_tiehi    63     410.880   1897.560  R0
-spare_64_inv_a    Y = !(A)                                         sg13g2_inv_2    64     2204.160  1118.880  R0
-spare_64_inv_b    Y = !(A)                                         sg13g2_inv_2    64     2198.880  1122.660  MX
-spare_64_nand2    Y = !(A & B)                                     sg13g2_nand2_2  64     2191.200  1099.980  MX
-spare_64_nor2     Y = !(A | B)                                     sg13g2_nor2_2   64     2214.240  1111.320  R0
-spare_64_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  64     2200.800  1084.860  MX
-spare_64_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  64     2197.920  1096.200  R0
-spare_64_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   64     2210.880  1099.980  MX
-spare_64_xor2     X = (A ^ B)                                      sg13g2_xor2_1   64     2187.360  1099.980  MX
-spare_64_buf      X = A                                            sg13g2_buf_4    64     2185.920  1103.760  R0
-spare_64_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  64     2195.040  1088.640  R0
-spare_64_tielo_0  L_LO = 0                                         sg13g2_tielo    64     2181.120  1099.980  MX
-spare_64_tielo_1  L_LO = 0                                         sg13g2_tielo    64     2183.040  1099.980  MX
-spare_64_tielo_2  L_LO = 0                                         sg13g2_tielo    64     2232.000  1088.640  R0
-spare_64_tiehi    L_HI = 1                                         sg13g2_tiehi    64     2236.800  1084.860  MX
-spare_65_inv_a    Y = !(A)                                         sg13g2_inv_2    65     2406.720  1092.420  MX
-spare_65_inv_b    Y = !(A)                                         sg13g2_inv_2    65     2418.720  1088.640  R0
-spare_65_nand2    Y = !(A & B)                                     sg13g2_nand2_2  65     2411.520  1103.760  R0
-spare_65_nor2     Y = !(A | B)                                     sg13g2_nor2_2   65     2423.040  1103.760  R0
-spare_65_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  65     2423.520  1099.980  MX
-spare_65_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  65     2428.320  1103.760  R0
-spare_65_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   65     2427.360  1099.980  MX
-spare_65_xor2     X = (A ^ B)                                      sg13g2_xor2_1   65     2403.840  1096.200  R0
-spare_65_buf      X = A                                            sg13g2_buf_4    65     2412.960  1088.640  R0
-spare_65_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  65     2414.880  1092.420  MX
-spare_65_tielo_0  L_LO = 0                                         sg13g2_tielo    65     2406.240  1107.540  MX
-spare_65_tielo_1  L_LO = 0                                         sg13g2_tielo    65     2410.560  1115.100  MX
-spare_65_tielo_2  L_LO = 0                                         sg13g2_tielo    65     2435.520  1107.540  MX
-spare_65_tiehi    L_HI = 1                                         sg13g2_tiehi    65     2433.600  1092.420  MX
+spare_64_inv_a    Y = !(A)                                         sg13g2_inv_2    64     2193.120  1115.100  MX
+spare_64_inv_b    Y = !(A)                                         sg13g2_inv_2    64     2186.400  1118.880  R0
+spare_64_nand2    Y = !(A & B)                                     sg13g2_nand2_2  64     2195.520  1103.760  R0
+spare_64_nor2     Y = !(A | B)                                     sg13g2_nor2_2   64     2192.640  1103.760  R0
+spare_64_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  64     2200.800  1103.760  R0
+spare_64_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  64     2205.600  1107.540  MX
+spare_64_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   64     2208.960  1099.980  MX
+spare_64_xor2     X = (A ^ B)                                      sg13g2_xor2_1   64     2187.360  1096.200  R0
+spare_64_buf      X = A                                            sg13g2_buf_4    64     2191.200  1099.980  MX
+spare_64_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  64     2195.040  1099.980  MX
+spare_64_tielo_0  L_LO = 0                                         sg13g2_tielo    64     2184.480  1099.980  MX
+spare_64_tielo_1  L_LO = 0                                         sg13g2_tielo    64     2191.200  1115.100  MX
+spare_64_tielo_2  L_LO = 0                                         sg13g2_tielo    64     2227.680  1088.640  R0
+spare_64_tiehi    L_HI = 1                                         sg13g2_tiehi    64     2229.600  1088.640  R0
+spare_65_inv_a    Y = !(A)                                         sg13g2_inv_2    65     2408.160  1118.880  R0
+spare_65_inv_b    Y = !(A)                                         sg13g2_inv_2    65     2402.400  1118.880  R0
+spare_65_nand2    Y = !(A & B)                                     sg13g2_nand2_2  65     2415.360  1099.980  MX
+spare_65_nor2     Y = !(A | B)                                     sg13g2_nor2_2   65     2415.840  1092.420  MX
+spare_65_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  65     2418.720  1092.420  MX
+spare_65_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  65     2428.800  1096.200  R0
+spare_65_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   65     2427.360  1103.760  R0
+spare_65_xor2     X = (A ^ B)                                      sg13g2_xor2_1   65     2409.600  1096.200  R0
+spare_65_buf      X = A                                            sg13g2_buf_4    65     2411.040  1099.980  MX
+spare_65_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  65     2414.880  1096.200  R0
+spare_65_tielo_0  L_LO = 0                                         sg13g2_tielo    65     2404.320  1118.880  R0
+spare_65_tielo_1  L_LO = 0                                         sg13g2_tielo    65     2410.080  1118.880  R0
+spare_65_tielo_2  L_LO = 0                                         sg13g2_tielo    65     2434.560  1092.420  MX
+spare_65_tiehi    L_HI = 1                                         sg13g2_tiehi    65     2435.520  1088.640  R0
 spare_66_inv_a    Y = !(A)                                         sg13g2_inv_2    66     2811.360  1840.860  MX
 spare_66_inv_b    Y = !(A)                                         sg13g2_inv_2    66     2813.280  1840.860  MX
 spare_66_nand2    Y = !(A & B)                                     sg13g2_nand2_2  66     2815.200  1840.860  MX
@@ -968,20 +968,20 @@ spare_67_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_67_tielo_1  L_LO = 0                                         sg13g2_tielo    67     669.600   1118.880  R0
 spare_67_tielo_2  L_LO = 0                                         sg13g2_tielo    67     688.800   1115.100  MX
 spare_67_tiehi    L_HI = 1                                         sg13g2_tiehi    67     690.720   1115.100  MX
-spare_68_inv_a    Y = !(A)                                         sg13g2_inv_2    68     2033.280  1277.640  R0
-spare_68_inv_b    Y = !(A)                                         sg13g2_inv_2    68     2042.400  1300.320  R0
-spare_68_nand2    Y = !(A & B)                                     sg13g2_nand2_2  68     2038.080  1273.860  MX
-spare_68_nor2     Y = !(A | B)                                     sg13g2_nor2_2   68     2041.440  1292.760  R0
-spare_68_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  68     2040.960  1285.200  R0
-spare_68_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  68     2052.480  1277.640  R0
-spare_68_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   68     2047.200  1281.420  MX
-spare_68_xor2     X = (A ^ B)                                      sg13g2_xor2_1   68     2025.120  1277.640  R0
-spare_68_buf      X = A                                            sg13g2_buf_4    68     2029.920  1273.860  MX
-spare_68_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  68     2035.200  1277.640  R0
-spare_68_tielo_0  L_LO = 0                                         sg13g2_tielo    68     2025.120  1273.860  MX
-spare_68_tielo_1  L_LO = 0                                         sg13g2_tielo    68     2038.560  1285.200  R0
-spare_68_tielo_2  L_LO = 0                                         sg13g2_tielo    68     2054.880  1277.640  R0
-spare_68_tiehi    L_HI = 1                                         sg13g2_tiehi    68     2056.800  1277.640  R0
+spare_68_inv_a    Y = !(A)                                         sg13g2_inv_2    68     2025.600  1281.420  MX
+spare_68_inv_b    Y = !(A)                                         sg13g2_inv_2    68     2040.960  1277.640  R0
+spare_68_nand2    Y = !(A & B)                                     sg13g2_nand2_2  68     2032.320  1281.420  MX
+spare_68_nor2     Y = !(A | B)                                     sg13g2_nor2_2   68     2038.080  1277.640  R0
+spare_68_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  68     2047.680  1285.200  R0
+spare_68_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  68     2051.520  1285.200  R0
+spare_68_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   68     2049.120  1281.420  MX
+spare_68_xor2     X = (A ^ B)                                      sg13g2_xor2_1   68     2027.520  1277.640  R0
+spare_68_buf      X = A                                            sg13g2_buf_4    68     2031.360  1277.640  R0
+spare_68_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  68     2035.200  1281.420  MX
+spare_68_tielo_0  L_LO = 0                                         sg13g2_tielo    68     2027.520  1281.420  MX
+spare_68_tielo_1  L_LO = 0                                         sg13g2_tielo    68     2029.440  1281.420  MX
+spare_68_tielo_2  L_LO = 0                                         sg13g2_tielo    68     2045.760  1273.860  MX
+spare_68_tiehi    L_HI = 1                                         sg13g2_tiehi    68     2054.400  1281.420  MX
 spare_69_inv_a    Y = !(A)                                         sg13g2_inv_2    69     851.520   1980.720  R0
 spare_69_inv_b    Y = !(A)                                         sg13g2_inv_2    69     853.440   1980.720  R0
 spare_69_nand2    Y = !(A & B)                                     sg13g2_nand2_2  69     855.360   1980.720  R0
@@ -996,20 +996,20 @@ spare_69_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_69_tielo_1  L_LO = 0                                         sg13g2_tielo    69     849.600   1980.720  R0
 spare_69_tielo_2  L_LO = 0                                         sg13g2_tielo    69     868.800   1976.940  MX
 spare_69_tiehi    L_HI = 1                                         sg13g2_tiehi    69     870.720   1976.940  MX
-spare_70_inv_a    Y = !(A)                                         sg13g2_inv_2    70     2396.160  1995.840  R0
-spare_70_inv_b    Y = !(A)                                         sg13g2_inv_2    70     2403.840  1988.280  R0
-spare_70_nand2    Y = !(A & B)                                     sg13g2_nand2_2  70     2395.200  1984.500  MX
-spare_70_nor2     Y = !(A | B)                                     sg13g2_nor2_2   70     2395.680  1973.160  R0
-spare_70_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  70     2398.560  1973.160  R0
-spare_70_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  70     2411.040  1969.380  MX
-spare_70_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   70     2410.080  1976.940  MX
-spare_70_xor2     X = (A ^ B)                                      sg13g2_xor2_1   70     2387.520  1980.720  R0
-spare_70_buf      X = A                                            sg13g2_buf_4    70     2391.360  1980.720  R0
-spare_70_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  70     2396.160  1976.940  MX
-spare_70_tielo_0  L_LO = 0                                         sg13g2_tielo    70     2386.080  2026.080  R0
-spare_70_tielo_1  L_LO = 0                                         sg13g2_tielo    70     2397.120  1992.060  MX
-spare_70_tielo_2  L_LO = 0                                         sg13g2_tielo    70     2417.760  1976.940  MX
-spare_70_tiehi    L_HI = 1                                         sg13g2_tiehi    70     2419.680  1976.940  MX
+spare_70_inv_a    Y = !(A)                                         sg13g2_inv_2    70     2404.800  2003.400  R0
+spare_70_inv_b    Y = !(A)                                         sg13g2_inv_2    70     2414.400  1927.800  R0
+spare_70_nand2    Y = !(A & B)                                     sg13g2_nand2_2  70     2395.200  1988.280  R0
+spare_70_nor2     Y = !(A | B)                                     sg13g2_nor2_2   70     2385.120  1980.720  R0
+spare_70_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  70     2400.960  1988.280  R0
+spare_70_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  70     2403.840  1992.060  MX
+spare_70_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   70     2406.240  1988.280  R0
+spare_70_xor2     X = (A ^ B)                                      sg13g2_xor2_1   70     2388.000  1976.940  MX
+spare_70_buf      X = A                                            sg13g2_buf_4    70     2391.840  1976.940  MX
+spare_70_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  70     2395.200  1973.160  R0
+spare_70_tielo_0  L_LO = 0                                         sg13g2_tielo    70     2392.320  1973.160  R0
+spare_70_tielo_1  L_LO = 0                                         sg13g2_tielo    70     2434.560  1973.160  R0
+spare_70_tielo_2  L_LO = 0                                         sg13g2_tielo    70     2451.360  1973.160  R0
+spare_70_tiehi    L_HI = 1                                         sg13g2_tiehi    70     2476.800  1984.500  MX
 spare_71_inv_a    Y = !(A)                                         sg13g2_inv_2    71     1611.360  2181.060  MX
 spare_71_inv_b    Y = !(A)                                         sg13g2_inv_2    71     1613.280  2181.060  MX
 spare_71_nand2    Y = !(A & B)                                     sg13g2_nand2_2  71     1615.200  2181.060  MX
@@ -1080,20 +1080,20 @@ spare_75_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_75_tielo_1  L_LO = 0                                         sg13g2_tielo    75     1229.760  400.680   R0
 spare_75_tielo_2  L_LO = 0                                         sg13g2_tielo    75     1248.960  396.900   MX
 spare_75_tiehi    L_HI = 1                                         sg13g2_tiehi    75     1250.880  396.900   MX
-spare_76_inv_a    Y = !(A)                                         sg13g2_inv_2    76     2482.080  1088.640  R0
-spare_76_inv_b    Y = !(A)                                         sg13g2_inv_2    76     2482.080  1084.860  MX
-spare_76_nand2    Y = !(A & B)                                     sg13g2_nand2_2  76     2475.360  1107.540  MX
-spare_76_nor2     Y = !(A | B)                                     sg13g2_nor2_2   76     2478.240  1107.540  MX
-spare_76_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  76     2481.120  1107.540  MX
-spare_76_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  76     2488.800  1099.980  MX
+spare_76_inv_a    Y = !(A)                                         sg13g2_inv_2    76     2484.000  1107.540  MX
+spare_76_inv_b    Y = !(A)                                         sg13g2_inv_2    76     2473.440  1115.100  MX
+spare_76_nand2    Y = !(A & B)                                     sg13g2_nand2_2  76     2475.360  1111.320  R0
+spare_76_nor2     Y = !(A | B)                                     sg13g2_nor2_2   76     2478.240  1111.320  R0
+spare_76_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  76     2483.040  1103.760  R0
+spare_76_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  76     2496.960  1084.860  MX
 spare_76_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   76     2487.360  1103.760  R0
 spare_76_xor2     X = (A ^ B)                                      sg13g2_xor2_1   76     2467.200  1111.320  R0
-spare_76_buf      X = A                                            sg13g2_buf_4    76     2471.520  1107.540  MX
+spare_76_buf      X = A                                            sg13g2_buf_4    76     2471.040  1111.320  R0
 spare_76_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  76     2474.880  1099.980  MX
-spare_76_tielo_0  L_LO = 0                                         sg13g2_tielo    76     2460.960  1099.980  MX
-spare_76_tielo_1  L_LO = 0                                         sg13g2_tielo    76     2459.040  1099.980  MX
-spare_76_tielo_2  L_LO = 0                                         sg13g2_tielo    76     2487.840  1084.860  MX
-spare_76_tiehi    L_HI = 1                                         sg13g2_tiehi    76     2493.600  1088.640  R0
+spare_76_tielo_0  L_LO = 0                                         sg13g2_tielo    76     2471.520  1115.100  MX
+spare_76_tielo_1  L_LO = 0                                         sg13g2_tielo    76     2476.320  1118.880  R0
+spare_76_tielo_2  L_LO = 0                                         sg13g2_tielo    76     2498.880  1096.200  R0
+spare_76_tiehi    L_HI = 1                                         sg13g2_tiehi    76     2498.880  1092.420  MX
 spare_77_inv_a    Y = !(A)                                         sg13g2_inv_2    77     1971.360  2358.720  R0
 spare_77_inv_b    Y = !(A)                                         sg13g2_inv_2    77     1973.280  2358.720  R0
 spare_77_nand2    Y = !(A & B)                                     sg13g2_nand2_2  77     1975.200  2358.720  R0
@@ -1136,18 +1136,18 @@ spare_79_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_79_tielo_1  L_LO = 0                                         sg13g2_tielo    79     389.760   400.680   R0
 spare_79_tielo_2  L_LO = 0                                         sg13g2_tielo    79     408.960   396.900   MX
 spare_79_tiehi    L_HI = 1                                         sg13g2_tiehi    79     410.880   396.900   MX
-spare_80_inv_a    Y = !(A)                                         sg13g2_inv_2    80     2217.120  1111.320  R0
-spare_80_inv_b    Y = !(A)                                         sg13g2_inv_2    80     2220.960  1111.320  R0
-spare_80_nand2    Y = !(A & B)                                     sg13g2_nand2_2  80     2215.200  1103.760  R0
-spare_80_nor2     Y = !(A | B)                                     sg13g2_nor2_2   80     2218.080  1103.760  R0
-spare_80_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  80     2220.960  1099.980  MX
-spare_80_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  80     2224.800  1099.980  MX
-spare_80_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   80     2227.200  1099.980  MX
-spare_80_xor2     X = (A ^ B)                                      sg13g2_xor2_1   80     2216.160  1099.980  MX
-spare_80_buf      X = A                                            sg13g2_buf_4    80     2220.960  1088.640  R0
-spare_80_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  80     2217.120  1096.200  R0
-spare_80_tielo_0  L_LO = 0                                         sg13g2_tielo    80     2219.040  1111.320  R0
-spare_80_tielo_1  L_LO = 0                                         sg13g2_tielo    80     2222.880  1111.320  R0
-spare_80_tielo_2  L_LO = 0                                         sg13g2_tielo    80     2240.640  1088.640  R0
-spare_80_tiehi    L_HI = 1                                         sg13g2_tiehi    80     2236.800  1088.640  R0
+spare_80_inv_a    Y = !(A)                                         sg13g2_inv_2    80     2212.320  1115.100  MX
+spare_80_inv_b    Y = !(A)                                         sg13g2_inv_2    80     2214.240  1115.100  MX
+spare_80_nand2    Y = !(A & B)                                     sg13g2_nand2_2  80     2215.200  1107.540  MX
+spare_80_nor2     Y = !(A | B)                                     sg13g2_nor2_2   80     2218.080  1107.540  MX
+spare_80_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  80     2220.960  1107.540  MX
+spare_80_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  80     2224.800  1107.540  MX
+spare_80_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   80     2227.200  1103.760  R0
+spare_80_xor2     X = (A ^ B)                                      sg13g2_xor2_1   80     2208.480  1088.640  R0
+spare_80_buf      X = A                                            sg13g2_buf_4    80     2216.160  1088.640  R0
+spare_80_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  80     2215.200  1092.420  MX
+spare_80_tielo_0  L_LO = 0                                         sg13g2_tielo    80     2210.400  1107.540  MX
+spare_80_tielo_1  L_LO = 0                                         sg13g2_tielo    80     2216.160  1115.100  MX
+spare_80_tielo_2  L_LO = 0                                         sg13g2_tielo    80     2229.120  1092.420  MX
+spare_80_tiehi    L_HI = 1                                         sg13g2_tiehi    80     2233.440  1096.200  R0
 ================  ===============================================  ==============  =====  ========  ========  ===========
