@@ -53,9 +53,10 @@ Run   Commit   Stage reached        WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell
 024   2b36786  make signoff, clean  +0.281  0.000   +0.047   0         12   -- (54.1% L)       024
 025   0dcb09c  make signoff, clean  +0.281  0.000   +0.047   0         0    -- (54.1% L)       025
 026   bda3d85  make signoff, clean  +0.281  0.000   +0.047   0         0    -- (54.1% L)       026
-027a  4cac44b  global routing        --      --      --       --        --   --                 027
-027b  a58fb21  global routing        -10.78  -128.1  -4.334   0         --   --                 027
-027c  a360abf  global routing        -13.52  -910.7  -4.142   0         --   --                 027
-027d  18a67b2  route stage, failed   -7.374  -169.1  -3.976   0         --   --                 027
-028   eade805  second ECO round      +0.155  0.000   +0.012   0         0    --                 028
+027a  4cac44b  global routing       --      --      --       --        --   --                 027
+027b  a58fb21  global routing       -10.78  -128.1  -4.334   0         --   --                 027
+027c  a360abf  global routing       -13.52  -910.7  -4.142   0         --   --                 027
+027d  18a67b2  route stage, failed  -7.374  -169.1  -3.976   0         --   --                 027
+028   eade805  GDS, sign-off FAIL   +0.168  0.000   +0.030   0         0    704,334 (54.5% L)  028
+028c  0f3d5c4  clean, stopped       --      --      --       --        --   --                 028
 ====  =======  ===================  ======  ======  =======  ========  ===  =================  ======

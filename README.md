@@ -34,10 +34,31 @@ below, each with the test or check that fails without the mend.
 | `rst_n` during a LOAD could write the word in flight at another address | The bank write address has no reset, so the reset can only cancel the write | specification 9.2, interface 4 | check-bank-write on the final database, failing on a live reset of one address register and on inverted strobes (check-own-cases); by hand it failed on the synthesized netlist of the RTL before the mend, 11 address registers per bank |
 | The `vclk` trunk rule skipped nets that also drive flip-flops | Every net that drives a tree buffer or clock gate carries the rule, which goes on after global routing | specification 12, runs/027 | check-trunk on the final database, failing on such a net at default width (check-own-cases) |
 
-Release 1.3 has no release run yet. Run 028, `make signoff` in the
-project's folder at commit eade805 (runs/028_base_layers_2.rst), is the
-first full flow of its sources; its state at this commit is given in its
-record. Release 1.3 is not signed off.
+Release 1.3 is not signed off and has no release run. Run 028, `make
+signoff NUM_CORES=14` in the project's folder at commit eade805
+(runs/028_base_layers_2.rst), took its sources to a GDS: setup +0.168 ns,
+hold +0.030 ns (sign-off `slack` 60 of 60), DRC and LVS clean, bench 17 of
+17, check-trunk (923 trunk nets, 0 of 7,015 segments narrow) and
+check-bank-write passed. It ended SIGNOFF FAIL on three misses of its
+layout and one failure by construction:
+
+| Item | Result of run 028 | Cause as read from the reports |
+|------|-------------------|--------------------------------|
+| sign-off `antenna` | 1 net, a `vclk` net that drives a flip-flop and tree buffers, ratio 229.40 on Metal2 against 200 | the route stage's two repair rounds left it; the net now carries the wide trunk rule (not tested) |
+| sign-off `electrical` | 9 scan-enable pins per mode at 2.55 ns against the slow corner's 2.507 ns | a fanout buffer (sg13g2_buf_1, 8 loads) whose net the last ECO round's reroute lengthened after its repair |
+| check-clock, `vclk` insertion delay | 3.783 ns at the slow corner against 3.5 ns (release 1.1: 3.272 ns) | already 3.668 ns at the tree stage; the forwarded clock's gate gets three branch and eleven single balance delays, and the balance raises the tree to it |
+| sign-off `rebuilt` | 0 of 3 | the spare table and digests it compared with were release 1.1's; run 028's own are committed at 0f3d5c4 |
+
+The bond-pad routing row stayed open (the `tool:` row). A clean clone of
+commit 0f3d5c4 was started with `make signoff` and stopped in global
+routing once run 028's sign-off had failed; its tree-stage databases are
+byte for byte those of run 028. The flow must close the three misses
+before release 1.3's release run.
+
+![Run 028's GDS](doc/images/routed_028.png)
+
+The picture is run 028's GDS (release 1.3, commit eade805, not signed off),
+drawn by flow/gds_image.py at 1,600 pixels, the script of `make image-final`.
 
 Metal revision 1's scripts and patches (eco/, flow/eco_checks.mk,
 signoff/zydeco_psq_eco1.toml) are outside the build and CI; they run at
@@ -255,12 +276,13 @@ sign-off passed but `tool:` rows, and every own check passed.
 
 Open:
 
-- Release 1.3 has no release run, final database, GDS or sign-off yet.
-  Its sources are complete. Run 028, `make signoff` in the project's
-  folder, had reached the third ECO round at this commit; its spare table
-  and instance and GDS layer digests are to be committed before the
-  release run, whose sign-off compares with them. The committed ones are
-  release 1.1's.
+- Release 1.3 has no release run and is not signed off. Its first
+  layout, run 028, missed three targets: one antenna net (ratio 229.40
+  against 200), the slew of 9 scan-enable pins (2.55 ns against 2.507 ns
+  at the slow corner) and the `vclk` insertion delay (3.783 ns against
+  3.5 ns). Each is described with its cause, as far as read, in the
+  release 1.3 section and in runs/028. The spare table and digests of run
+  028 are committed (0f3d5c4); a flow change moves them again.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
