@@ -87,7 +87,12 @@ proc delay_terms {net terms master location} {
     $buffer setPlacementStatus PLACED
 }
 
+# A branch is delayed with the loads that have sinks below them. A load with
+# none, such as the forwarded clock's gate, stays ahead of the delay: riding
+# on a branch delay it came out later than every sink, and the output
+# balance then raised the whole tree to it.
 proc delay_net {net} {
+    global bounds
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
             set driver [$term getInst]
@@ -97,7 +102,17 @@ proc delay_net {net} {
     if {![string match sg13g2_buf_* $master]} {
         set master sg13g2_buf_8
     }
-    delay_terms $net [clock_loads $net] $master [$driver getLocation]
+    set loads {}
+    foreach term [clock_loads $net] {
+        if {![is_sink $term]} {
+            set below [output_net [$term getInst]]
+            if {$below eq "NULL" || ([dict exists $bounds $below] && [lindex [dict get $bounds $below] 1] < 0)} {
+                continue
+            }
+        }
+        lappend loads $term
+    }
+    delay_terms $net $loads $master [$driver getLocation]
 }
 
 # Sinks that share a net with later branches are delayed one instance at a
@@ -179,13 +194,21 @@ proc output_terms {} {
     return $terms
 }
 
+# The latest register sets the mark and the gate follows it: taken as the
+# mark, the gate, once delayed past every register, drew all of them after
+# it round by round.
 proc balance_outputs {} {
     global balance_rounds output_clock_window balance_buffer
     set output_terms [output_terms]
+    set registers [lrange $output_terms 1 end]
     for {set round 1} {$round <= $balance_rounds} {incr round} {
         set latest 0.0
-        foreach term $output_terms {
-            set latest [expr {max($latest, [sink_arrival $term])}]
+        set mark ""
+        foreach term $registers {
+            if {[sink_arrival $term] > $latest} {
+                set latest [sink_arrival $term]
+                set mark [[$term getInst] getName]
+            }
         }
         set added 0
         foreach term $output_terms {
@@ -194,7 +217,7 @@ proc balance_outputs {} {
                 incr added
             }
         }
-        puts [format "Output clock round %d: latest %.3f ns, %d buffers" $round $latest $added]
+        puts [format "Output clock round %d: latest %.3f ns at %s, %d buffers" $round $latest $mark $added]
         if {$added == 0} {
             break
         }

@@ -363,3 +363,19 @@ proc repair_macro_outputs {margin prefix} {
     puts [format "SRAM outputs: %d buffered, worst load %.0f%% of its limit before" $added [expr {$worst * 100}]]
     return $added
 }
+
+# Slew, capacitance and fanout repair with test_mode's case analysis lifted.
+# Under it the scan-enable nets are constant, and repair_design leaves
+# constant nets alone, while sign-off judges their slew in every mode: run
+# 028 ended with 9 scan-enable pins at 2.55 ns against the slow corner's
+# 2.507 ns, behind a sg13g2_buf_1 that repair_design had seen and left. The
+# flow's SDC is func's, so test_mode goes back to 0.
+proc repair_design_rules {} {
+    global max_wire_length repair_margin
+    if {[file tail $::env(SDC_FILE)] ne "func.sdc"} {
+        utl::error FLW 140 "repair_design_rules restores func's test_mode, not that of $::env(SDC_FILE)"
+    }
+    unset_case_analysis [get_ports test_mode]
+    repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+    set_case_analysis 0 [get_ports test_mode]
+}

@@ -319,9 +319,9 @@ if {$eco_clocks} {
 read_spef $eco_spef/slow.spef
 puts [format "Before repair: worst setup slack %.3f ns, TNS %.3f ns" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
-repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design_rules
 if {[repair_macro_outputs $repair_margin sram_[file tail $eco_dir]] > 0} {
-    repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+    repair_design_rules
 }
 # The round whose reroute places the decap keeps a wider margin, the make
 # variable ECO_DECAP_SETUP_MARGIN: run 019's decap slowed every stage of a

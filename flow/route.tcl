@@ -151,7 +151,7 @@ if {![info exists ::env(ROUTE_PINS)]} {
 set repair [expr {[info exists ::env(ROUTE_REPAIR)] ? $::env(ROUTE_REPAIR) : 1}]
 if {$repair} {
     set_false_path -to [get_ports {vec_out[*] stat_*}]
-    repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+    repair_design_rules
     repair_timing -setup -repair_tns 100 -max_passes 20
     repair_timing -hold -hold_margin $margin
 
