@@ -52,8 +52,21 @@ layout and one failure by construction:
 The bond-pad routing row stayed open (the `tool:` row). A clean clone of
 commit 0f3d5c4 was started with `make signoff` and stopped in global
 routing once run 028's sign-off had failed; its tree-stage databases are
-byte for byte those of run 028. The flow must close the three misses
-before release 1.3's release run.
+byte for byte those of run 028.
+
+Commit 33bd787 changes the flow for two of the misses (run 029,
+runs/029_clock_balance_slew.rst). The clock balance no longer delays the
+forwarded clock's gate with the branch it hangs on, and the output
+balance follows the latest register rather than the gate: at the tree
+stage check-clock reads 3.421 ns of insertion delay where run 028's tree
+read 3.668 ns. The slew repair lifts test_mode's case analysis, under
+which the scan-enable nets were constant and left alone: on run 028's
+final database it buffers the net of the 9 pins. At the route stage,
+before the ECO rounds rebalance the clocks, the insertion delay reads
+3.494 ns (run 028: 3.561 ns, which its ECO rounds took to 3.783 ns). The
+antenna net is still open. No flow of these changes has reached a GDS, so the misses
+stay open until a full run shows them closed; the spare table and digests
+of 0f3d5c4 will move with them.
 
 ![Run 028's GDS](doc/images/routed_028.png)
 
@@ -281,8 +294,11 @@ Open:
   against 200), the slew of 9 scan-enable pins (2.55 ns against 2.507 ns
   at the slow corner) and the `vclk` insertion delay (3.783 ns against
   3.5 ns). Each is described with its cause, as far as read, in the
-  release 1.3 section and in runs/028. The spare table and digests of run
-  028 are committed (0f3d5c4); a flow change moves them again.
+  release 1.3 section and in runs/028. Commit 33bd787 changes the flow
+  for the insertion delay and the slew (run 029, judged at the tree
+  stage and on run 028's final database); the antenna net is open. The
+  spare table and digests of run 028 are committed (0f3d5c4); a flow
+  change moves them again.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
