@@ -194,22 +194,27 @@ proc output_terms {} {
     return $terms
 }
 
-# The latest register sets the mark and the gate follows it: taken as the
-# mark, the gate, once delayed past every register, drew all of them after
-# it round by round.
+# The latest register at the start sets the mark, and the others and the
+# gate follow it. A delay buffer adds 0.11 to 0.25 ns at the slow corner, so
+# a register delayed from just under the window can land past the mark.
+# Taken afresh each round, the mark then rose with the balance's own
+# buffers, and the rest followed: run 030's tree stage had its undelayed
+# registers by 3.286 ns and ended with the latest at 3.479 ns, the latest
+# sink of the whole tree. Taken as the mark, the gate, once delayed past
+# every register, drew all of them after it in the same way.
 proc balance_outputs {} {
     global balance_rounds output_clock_window balance_buffer
     set output_terms [output_terms]
     set registers [lrange $output_terms 1 end]
-    for {set round 1} {$round <= $balance_rounds} {incr round} {
-        set latest 0.0
-        set mark ""
-        foreach term $registers {
-            if {[sink_arrival $term] > $latest} {
-                set latest [sink_arrival $term]
-                set mark [[$term getInst] getName]
-            }
+    set latest 0.0
+    set mark ""
+    foreach term $registers {
+        if {[sink_arrival $term] > $latest} {
+            set latest [sink_arrival $term]
+            set mark [[$term getInst] getName]
         }
+    }
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
         set added 0
         foreach term $output_terms {
             if {[sink_arrival $term] < $latest - $output_clock_window} {
@@ -217,11 +222,15 @@ proc balance_outputs {} {
                 incr added
             }
         }
-        puts [format "Output clock round %d: latest %.3f ns at %s, %d buffers" $round $latest $mark $added]
+        puts [format "Output clock round %d: mark %.3f ns at %s, %d buffers" $round $latest $mark $added]
         if {$added == 0} {
             break
         }
         estimate_parasitics -placement
     }
+    set highest 0.0
+    foreach term $output_terms {
+        set highest [expr {max($highest, [sink_arrival $term])}]
+    }
+    puts [format "Output clock: latest register or gate %.3f ns, %.3f ns past the mark" $highest [expr {$highest - $latest}]]
 }
-

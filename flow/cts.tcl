@@ -53,15 +53,76 @@ clock_tree_synthesis -sink_clustering_enable \
     -repair_clock_nets \
     -apply_ndr none
 
+source $::env(FLOW_DIR)/clock_balance.tcl
+set balance_prefix clock_balance
+
+# ----------------------------------------------------------------------------
+# Sinks on vclk branch nets
+# ----------------------------------------------------------------------------
+# The tree builder hangs a few flip-flops on the nets between its levels,
+# beside the buffers of the level below. Those nets are trunk and carry its
+# rule, and on their twice-wide Metal2 one such clock pin came out at an
+# antenna ratio of 279 against 200, with no free site for a diode near it
+# (runs 028 and 029). Each such sink moves to the output net of the nearest
+# buffer on its net that drives fewer than the fanout limit, or gets a buffer
+# of its own beside it, so that the trunk's branch nets drive buffers and
+# clock gates alone and every sink hangs on a net of the default rule.
+set moved 0
+set own 0
+set pending [list [[[$block findInst u_pad_vclk] findITerm p2c] getNet]]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set sinks {}
+    set buffers {}
+    foreach term [clock_loads $net] {
+        if {[is_sink $term]} {
+            lappend sinks $term
+            continue
+        }
+        set below [output_net [$term getInst]]
+        if {$below eq "NULL" || [llength [clock_loads $below]] == 0} {
+            continue
+        }
+        lappend pending $below
+        if {![string match *gcp* [[[$term getInst] getMaster] getName]]} {
+            lappend buffers [$term getInst]
+        }
+    }
+    if {[llength $buffers] == 0} {
+        continue
+    }
+    foreach term $sinks {
+        lassign [[$term getInst] getLocation] x y
+        set nearest "NULL"
+        set reach 1e12
+        foreach buffer $buffers {
+            if {[llength [clock_loads [output_net $buffer]]] >= $cts_cluster_size} {
+                continue
+            }
+            lassign [$buffer getLocation] bx by
+            if {abs($bx - $x) + abs($by - $y) < $reach} {
+                set reach [expr {abs($bx - $x) + abs($by - $y)}]
+                set nearest $buffer
+            }
+        }
+        if {$nearest eq "NULL"} {
+            delay_terms $net [list $term] $balance_buffer [[$term getInst] getLocation]
+            incr own
+        } else {
+            $term disconnect
+            $term connect [output_net $nearest]
+            incr moved
+        }
+    }
+}
+puts "vclk branch nets: $moved sinks moved to a leaf net, $own given a buffer of their own"
+
 foreach {bist clock} $bist_clocks {
     $bist connect [$clock getNet]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-source $::env(FLOW_DIR)/clock_balance.tcl
-set balance_prefix clock_balance
 
 # ----------------------------------------------------------------------------
 # Leaf buffers
