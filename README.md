@@ -54,24 +54,42 @@ commit 0f3d5c4 was started with `make signoff` and stopped in global
 routing once run 028's sign-off had failed; its tree-stage databases are
 byte for byte those of run 028.
 
-Commit 33bd787 changes the flow for two of the misses (run 029,
-runs/029_clock_balance_slew.rst). The clock balance no longer delays the
-forwarded clock's gate with the branch it hangs on, and the output
-balance follows the latest register rather than the gate: at the tree
-stage check-clock reads 3.421 ns of insertion delay where run 028's tree
-read 3.668 ns. The slew repair lifts test_mode's case analysis, under
-which the scan-enable nets were constant and left alone: on run 028's
-final database it buffers the net of the 9 pins. At the route stage,
-before the ECO rounds rebalance the clocks, the insertion delay reads
-3.494 ns (run 028: 3.561 ns, which its ECO rounds took to 3.783 ns). The
-antenna net is still open. No flow of these changes has reached a GDS, so the misses
-stay open until a full run shows them closed; the spare table and digests
-of 0f3d5c4 will move with them.
+Commit 33bd787 changed the flow for two of the misses (run 029,
+runs/029_clock_balance_slew.rst): the clock balance no longer delays the
+forwarded clock's gate with the branch it hangs on, and the slew repair
+lifts test_mode's case analysis, under which the scan-enable nets were
+constant and left alone. Commit 64c8fb8 takes the antenna net's cause
+away: the tree builder had hung flip-flops on the nets between its levels,
+which carry the twice-wide trunk rule, and each such sink now moves to a
+leaf net or gets a buffer of its own. It also keeps the output balance's
+mark from the start of each balance, since its own delay buffers had
+raised it.
 
-![Run 028's GDS](doc/images/routed_028.png)
+Run 030, `make gds NUM_CORES=14` of commit 64c8fb8 from run 029's
+placement, then part of sign-off and the own checks on its final
+database (runs/030_branch_sinks_output_mark.rst), closed run 028's three
+misses and found two new ones:
 
-The picture is run 028's GDS (release 1.3, commit eade805, not signed off),
-drawn by flow/gds_image.py at 1,600 pixels, the script of `make image-final`.
+| Item | Run 028 | Run 030 |
+|------|---------|---------|
+| sign-off `antenna` | 1 net, ratio 229.40 | passed, 0 nets |
+| sign-off `electrical` | 9 scan-enable pins over | passed, 28 of 28 |
+| check-clock, `vclk` insertion delay, slow | 3.783 ns, FAIL | 3.443 ns (skew 0.403 ns) |
+| sign-off `slack` | 60 of 60 (+0.168 / +0.030 ns) | 60 of 60 (flow: +0.088 / +0.031 ns) |
+| sign-off `rebuilt` | 0 of 3 | 3 of 3, with run 030's spare table and digests, committed with its record |
+| sign-off `clocks` | passed | FAIL: clock slew at the typical corner 156.69 ps against 150 ps at 2 O registers' clock pins, which the new sink move put on a leaf net about 700 um away |
+| check-trunk | passed (923 trunk nets) | FAIL: 1 of 4,388 segments narrow, a 5.04 um default-width Metal2 run between two antenna diodes of a trunk net |
+
+Run 030 ran sign-off with `--only layout,timing,rebuilt`: DRC, LVS and
+the function and logic groups did not run on its layout. Both new misses
+need a change to the flow (a reach for the sink move; the trunk's diode
+column), then a full flow and the release run. Release 1.3 is still not
+signed off.
+
+![Run 030's GDS](doc/images/routed_030.png)
+
+The picture is run 030's GDS (release 1.3, commit 64c8fb8, not signed off),
+drawn by `make image-final` (flow/gds_image.py at 1,600 pixels).
 
 Metal revision 1's scripts and patches (eco/, flow/eco_checks.mk,
 signoff/zydeco_psq_eco1.toml) are outside the build and CI; they run at
@@ -290,15 +308,13 @@ sign-off passed but `tool:` rows, and every own check passed.
 Open:
 
 - Release 1.3 has no release run and is not signed off. Its first
-  layout, run 028, missed three targets: one antenna net (ratio 229.40
-  against 200), the slew of 9 scan-enable pins (2.55 ns against 2.507 ns
-  at the slow corner) and the `vclk` insertion delay (3.783 ns against
-  3.5 ns). Each is described with its cause, as far as read, in the
-  release 1.3 section and in runs/028. Commit 33bd787 changes the flow
-  for the insertion delay and the slew (run 029, judged at the tree
-  stage and on run 028's final database); the antenna net is open. The
-  spare table and digests of run 028 are committed (0f3d5c4); a flow
-  change moves them again.
+  layout, run 028, missed three targets (an antenna net, the slew of 9
+  scan-enable pins, the `vclk` insertion delay); run 030 of commit 64c8fb8
+  met all three and missed two others: the clock slew of 2 O registers at
+  the typical corner (156.69 ps against 150 ps) and one narrow segment of
+  a trunk net in check-trunk. Each is described with its cause in the
+  release 1.3 section and in runs/030. The spare table and digests of run
+  030 are committed; a flow change moves them again.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
