@@ -99,15 +99,19 @@ gds-layers-doc``, committed with this record):
 - failed: clocks, 30 of 33: clock slew at the typical corner 156.69 ps
   against 150 ps at ``vec_out[4]``'s clock pin, 2 of 5,088 pins, in each
   mode;
-- routing: the bond-pad row, as in every earlier run (see the README).
+- routing: open, 5 of 6, on the bond-pad row alone, as in every earlier
+  run (the ``tool:`` row of signoff/pending);
+- verdict SIGNOFF FAIL (14 passed; failed: clocks; open: routing; the
+  rest not run). The figures: setup +0.0877 ns, hold +0.0313 ns, power
+  201.51 mW (run 028: 206.13 mW).
 
 The own checks on the final database, ``make own-checks`` with the list of
 ``make signoff`` at 4 threads: check-floorplan, sim-scan, sim-four-state,
 check-clock (section 4), check-bank-write, check-pinout, check-own-cases,
 check-pinout-case and handoff passed; check-current, on this sign-off
-folder's drop analysis, passed 31 of 31; check-io-current ran before the
-sign-off had written its report and failed on the two items that read it
-(47 of 49 passed), so it has not judged this layout;
+folder's drop analysis, passed 31 of 31; check-io-current, run again once
+the sign-off had written its report (the first try, before it, failed on
+the two items that read the report), passed 49 of 49;
 check-trunk failed: 375 trunk nets on the rule, 1 of 4,388 segments
 narrow, a default-width Metal2 run of 5.04 um on ``net15327`` at
 (376.32, 2855.16) between the pins of two antenna diodes in adjacent
