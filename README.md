@@ -318,7 +318,7 @@ Open:
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
-  runs 010, 015, 020, 022, 026 and 028: the same 72 ports); the floorplan
+  runs 010, 015, 020, 022, 026, 028 and 030: the same 72 ports); the floorplan
   check's own test of every routed signal wire (Metal1 to Metal5) stands
   in. It is the one row in signoff/pending.
 - In a checkout outside the project's folder sign-off finds no lock to
