@@ -64,11 +64,15 @@ set balance_prefix clock_balance
 # rule, and on their twice-wide Metal2 one such clock pin came out at an
 # antenna ratio of 279 against 200, with no free site for a diode near it
 # (runs 028 and 029). Each such sink moves to the output net of the nearest
-# buffer on its net that drives fewer than the fanout limit, or gets a buffer
-# of its own beside it, so that the trunk's branch nets drive buffers and
-# clock gates alone and every sink hangs on a net of the default rule.
+# buffer on its net that drives fewer than the fanout limit, if that buffer
+# stands within twice the leaf reach, as the ECO's stray sinks do; else it
+# gets a buffer of its own beside it. The trunk's branch nets then drive
+# buffers and clock gates alone, and every sink hangs on a net of the default
+# rule. A sink moved farther would hang at the end of a long leaf wire, with
+# a clock slew over the limit.
 set moved 0
 set own 0
+set sink_reach [expr {2 * $cts_leaf_reach * [$block getDbUnitsPerMicron]}]
 set pending [list [[[$block findInst u_pad_vclk] findITerm p2c] getNet]]
 while {[llength $pending] > 0} {
     set pending [lassign $pending net]
@@ -105,7 +109,7 @@ while {[llength $pending] > 0} {
                 set nearest $buffer
             }
         }
-        if {$nearest eq "NULL"} {
+        if {$nearest eq "NULL" || $reach > $sink_reach} {
             delay_terms $net [list $term] $balance_buffer [[$term getInst] getLocation]
             incr own
         } else {

@@ -120,17 +120,6 @@ if {[info exists ::env(ROUTE_PINS)]} {
     global_route -congestion_report_file ${report}_congestion.rpt -verbose
 }
 
-# The rule goes on after global routing, so detailed routing draws the trunk
-# at its width within guides found at the default width. With the rule
-# during global routing, the trunk nets that cross the checkpoint macros
-# through the 41 um gap beside them took about 45 extra passes and came
-# out with detours that left -13.5 ns of setup; without it, 12 passes and
-# -0.4 ns (run 027). check-trunk judges the routed widths.
-foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "vclk trunk: [llength $trunk] nets on the rule clock_trunk"
-
 # The ECO's global routing holds only the nets that it routed; its timing
 # is read after extraction.
 if {![info exists ::env(ROUTE_PINS)]} {
@@ -166,23 +155,222 @@ if {$repair} {
 }
 
 # ----------------------------------------------------------------------------
-# Antennas
+# Trunk rule
 # ----------------------------------------------------------------------------
+# The rule goes on after global routing and its repair, so detailed routing
+# draws the trunk at its width within guides found at the default width, and
+# the repair's incremental global routing reroutes no net on the rule. With
+# the rule during global routing, the trunk nets that cross the checkpoint
+# macros through the 41 um gap beside them took about 45 extra passes and
+# came out with detours that left -13.5 ns of setup; without it, 12 passes
+# and -0.4 ns (run 027). check-trunk judges the routed widths.
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "vclk trunk: [llength $trunk] nets on the rule clock_trunk"
+
 # Rerouting a net that carries the trunk rule stops the global router
-# (GRT-0183, heap underflow), so the trunk leaves the rule while antennas are
-# repaired and takes it back for detailed routing.
+# (GRT-0183, heap underflow), so the trunk leaves the rule for each
+# incremental global routing and takes it back for detailed routing.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-# The ECO's global routing holds only the nets that it routed, so its
-# antennas are repaired after detailed routing alone.
-if {![info exists ::env(ROUTE_PINS)]} {
+proc set_trunk_rule {trunk rule} {
     foreach net $trunk {
-        $net setNonDefaultRule NULL
-    }
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
-    foreach net $trunk {
-        $net setNonDefaultRule $trunk_rule
+        $net setNonDefaultRule $rule
     }
 }
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The detailed router draws a trunk net at the default width next to each of
+# its pins. A diode in the row above or below another cell of its trunk net,
+# less than trunk_diode_gap across from it, got one straight default-width
+# run from pin to pin, longer than any taper. Each such diode moves along its
+# row to the nearest free site within trunk_diode_search that keeps the gap
+# to every cell of its net in the next rows, and the net is routed again
+# globally. The trunk is off its rule meanwhile, as for the repair itself.
+proc row_spans {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    }
+    set used {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$inst isPlaced] || !([$master isCore] || [$master isBlock])} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$master isCore]} {
+            dict lappend used [$box yMin] [list [$box xMin] [$box xMax] $inst]
+            continue
+        }
+        dict for {y spans} $rows {
+            if {$y >= [$box yMin] && $y < [$box yMax]} {
+                dict lappend used $y [list [$box xMin] [$box xMax] $inst]
+            }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        dict for {y spans} $rows {
+            if {$y + $height > [$box yMin] && $y < [$box yMax]} {
+                dict lappend used $y [list [$box xMin] [$box xMax] blockage]
+            }
+        }
+    }
+    return [list $rows $used]
+}
+
+proc spread_trunk_diodes {trunk rule} {
+    global trunk_diode_gap trunk_diode_search row_height
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set gap    [expr {round($trunk_diode_gap * $dbu)}]
+    set search [expr {round($trunk_diode_search * $dbu)}]
+    set pitch  [expr {round($row_height * $dbu)}]
+    lassign [row_spans] rows used
+    set diodes 0
+    set stuck  0
+    set moves  {}
+    foreach net $trunk {
+        # Each cell of the net as {instance centre row}
+        set cells {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![[$inst getMaster] isCore]} {
+                continue
+            }
+            set box [$inst getBBox]
+            lappend cells [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$inst getName]]
+        }
+        foreach cell [lsort -index 3 -dictionary $cells] {
+            lassign $cell inst
+            if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+                continue
+            }
+            incr diodes
+            set box   [$inst getBBox]
+            set y     [$box yMin]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            set near  {}
+            foreach other $cells {
+                lassign $other other_inst other_x other_y
+                if {$other_inst ne $inst && abs($other_y - $y) == $pitch} {
+                    lappend near $other_x
+                }
+            }
+            set clash 0
+            foreach x $near {
+                if {abs($x - ([$box xMin] + $width / 2)) < $gap} {
+                    set clash 1
+                }
+            }
+            if {!$clash || ![dict exists $rows $y]} {
+                continue
+            }
+            set taken {}
+            set row_used [expr {[dict exists $used $y] ? [dict get $used $y] : {}}]
+            foreach span $row_used {
+                lassign $span low high owner
+                if {$owner ne $inst && $high > [$box xMin] - $search - $width && $low < [$box xMax] + $search + $width} {
+                    lappend taken [list $low $high]
+                }
+            }
+            set site [lindex [dict get $rows $y] 0 2]
+            set best ""
+            for {set step $site} {$step <= $search && $best eq ""} {incr step $site} {
+                foreach x [list [expr {[$box xMin] - $step}] [expr {[$box xMin] + $step}]] {
+                    set inside 0
+                    foreach span [dict get $rows $y] {
+                        lassign $span low high
+                        if {$x >= $low && $x + $width <= $high} {
+                            set inside 1
+                        }
+                    }
+                    if {!$inside} {
+                        continue
+                    }
+                    set free 1
+                    foreach span $taken {
+                        lassign $span low high
+                        if {$x < $high && $x + $width > $low} {
+                            set free 0
+                            break
+                        }
+                    }
+                    foreach other_x $near {
+                        if {abs($other_x - ($x + $width / 2)) < $gap} {
+                            set free 0
+                        }
+                    }
+                    if {$free} {
+                        set best $x
+                        break
+                    }
+                }
+            }
+            if {$best eq ""} {
+                utl::warn FLW 120 "[$inst getName] on [$net getName]: no free site within $trunk_diode_search um keeps $trunk_diode_gap um from the net's cells in the next rows"
+                incr stuck
+                continue
+            }
+            puts [format "Trunk diode %s on %s: moved %.2f um along its row" [$inst getName] [$net getName] \
+                [expr {($best - [$box xMin]) / double($dbu)}]]
+            lappend moves [list $inst $best $y $net]
+            set spans {}
+            foreach span $row_used {
+                if {[lindex $span 2] ne $inst} {
+                    lappend spans $span
+                }
+            }
+            lappend spans [list $best [expr {$best + $width}] $inst]
+            dict set used $y $spans
+            set index [lsearch -index 0 -exact $cells $inst]
+            lset cells $index [list $inst [expr {$best + $width / 2}] $y [$inst getName]]
+        }
+    }
+    puts "Trunk diodes: $diodes on the trunk, [llength $moves] moved apart from their net's cells in the next rows, $stuck left"
+    if {[llength $moves] == 0} {
+        return
+    }
+    set_trunk_rule $trunk NULL
+    global_route -start_incremental
+    foreach move $moves {
+        lassign $move inst x y
+        $inst setLocation $x $y
+    }
+    # The incremental global router can stop on a net that it cannot reroute
+    # within its region (GRT-0183); all nets are then routed globally again.
+    if {[catch {global_route -end_incremental -allow_congestion} message]} {
+        utl::warn FLW 121 "incremental global routing stopped ($message); every net is routed globally again"
+        global_route -allow_congestion
+    }
+    set_trunk_rule $trunk $rule
+    # A routed net goes to the detailed router afresh, to its diode's new site.
+    foreach move $moves {
+        set net [lindex $move 3]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# The trunk is off its rule while antennas are repaired. The ECO's global
+# routing holds only the nets that it routed, so its antennas are repaired
+# after detailed routing alone.
+if {![info exists ::env(ROUTE_PINS)]} {
+    set_trunk_rule $trunk NULL
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+    set_trunk_rule $trunk $trunk_rule
+}
+spread_trunk_diodes $trunk $trunk_rule
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -243,19 +431,16 @@ write_db $route_dir/7_2_detail_route.odb
 # legalized in the free sites that plain fill leaves, with every other cell
 # locked.
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-    foreach net $trunk {
-        $net setNonDefaultRule NULL
-    }
+    set_trunk_rule $trunk NULL
     remove_plain_fill
     set placed [lock_cells]
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_ratio_margin
     unlock_cells $placed
+    spread_trunk_diodes $trunk $trunk_rule
     fill_gaps
     check_placement -verbose
     global_connect
-    foreach net $trunk {
-        $net setNonDefaultRule $trunk_rule
-    }
+    set_trunk_rule $trunk $trunk_rule
     detailed_route -output_drc ${report}_drc.rpt \
         -verbose 1
 }

@@ -76,6 +76,8 @@ set output_clock_window     0.15
 set routing_adjustments   {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_ratio_margin  30
 set antenna_rounds        2
+set trunk_diode_gap       6.0
+set trunk_diode_search    40.0
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Decap fills the free sites before detailed routing, but for a window of
