@@ -342,9 +342,13 @@ proc spread_trunk_diodes {trunk rule} {
     }
     set_trunk_rule $trunk NULL
     global_route -start_incremental
+    # The repair places its diodes FIRM, which odb does not let move.
     foreach move $moves {
         lassign $move inst x y
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
         $inst setLocation $x $y
+        $inst setPlacementStatus $status
     }
     # The incremental global router can stop on a net that it cannot reroute
     # within its region (GRT-0183); all nets are then routed globally again.
