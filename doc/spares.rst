@@ -16,8 +16,8 @@ cell, in um from the lower-left corner of the die.
 ================  ===============================================  ==============  =====  ========  ========  ===========
 Instance          Function                                         Cell            Group  X um      Y um      Orientation
 ================  ===============================================  ==============  =====  ========  ========  ===========
-spare_00_inv_a    Y = !(A)                                         sg13g2_inv_2    00     2671.680  684.180   MX
-spare_00_inv_b    Y = !(A)                                         sg13g2_inv_2    00     2673.600  684.180   MX
+spare_00_inv_a    Y = !(A)                                         sg13g2_inv_2    00     2671.680  680.400   R0
+spare_00_inv_b    Y = !(A)                                         sg13g2_inv_2    00     2673.600  680.400   R0
 spare_00_nand2    Y = !(A & B)                                     sg13g2_nand2_2  00     2675.520  680.400   R0
 spare_00_nor2     Y = !(A | B)                                     sg13g2_nor2_2   00     2678.400  680.400   R0
 spare_00_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  00     2681.280  680.400   R0
@@ -27,7 +27,7 @@ spare_00_xor2     X = (A ^ B)                                      sg13g2_xor2_1
 spare_00_buf      X = A                                            sg13g2_buf_4    00     2671.200  676.620   MX
 spare_00_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  00     2675.040  676.620   MX
 spare_00_tielo_0  L_LO = 0                                         sg13g2_tielo    00     2667.840  680.400   R0
-spare_00_tielo_1  L_LO = 0                                         sg13g2_tielo    00     2669.760  684.180   MX
+spare_00_tielo_1  L_LO = 0                                         sg13g2_tielo    00     2669.760  680.400   R0
 spare_00_tielo_2  L_LO = 0                                         sg13g2_tielo    00     2688.960  676.620   MX
 spare_00_tiehi    L_HI = 1                                         sg13g2_tiehi    00     2690.880  676.620   MX
 spare_01_inv_a    Y = !(A)                                         sg13g2_inv_2    01     2232.960  1636.740  MX
@@ -56,7 +56,7 @@ spare_02_buf      X = A                                            sg13g2_buf_4 
 spare_02_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  02     2615.040  1644.300  MX
 spare_02_tielo_0  L_LO = 0                                         sg13g2_tielo    02     2607.360  1648.080  R0
 spare_02_tielo_1  L_LO = 0                                         sg13g2_tielo    02     2602.080  1640.520  R0
-spare_02_tielo_2  L_LO = 0                                         sg13g2_tielo    02     2633.280  1621.620  MX
+spare_02_tielo_2  L_LO = 0                                         sg13g2_tielo    02     2637.120  1621.620  MX
 spare_02_tiehi    L_HI = 1                                         sg13g2_tiehi    02     2641.920  1636.740  MX
 spare_03_inv_a    Y = !(A)                                         sg13g2_inv_2    03     551.520   2139.480  R0
 spare_03_inv_b    Y = !(A)                                         sg13g2_inv_2    03     553.440   2139.480  R0
@@ -240,8 +240,8 @@ spare_15_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_15_tielo_1  L_LO = 0                                         sg13g2_tielo    15     1589.280  1175.580  MX
 spare_15_tielo_2  L_LO = 0                                         sg13g2_tielo    15     1603.680  1156.680  R0
 spare_15_tiehi    L_HI = 1                                         sg13g2_tiehi    15     1627.200  1171.800  R0
-spare_16_inv_a    Y = !(A)                                         sg13g2_inv_2    16     1958.880  1175.580  MX
-spare_16_inv_b    Y = !(A)                                         sg13g2_inv_2    16     1960.800  1175.580  MX
+spare_16_inv_a    Y = !(A)                                         sg13g2_inv_2    16     1961.280  1175.580  MX
+spare_16_inv_b    Y = !(A)                                         sg13g2_inv_2    16     1963.200  1175.580  MX
 spare_16_nand2    Y = !(A & B)                                     sg13g2_nand2_2  16     1975.200  1183.140  MX
 spare_16_nor2     Y = !(A | B)                                     sg13g2_nor2_2   16     1972.320  1183.140  MX
 spare_16_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  16     1980.960  1179.360  R0
@@ -250,24 +250,24 @@ spare_16_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_16_xor2     X = (A ^ B)                                      sg13g2_xor2_1   16     1967.520  1175.580  MX
 spare_16_buf      X = A                                            sg13g2_buf_4    16     1971.360  1175.580  MX
 spare_16_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  16     1975.200  1175.580  MX
-spare_16_tielo_0  L_LO = 0                                         sg13g2_tielo    16     1952.160  1175.580  MX
-spare_16_tielo_1  L_LO = 0                                         sg13g2_tielo    16     1958.880  1179.360  R0
+spare_16_tielo_0  L_LO = 0                                         sg13g2_tielo    16     1959.360  1175.580  MX
+spare_16_tielo_1  L_LO = 0                                         sg13g2_tielo    16     1960.800  1179.360  R0
 spare_16_tielo_2  L_LO = 0                                         sg13g2_tielo    16     1989.120  1168.020  MX
 spare_16_tiehi    L_HI = 1                                         sg13g2_tiehi    16     1991.040  1171.800  R0
-spare_17_inv_a    Y = !(A)                                         sg13g2_inv_2    17     2403.840  1886.220  MX
-spare_17_inv_b    Y = !(A)                                         sg13g2_inv_2    17     2399.520  1878.660  MX
+spare_17_inv_a    Y = !(A)                                         sg13g2_inv_2    17     2405.760  1878.660  MX
+spare_17_inv_b    Y = !(A)                                         sg13g2_inv_2    17     2401.920  1878.660  MX
 spare_17_nand2    Y = !(A & B)                                     sg13g2_nand2_2  17     2388.480  1901.340  MX
-spare_17_nor2     Y = !(A | B)                                     sg13g2_nor2_2   17     2398.080  1882.440  R0
+spare_17_nor2     Y = !(A | B)                                     sg13g2_nor2_2   17     2398.080  1890.000  R0
 spare_17_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  17     2396.640  1901.340  MX
 spare_17_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  17     2404.800  1893.780  MX
 spare_17_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   17     2407.200  1893.780  MX
 spare_17_xor2     X = (A ^ B)                                      sg13g2_xor2_1   17     2384.160  1897.560  R0
 spare_17_buf      X = A                                            sg13g2_buf_4    17     2391.360  1901.340  MX
 spare_17_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  17     2388.000  1897.560  R0
-spare_17_tielo_0  L_LO = 0                                         sg13g2_tielo    17     2392.800  1882.440  R0
-spare_17_tielo_1  L_LO = 0                                         sg13g2_tielo    17     2386.080  1878.660  MX
-spare_17_tielo_2  L_LO = 0                                         sg13g2_tielo    17     2420.640  1874.880  R0
-spare_17_tiehi    L_HI = 1                                         sg13g2_tiehi    17     2424.960  1882.440  R0
+spare_17_tielo_0  L_LO = 0                                         sg13g2_tielo    17     2400.000  1878.660  MX
+spare_17_tielo_1  L_LO = 0                                         sg13g2_tielo    17     2390.400  1878.660  MX
+spare_17_tielo_2  L_LO = 0                                         sg13g2_tielo    17     2421.120  1874.880  R0
+spare_17_tiehi    L_HI = 1                                         sg13g2_tiehi    17     2424.960  1874.880  R0
 spare_18_inv_a    Y = !(A)                                         sg13g2_inv_2    18     2671.200  1183.140  MX
 spare_18_inv_b    Y = !(A)                                         sg13g2_inv_2    18     2675.520  1171.800  R0
 spare_18_nand2    Y = !(A & B)                                     sg13g2_nand2_2  18     2673.120  1183.140  MX
@@ -280,8 +280,8 @@ spare_18_buf      X = A                                            sg13g2_buf_4 
 spare_18_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  18     2671.680  1175.580  MX
 spare_18_tielo_0  L_LO = 0                                         sg13g2_tielo    18     2667.840  1183.140  MX
 spare_18_tielo_1  L_LO = 0                                         sg13g2_tielo    18     2669.760  1175.580  MX
-spare_18_tielo_2  L_LO = 0                                         sg13g2_tielo    18     2698.560  1156.680  R0
-spare_18_tiehi    L_HI = 1                                         sg13g2_tiehi    18     2702.400  1175.580  MX
+spare_18_tielo_2  L_LO = 0                                         sg13g2_tielo    18     2698.560  1168.020  MX
+spare_18_tiehi    L_HI = 1                                         sg13g2_tiehi    18     2700.960  1171.800  R0
 spare_19_inv_a    Y = !(A)                                         sg13g2_inv_2    19     869.760   1179.360  R0
 spare_19_inv_b    Y = !(A)                                         sg13g2_inv_2    19     871.680   1179.360  R0
 spare_19_nand2    Y = !(A & B)                                     sg13g2_nand2_2  19     875.520   1179.360  R0
@@ -334,8 +334,8 @@ spare_22_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_22_xor2     X = (A ^ B)                                      sg13g2_xor2_1   22     2027.520  1992.060  MX
 spare_22_buf      X = A                                            sg13g2_buf_4    22     2031.360  1992.060  MX
 spare_22_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  22     2036.640  1995.840  R0
-spare_22_tielo_0  L_LO = 0                                         sg13g2_tielo    22     2009.280  2003.400  R0
-spare_22_tielo_1  L_LO = 0                                         sg13g2_tielo    22     2070.720  2003.400  R0
+spare_22_tielo_0  L_LO = 0                                         sg13g2_tielo    22     2014.560  2007.180  MX
+spare_22_tielo_1  L_LO = 0                                         sg13g2_tielo    22     2037.600  2018.520  R0
 spare_22_tielo_2  L_LO = 0                                         sg13g2_tielo    22     2066.880  1984.500  MX
 spare_22_tiehi    L_HI = 1                                         sg13g2_tiehi    22     2074.560  1988.280  R0
 spare_23_inv_a    Y = !(A)                                         sg13g2_inv_2    23     1851.360  2320.920  R0
@@ -422,18 +422,18 @@ spare_28_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_28_tielo_1  L_LO = 0                                         sg13g2_tielo    28     2689.440  899.640   R0
 spare_28_tielo_2  L_LO = 0                                         sg13g2_tielo    28     2709.120  895.860   MX
 spare_28_tiehi    L_HI = 1                                         sg13g2_tiehi    28     2711.040  895.860   MX
-spare_29_inv_a    Y = !(A)                                         sg13g2_inv_2    29     1230.720  461.160   R0
-spare_29_inv_b    Y = !(A)                                         sg13g2_inv_2    29     1232.640  461.160   R0
-spare_29_nand2    Y = !(A & B)                                     sg13g2_nand2_2  29     1234.560  461.160   R0
-spare_29_nor2     Y = !(A | B)                                     sg13g2_nor2_2   29     1237.440  461.160   R0
-spare_29_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  29     1240.320  461.160   R0
-spare_29_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  29     1245.120  464.940   MX
-spare_29_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   29     1244.160  461.160   R0
+spare_29_inv_a    Y = !(A)                                         sg13g2_inv_2    29     1231.680  461.160   R0
+spare_29_inv_b    Y = !(A)                                         sg13g2_inv_2    29     1233.600  461.160   R0
+spare_29_nand2    Y = !(A & B)                                     sg13g2_nand2_2  29     1235.520  461.160   R0
+spare_29_nor2     Y = !(A | B)                                     sg13g2_nor2_2   29     1238.400  461.160   R0
+spare_29_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  29     1241.280  461.160   R0
+spare_29_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  29     1245.120  461.160   R0
+spare_29_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   29     1247.520  461.160   R0
 spare_29_xor2     X = (A ^ B)                                      sg13g2_xor2_1   29     1227.360  457.380   MX
 spare_29_buf      X = A                                            sg13g2_buf_4    29     1231.200  457.380   MX
 spare_29_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  29     1235.040  457.380   MX
-spare_29_tielo_0  L_LO = 0                                         sg13g2_tielo    29     1226.880  461.160   R0
-spare_29_tielo_1  L_LO = 0                                         sg13g2_tielo    29     1228.800  461.160   R0
+spare_29_tielo_0  L_LO = 0                                         sg13g2_tielo    29     1227.840  461.160   R0
+spare_29_tielo_1  L_LO = 0                                         sg13g2_tielo    29     1229.760  461.160   R0
 spare_29_tielo_2  L_LO = 0                                         sg13g2_tielo    29     1248.960  457.380   MX
 spare_29_tiehi    L_HI = 1                                         sg13g2_tiehi    29     1250.880  457.380   MX
 spare_30_inv_a    Y = !(A)                                         sg13g2_inv_2    30     2811.360  1519.560  R0
@@ -646,18 +646,18 @@ spare_44_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_44_tielo_1  L_LO = 0                                         sg13g2_tielo    44     1509.600  2101.680  R0
 spare_44_tielo_2  L_LO = 0                                         sg13g2_tielo    44     1528.800  2097.900  MX
 spare_44_tiehi    L_HI = 1                                         sg13g2_tiehi    44     1530.720  2097.900  MX
-spare_45_inv_a    Y = !(A)                                         sg13g2_inv_2    45     2458.560  1485.540  MX
+spare_45_inv_a    Y = !(A)                                         sg13g2_inv_2    45     2458.560  1481.760  R0
 spare_45_inv_b    Y = !(A)                                         sg13g2_inv_2    45     2474.880  1470.420  MX
-spare_45_nand2    Y = !(A & B)                                     sg13g2_nand2_2  45     2481.120  1470.420  MX
+spare_45_nand2    Y = !(A & B)                                     sg13g2_nand2_2  45     2481.120  1481.760  R0
 spare_45_nor2     Y = !(A | B)                                     sg13g2_nor2_2   45     2477.760  1485.540  MX
 spare_45_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  45     2481.120  1477.980  MX
-spare_45_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  45     2492.640  1489.320  R0
+spare_45_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  45     2501.280  1489.320  R0
 spare_45_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   45     2487.360  1489.320  R0
 spare_45_xor2     X = (A ^ B)                                      sg13g2_xor2_1   45     2467.200  1470.420  MX
 spare_45_buf      X = A                                            sg13g2_buf_4    45     2471.040  1470.420  MX
 spare_45_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  45     2475.840  1474.200  R0
-spare_45_tielo_0  L_LO = 0                                         sg13g2_tielo    45     2457.120  1477.980  MX
-spare_45_tielo_1  L_LO = 0                                         sg13g2_tielo    45     2460.480  1477.980  MX
+spare_45_tielo_0  L_LO = 0                                         sg13g2_tielo    45     2462.400  1481.760  R0
+spare_45_tielo_1  L_LO = 0                                         sg13g2_tielo    45     2460.480  1481.760  R0
 spare_45_tielo_2  L_LO = 0                                         sg13g2_tielo    45     2489.760  1474.200  R0
 spare_45_tiehi    L_HI = 1                                         sg13g2_tiehi    45     2491.680  1474.200  R0
 spare_46_inv_a    Y = !(A)                                         sg13g2_inv_2    46     2131.680  1644.300  MX
@@ -667,8 +667,8 @@ spare_46_nor2     Y = !(A | B)                                     sg13g2_nor2_2
 spare_46_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  46     2141.280  1648.080  R0
 spare_46_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  46     2138.400  1640.520  R0
 spare_46_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   46     2145.120  1648.080  R0
-spare_46_xor2     X = (A ^ B)                                      sg13g2_xor2_1   46     2124.000  1629.180  MX
-spare_46_buf      X = A                                            sg13g2_buf_4    46     2132.160  1629.180  MX
+spare_46_xor2     X = (A ^ B)                                      sg13g2_xor2_1   46     2121.600  1629.180  MX
+spare_46_buf      X = A                                            sg13g2_buf_4    46     2134.080  1629.180  MX
 spare_46_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  46     2137.440  1632.960  R0
 spare_46_tielo_0  L_LO = 0                                         sg13g2_tielo    46     2131.200  1640.520  R0
 spare_46_tielo_1  L_LO = 0                                         sg13g2_tielo    46     2129.760  1644.300  MX
@@ -728,8 +728,8 @@ spare_50_buf      X = A                                            sg13g2_buf_4 
 spare_50_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  50     1394.880  1111.320  R0
 spare_50_tielo_0  L_LO = 0                                         sg13g2_tielo    50     1382.400  1122.660  MX
 spare_50_tielo_1  L_LO = 0                                         sg13g2_tielo    50     1380.480  1122.660  MX
-spare_50_tielo_2  L_LO = 0                                         sg13g2_tielo    50     1408.800  1099.980  MX
-spare_50_tiehi    L_HI = 1                                         sg13g2_tiehi    50     1410.720  1099.980  MX
+spare_50_tielo_2  L_LO = 0                                         sg13g2_tielo    50     1408.800  1103.760  R0
+spare_50_tiehi    L_HI = 1                                         sg13g2_tiehi    50     1410.720  1103.760  R0
 spare_51_inv_a    Y = !(A)                                         sg13g2_inv_2    51     1764.960  1118.880  R0
 spare_51_inv_b    Y = !(A)                                         sg13g2_inv_2    51     1771.200  1122.660  MX
 spare_51_nand2    Y = !(A & B)                                     sg13g2_nand2_2  51     1769.280  1118.880  R0
@@ -751,25 +751,25 @@ spare_52_nor2     Y = !(A | B)                                     sg13g2_nor2_2
 spare_52_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  52     2561.280  778.680   R0
 spare_52_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  52     2565.120  778.680   R0
 spare_52_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   52     2567.520  778.680   R0
-spare_52_xor2     X = (A ^ B)                                      sg13g2_xor2_1   52     2547.360  774.900   MX
+spare_52_xor2     X = (A ^ B)                                      sg13g2_xor2_1   52     2547.840  774.900   MX
 spare_52_buf      X = A                                            sg13g2_buf_4    52     2551.200  771.120   R0
 spare_52_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  52     2555.040  771.120   R0
 spare_52_tielo_0  L_LO = 0                                         sg13g2_tielo    52     2544.960  778.680   R0
-spare_52_tielo_1  L_LO = 0                                         sg13g2_tielo    52     2545.440  774.900   MX
+spare_52_tielo_1  L_LO = 0                                         sg13g2_tielo    52     2545.440  771.120   R0
 spare_52_tielo_2  L_LO = 0                                         sg13g2_tielo    52     2569.440  774.900   MX
 spare_52_tiehi    L_HI = 1                                         sg13g2_tiehi    52     2571.360  774.900   MX
-spare_53_inv_a    Y = !(A)                                         sg13g2_inv_2    53     2811.360  1145.340  MX
-spare_53_inv_b    Y = !(A)                                         sg13g2_inv_2    53     2813.280  1145.340  MX
-spare_53_nand2    Y = !(A & B)                                     sg13g2_nand2_2  53     2813.280  1141.560  R0
-spare_53_nor2     Y = !(A | B)                                     sg13g2_nor2_2   53     2818.080  1145.340  MX
-spare_53_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  53     2816.160  1141.560  R0
-spare_53_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  53     2825.280  1145.340  MX
+spare_53_inv_a    Y = !(A)                                         sg13g2_inv_2    53     2812.320  1134.000  R0
+spare_53_inv_b    Y = !(A)                                         sg13g2_inv_2    53     2815.200  1145.340  MX
+spare_53_nand2    Y = !(A & B)                                     sg13g2_nand2_2  53     2815.200  1141.560  R0
+spare_53_nor2     Y = !(A | B)                                     sg13g2_nor2_2   53     2818.080  1141.560  R0
+spare_53_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  53     2820.960  1141.560  R0
+spare_53_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  53     2824.800  1141.560  R0
 spare_53_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   53     2827.200  1141.560  R0
 spare_53_xor2     X = (A ^ B)                                      sg13g2_xor2_1   53     2807.520  1137.780  MX
 spare_53_buf      X = A                                            sg13g2_buf_4    53     2811.360  1137.780  MX
 spare_53_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  53     2815.200  1137.780  MX
-spare_53_tielo_0  L_LO = 0                                         sg13g2_tielo    53     2808.480  1141.560  R0
-spare_53_tielo_1  L_LO = 0                                         sg13g2_tielo    53     2810.400  1141.560  R0
+spare_53_tielo_0  L_LO = 0                                         sg13g2_tielo    53     2810.880  1141.560  R0
+spare_53_tielo_1  L_LO = 0                                         sg13g2_tielo    53     2812.800  1141.560  R0
 spare_53_tielo_2  L_LO = 0                                         sg13g2_tielo    53     2829.120  1137.780  MX
 spare_53_tiehi    L_HI = 1                                         sg13g2_tiehi    53     2831.040  1137.780  MX
 spare_54_inv_a    Y = !(A)                                         sg13g2_inv_2    54     891.360   2358.720  R0
@@ -800,20 +800,20 @@ spare_55_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_55_tielo_1  L_LO = 0                                         sg13g2_tielo    55     1089.600  2680.020  MX
 spare_55_tielo_2  L_LO = 0                                         sg13g2_tielo    55     1108.800  2676.240  R0
 spare_55_tiehi    L_HI = 1                                         sg13g2_tiehi    55     1110.720  2676.240  R0
-spare_56_inv_a    Y = !(A)                                         sg13g2_inv_2    56     2330.880  1111.320  R0
-spare_56_inv_b    Y = !(A)                                         sg13g2_inv_2    56     2325.600  1107.540  MX
-spare_56_nand2    Y = !(A & B)                                     sg13g2_nand2_2  56     2316.960  1111.320  R0
-spare_56_nor2     Y = !(A | B)                                     sg13g2_nor2_2   56     2322.720  1107.540  MX
+spare_56_inv_a    Y = !(A)                                         sg13g2_inv_2    56     2312.640  1115.100  MX
+spare_56_inv_b    Y = !(A)                                         sg13g2_inv_2    56     2321.280  1107.540  MX
+spare_56_nand2    Y = !(A & B)                                     sg13g2_nand2_2  56     2315.520  1107.540  MX
+spare_56_nor2     Y = !(A | B)                                     sg13g2_nor2_2   56     2318.400  1107.540  MX
 spare_56_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  56     2321.280  1099.980  MX
 spare_56_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  56     2325.120  1099.980  MX
 spare_56_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   56     2327.520  1099.980  MX
 spare_56_xor2     X = (A ^ B)                                      sg13g2_xor2_1   56     2299.680  1092.420  MX
 spare_56_buf      X = A                                            sg13g2_buf_4    56     2311.200  1107.540  MX
 spare_56_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  56     2315.040  1092.420  MX
-spare_56_tielo_0  L_LO = 0                                         sg13g2_tielo    56     2311.200  1115.100  MX
-spare_56_tielo_1  L_LO = 0                                         sg13g2_tielo    56     2317.440  1103.760  R0
-spare_56_tielo_2  L_LO = 0                                         sg13g2_tielo    56     2339.520  1111.320  R0
-spare_56_tiehi    L_HI = 1                                         sg13g2_tiehi    56     2332.800  1111.320  R0
+spare_56_tielo_0  L_LO = 0                                         sg13g2_tielo    56     2317.440  1103.760  R0
+spare_56_tielo_1  L_LO = 0                                         sg13g2_tielo    56     2306.880  1107.540  MX
+spare_56_tielo_2  L_LO = 0                                         sg13g2_tielo    56     2333.760  1107.540  MX
+spare_56_tiehi    L_HI = 1                                         sg13g2_tiehi    56     2340.000  1115.100  MX
 spare_57_inv_a    Y = !(A)                                         sg13g2_inv_2    57     1851.360  2419.200  R0
 spare_57_inv_b    Y = !(A)                                         sg13g2_inv_2    57     1853.280  2419.200  R0
 spare_57_nand2    Y = !(A & B)                                     sg13g2_nand2_2  57     1855.200  2419.200  R0
@@ -828,8 +828,8 @@ spare_57_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_57_tielo_1  L_LO = 0                                         sg13g2_tielo    57     1849.440  2419.200  R0
 spare_57_tielo_2  L_LO = 0                                         sg13g2_tielo    57     1869.120  2415.420  MX
 spare_57_tiehi    L_HI = 1                                         sg13g2_tiehi    57     1871.040  2415.420  MX
-spare_58_inv_a    Y = !(A)                                         sg13g2_inv_2    58     2316.480  1825.740  MX
-spare_58_inv_b    Y = !(A)                                         sg13g2_inv_2    58     2324.160  1852.200  R0
+spare_58_inv_a    Y = !(A)                                         sg13g2_inv_2    58     2313.120  1825.740  MX
+spare_58_inv_b    Y = !(A)                                         sg13g2_inv_2    58     2323.200  1852.200  R0
 spare_58_nand2    Y = !(A & B)                                     sg13g2_nand2_2  58     2317.440  1840.860  MX
 spare_58_nor2     Y = !(A | B)                                     sg13g2_nor2_2   58     2318.400  1844.640  R0
 spare_58_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  58     2321.280  1840.860  MX
@@ -838,8 +838,8 @@ spare_58_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_58_xor2     X = (A ^ B)                                      sg13g2_xor2_1   58     2307.360  1833.300  MX
 spare_58_buf      X = A                                            sg13g2_buf_4    58     2311.200  1829.520  R0
 spare_58_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  58     2315.040  1837.080  R0
-spare_58_tielo_0  L_LO = 0                                         sg13g2_tielo    58     2315.520  1829.520  R0
-spare_58_tielo_1  L_LO = 0                                         sg13g2_tielo    58     2331.360  1848.420  MX
+spare_58_tielo_0  L_LO = 0                                         sg13g2_tielo    58     2312.640  1837.080  R0
+spare_58_tielo_1  L_LO = 0                                         sg13g2_tielo    58     2315.040  1829.520  R0
 spare_58_tielo_2  L_LO = 0                                         sg13g2_tielo    58     2328.960  1837.080  R0
 spare_58_tiehi    L_HI = 1                                         sg13g2_tiehi    58     2330.880  1837.080  R0
 spare_59_inv_a    Y = !(A)                                         sg13g2_inv_2    59     1891.680  2086.560  R0
@@ -870,23 +870,23 @@ spare_60_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_60_tielo_1  L_LO = 0                                         sg13g2_tielo    60     2809.440  619.920   R0
 spare_60_tielo_2  L_LO = 0                                         sg13g2_tielo    60     2829.120  616.140   MX
 spare_60_tiehi    L_HI = 1                                         sg13g2_tiehi    60     2831.040  616.140   MX
-spare_61_inv_a    Y = !(A)                                         sg13g2_inv_2    61     1011.360  1118.880  R0
-spare_61_inv_b    Y = !(A)                                         sg13g2_inv_2    61     1013.280  1118.880  R0
-spare_61_nand2    Y = !(A & B)                                     sg13g2_nand2_2  61     1015.200  1118.880  R0
-spare_61_nor2     Y = !(A | B)                                     sg13g2_nor2_2   61     1018.080  1118.880  R0
+spare_61_inv_a    Y = !(A)                                         sg13g2_inv_2    61     1010.400  1118.880  R0
+spare_61_inv_b    Y = !(A)                                         sg13g2_inv_2    61     1012.320  1118.880  R0
+spare_61_nand2    Y = !(A & B)                                     sg13g2_nand2_2  61     1014.240  1118.880  R0
+spare_61_nor2     Y = !(A | B)                                     sg13g2_nor2_2   61     1018.080  1122.660  MX
 spare_61_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  61     1020.960  1118.880  R0
 spare_61_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  61     1024.800  1118.880  R0
 spare_61_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   61     1027.200  1118.880  R0
 spare_61_xor2     X = (A ^ B)                                      sg13g2_xor2_1   61     1007.520  1115.100  MX
 spare_61_buf      X = A                                            sg13g2_buf_4    61     1011.360  1115.100  MX
 spare_61_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  61     1015.200  1115.100  MX
-spare_61_tielo_0  L_LO = 0                                         sg13g2_tielo    61     1007.520  1118.880  R0
-spare_61_tielo_1  L_LO = 0                                         sg13g2_tielo    61     1009.440  1118.880  R0
+spare_61_tielo_0  L_LO = 0                                         sg13g2_tielo    61     1006.560  1118.880  R0
+spare_61_tielo_1  L_LO = 0                                         sg13g2_tielo    61     1008.480  1118.880  R0
 spare_61_tielo_2  L_LO = 0                                         sg13g2_tielo    61     1029.120  1115.100  MX
 spare_61_tiehi    L_HI = 1                                         sg13g2_tiehi    61     1031.040  1115.100  MX
 spare_62_inv_a    Y = !(A)                                         sg13g2_inv_2    62     2098.560  1099.980  MX
 spare_62_inv_b    Y = !(A)                                         sg13g2_inv_2    62     2093.280  1107.540  MX
-spare_62_nand2    Y = !(A & B)                                     sg13g2_nand2_2  62     2091.840  1099.980  MX
+spare_62_nand2    Y = !(A & B)                                     sg13g2_nand2_2  62     2091.840  1103.760  R0
 spare_62_nor2     Y = !(A | B)                                     sg13g2_nor2_2   62     2098.560  1103.760  R0
 spare_62_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  62     2100.960  1099.980  MX
 spare_62_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  62     2104.800  1099.980  MX
@@ -894,10 +894,10 @@ spare_62_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_62_xor2     X = (A ^ B)                                      sg13g2_xor2_1   62     2089.920  1096.200  R0
 spare_62_buf      X = A                                            sg13g2_buf_4    62     2091.360  1092.420  MX
 spare_62_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  62     2095.200  1096.200  R0
-spare_62_tielo_0  L_LO = 0                                         sg13g2_tielo    62     2094.240  1103.760  R0
-spare_62_tielo_1  L_LO = 0                                         sg13g2_tielo    62     2089.440  1107.540  MX
+spare_62_tielo_0  L_LO = 0                                         sg13g2_tielo    62     2103.360  1103.760  R0
+spare_62_tielo_1  L_LO = 0                                         sg13g2_tielo    62     2091.360  1107.540  MX
 spare_62_tielo_2  L_LO = 0                                         sg13g2_tielo    62     2114.400  1084.860  MX
-spare_62_tiehi    L_HI = 1                                         sg13g2_tiehi    62     2114.400  1099.980  MX
+spare_62_tiehi    L_HI = 1                                         sg13g2_tiehi    62     2124.960  1084.860  MX
 spare_63_inv_a    Y = !(A)                                         sg13g2_inv_2    63     391.680   1901.340  MX
 spare_63_inv_b    Y = !(A)                                         sg13g2_inv_2    63     393.600   1901.340  MX
 spare_63_nand2    Y = !(A & B)                                     sg13g2_nand2_2  63     395.520   1901.340  MX
@@ -913,7 +913,7 @@ spare_63_tielo_1  L_LO = 0                                         sg13g2_tielo 
 spare_63_tielo_2  L_LO = 0                                         sg13g2_tielo    63     408.960   1897.560  R0
 spare_63_tiehi    L_HI = 1                                         sg13g2_tiehi    63     410.880   1897.560  R0
 spare_64_inv_a    Y = !(A)                                         sg13g2_inv_2    64     2193.120  1115.100  MX
-spare_64_inv_b    Y = !(A)                                         sg13g2_inv_2    64     2184.480  1099.980  MX
+spare_64_inv_b    Y = !(A)                                         sg13g2_inv_2    64     2186.400  1118.880  R0
 spare_64_nand2    Y = !(A & B)                                     sg13g2_nand2_2  64     2195.520  1103.760  R0
 spare_64_nor2     Y = !(A | B)                                     sg13g2_nor2_2   64     2192.640  1103.760  R0
 spare_64_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  64     2200.800  1103.760  R0
@@ -922,24 +922,24 @@ spare_64_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_64_xor2     X = (A ^ B)                                      sg13g2_xor2_1   64     2187.360  1096.200  R0
 spare_64_buf      X = A                                            sg13g2_buf_4    64     2191.200  1099.980  MX
 spare_64_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  64     2195.040  1099.980  MX
-spare_64_tielo_0  L_LO = 0                                         sg13g2_tielo    64     2184.480  1103.760  R0
-spare_64_tielo_1  L_LO = 0                                         sg13g2_tielo    64     2198.400  1103.760  R0
-spare_64_tielo_2  L_LO = 0                                         sg13g2_tielo    64     2227.200  1088.640  R0
-spare_64_tiehi    L_HI = 1                                         sg13g2_tiehi    64     2229.120  1088.640  R0
+spare_64_tielo_0  L_LO = 0                                         sg13g2_tielo    64     2190.240  1088.640  R0
+spare_64_tielo_1  L_LO = 0                                         sg13g2_tielo    64     2191.200  1115.100  MX
+spare_64_tielo_2  L_LO = 0                                         sg13g2_tielo    64     2230.560  1088.640  R0
+spare_64_tiehi    L_HI = 1                                         sg13g2_tiehi    64     2234.400  1088.640  R0
 spare_65_inv_a    Y = !(A)                                         sg13g2_inv_2    65     2402.880  1111.320  R0
 spare_65_inv_b    Y = !(A)                                         sg13g2_inv_2    65     2400.960  1111.320  R0
-spare_65_nand2    Y = !(A & B)                                     sg13g2_nand2_2  65     2415.360  1092.420  MX
-spare_65_nor2     Y = !(A | B)                                     sg13g2_nor2_2   65     2422.560  1092.420  MX
+spare_65_nand2    Y = !(A & B)                                     sg13g2_nand2_2  65     2415.360  1099.980  MX
+spare_65_nor2     Y = !(A | B)                                     sg13g2_nor2_2   65     2415.840  1092.420  MX
 spare_65_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  65     2418.720  1092.420  MX
-spare_65_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  65     2431.200  1096.200  R0
+spare_65_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  65     2428.800  1096.200  R0
 spare_65_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   65     2427.360  1103.760  R0
 spare_65_xor2     X = (A ^ B)                                      sg13g2_xor2_1   65     2409.600  1096.200  R0
-spare_65_buf      X = A                                            sg13g2_buf_4    65     2408.640  1099.980  MX
+spare_65_buf      X = A                                            sg13g2_buf_4    65     2411.040  1099.980  MX
 spare_65_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  65     2414.880  1096.200  R0
-spare_65_tielo_0  L_LO = 0                                         sg13g2_tielo    65     2416.320  1099.980  MX
-spare_65_tielo_1  L_LO = 0                                         sg13g2_tielo    65     2410.560  1118.880  R0
-spare_65_tielo_2  L_LO = 0                                         sg13g2_tielo    65     2435.520  1088.640  R0
-spare_65_tiehi    L_HI = 1                                         sg13g2_tiehi    65     2437.440  1088.640  R0
+spare_65_tielo_0  L_LO = 0                                         sg13g2_tielo    65     2419.680  1084.860  MX
+spare_65_tielo_1  L_LO = 0                                         sg13g2_tielo    65     2408.160  1118.880  R0
+spare_65_tielo_2  L_LO = 0                                         sg13g2_tielo    65     2434.560  1092.420  MX
+spare_65_tiehi    L_HI = 1                                         sg13g2_tiehi    65     2435.520  1088.640  R0
 spare_66_inv_a    Y = !(A)                                         sg13g2_inv_2    66     2811.360  1840.860  MX
 spare_66_inv_b    Y = !(A)                                         sg13g2_inv_2    66     2813.280  1840.860  MX
 spare_66_nand2    Y = !(A & B)                                     sg13g2_nand2_2  66     2815.200  1840.860  MX
@@ -968,8 +968,8 @@ spare_67_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_67_tielo_1  L_LO = 0                                         sg13g2_tielo    67     669.600   1118.880  R0
 spare_67_tielo_2  L_LO = 0                                         sg13g2_tielo    67     688.800   1115.100  MX
 spare_67_tiehi    L_HI = 1                                         sg13g2_tiehi    67     690.720   1115.100  MX
-spare_68_inv_a    Y = !(A)                                         sg13g2_inv_2    68     2024.640  1270.080  R0
-spare_68_inv_b    Y = !(A)                                         sg13g2_inv_2    68     2041.440  1273.860  MX
+spare_68_inv_a    Y = !(A)                                         sg13g2_inv_2    68     2029.920  1266.300  MX
+spare_68_inv_b    Y = !(A)                                         sg13g2_inv_2    68     2043.360  1273.860  MX
 spare_68_nand2    Y = !(A & B)                                     sg13g2_nand2_2  68     2032.320  1285.200  R0
 spare_68_nor2     Y = !(A | B)                                     sg13g2_nor2_2   68     2038.080  1277.640  R0
 spare_68_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  68     2047.680  1285.200  R0
@@ -978,9 +978,9 @@ spare_68_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_68_xor2     X = (A ^ B)                                      sg13g2_xor2_1   68     2027.520  1277.640  R0
 spare_68_buf      X = A                                            sg13g2_buf_4    68     2031.360  1277.640  R0
 spare_68_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  68     2035.200  1281.420  MX
-spare_68_tielo_0  L_LO = 0                                         sg13g2_tielo    68     2020.800  1273.860  MX
-spare_68_tielo_1  L_LO = 0                                         sg13g2_tielo    68     2018.400  1277.640  R0
-spare_68_tielo_2  L_LO = 0                                         sg13g2_tielo    68     2045.760  1273.860  MX
+spare_68_tielo_0  L_LO = 0                                         sg13g2_tielo    68     2018.400  1281.420  MX
+spare_68_tielo_1  L_LO = 0                                         sg13g2_tielo    68     2014.080  1281.420  MX
+spare_68_tielo_2  L_LO = 0                                         sg13g2_tielo    68     2048.160  1270.080  R0
 spare_68_tiehi    L_HI = 1                                         sg13g2_tiehi    68     2054.400  1281.420  MX
 spare_69_inv_a    Y = !(A)                                         sg13g2_inv_2    69     851.520   1980.720  R0
 spare_69_inv_b    Y = !(A)                                         sg13g2_inv_2    69     853.440   1980.720  R0
@@ -996,8 +996,8 @@ spare_69_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_69_tielo_1  L_LO = 0                                         sg13g2_tielo    69     849.600   1980.720  R0
 spare_69_tielo_2  L_LO = 0                                         sg13g2_tielo    69     868.800   1976.940  MX
 spare_69_tiehi    L_HI = 1                                         sg13g2_tiehi    69     870.720   1976.940  MX
-spare_70_inv_a    Y = !(A)                                         sg13g2_inv_2    70     2408.160  1950.480  R0
-spare_70_inv_b    Y = !(A)                                         sg13g2_inv_2    70     2394.240  1920.240  R0
+spare_70_inv_a    Y = !(A)                                         sg13g2_inv_2    70     2394.240  1920.240  R0
+spare_70_inv_b    Y = !(A)                                         sg13g2_inv_2    70     2395.200  1890.000  R0
 spare_70_nand2    Y = !(A & B)                                     sg13g2_nand2_2  70     2395.200  1988.280  R0
 spare_70_nor2     Y = !(A | B)                                     sg13g2_nor2_2   70     2385.120  1980.720  R0
 spare_70_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  70     2400.960  1988.280  R0
@@ -1006,10 +1006,10 @@ spare_70_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_70_xor2     X = (A ^ B)                                      sg13g2_xor2_1   70     2388.000  1976.940  MX
 spare_70_buf      X = A                                            sg13g2_buf_4    70     2391.840  1976.940  MX
 spare_70_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  70     2395.200  1973.160  R0
-spare_70_tielo_0  L_LO = 0                                         sg13g2_tielo    70     2381.280  1995.840  R0
+spare_70_tielo_0  L_LO = 0                                         sg13g2_tielo    70     2380.800  1992.060  MX
 spare_70_tielo_1  L_LO = 0                                         sg13g2_tielo    70     2414.880  1976.940  MX
-spare_70_tielo_2  L_LO = 0                                         sg13g2_tielo    70     2438.400  1984.500  MX
-spare_70_tiehi    L_HI = 1                                         sg13g2_tiehi    70     2451.360  1973.160  R0
+spare_70_tielo_2  L_LO = 0                                         sg13g2_tielo    70     2451.360  1973.160  R0
+spare_70_tiehi    L_HI = 1                                         sg13g2_tiehi    70     2476.800  1984.500  MX
 spare_71_inv_a    Y = !(A)                                         sg13g2_inv_2    71     1611.360  2181.060  MX
 spare_71_inv_b    Y = !(A)                                         sg13g2_inv_2    71     1613.280  2181.060  MX
 spare_71_nand2    Y = !(A & B)                                     sg13g2_nand2_2  71     1615.200  2181.060  MX
@@ -1083,7 +1083,7 @@ spare_75_tiehi    L_HI = 1                                         sg13g2_tiehi 
 spare_76_inv_a    Y = !(A)                                         sg13g2_inv_2    76     2478.240  1111.320  R0
 spare_76_inv_b    Y = !(A)                                         sg13g2_inv_2    76     2473.440  1111.320  R0
 spare_76_nand2    Y = !(A & B)                                     sg13g2_nand2_2  76     2475.360  1111.320  R0
-spare_76_nor2     Y = !(A | B)                                     sg13g2_nor2_2   76     2484.960  1103.760  R0
+spare_76_nor2     Y = !(A | B)                                     sg13g2_nor2_2   76     2484.960  1107.540  MX
 spare_76_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  76     2481.120  1103.760  R0
 spare_76_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  76     2484.960  1096.200  R0
 spare_76_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   76     2487.360  1096.200  R0
@@ -1092,8 +1092,8 @@ spare_76_buf      X = A                                            sg13g2_buf_4 
 spare_76_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  76     2474.880  1099.980  MX
 spare_76_tielo_0  L_LO = 0                                         sg13g2_tielo    76     2469.600  1111.320  R0
 spare_76_tielo_1  L_LO = 0                                         sg13g2_tielo    76     2471.520  1111.320  R0
-spare_76_tielo_2  L_LO = 0                                         sg13g2_tielo    76     2496.480  1096.200  R0
-spare_76_tiehi    L_HI = 1                                         sg13g2_tiehi    76     2500.320  1096.200  R0
+spare_76_tielo_2  L_LO = 0                                         sg13g2_tielo    76     2492.640  1096.200  R0
+spare_76_tiehi    L_HI = 1                                         sg13g2_tiehi    76     2496.480  1096.200  R0
 spare_77_inv_a    Y = !(A)                                         sg13g2_inv_2    77     1971.360  2358.720  R0
 spare_77_inv_b    Y = !(A)                                         sg13g2_inv_2    77     1973.280  2358.720  R0
 spare_77_nand2    Y = !(A & B)                                     sg13g2_nand2_2  77     1975.200  2358.720  R0
@@ -1143,8 +1143,8 @@ spare_80_nor2     Y = !(A | B)                                     sg13g2_nor2_2
 spare_80_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  80     2220.960  1107.540  MX
 spare_80_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  80     2224.800  1107.540  MX
 spare_80_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   80     2227.200  1103.760  R0
-spare_80_xor2     X = (A ^ B)                                      sg13g2_xor2_1   80     2208.480  1096.200  R0
-spare_80_buf      X = A                                            sg13g2_buf_4    80     2213.760  1088.640  R0
+spare_80_xor2     X = (A ^ B)                                      sg13g2_xor2_1   80     2208.480  1088.640  R0
+spare_80_buf      X = A                                            sg13g2_buf_4    80     2216.160  1088.640  R0
 spare_80_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  80     2215.200  1092.420  MX
 spare_80_tielo_0  L_LO = 0                                         sg13g2_tielo    80     2210.400  1107.540  MX
 spare_80_tielo_1  L_LO = 0                                         sg13g2_tielo    80     2216.160  1115.100  MX

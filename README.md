@@ -32,63 +32,35 @@ below, each with the test or check that fails without the mend.
 | CONTROL with CALIBRATE and START started the pattern during the calibration | START is refused beside CALIBRATE and until `CAL_DONE` | interface 3.1 | `test=phase`: CONTROL = 9 after the round trip grew from 29 to 50 is REFUSED, with nothing done |
 | The automatic calibration's marker left while BIST ran, and a BIST accepted just after the marker left ran behind it | The marker waits for BIST's end, and BIST is refused while a calibration runs | specification 6.3, 8; interface 4; integration notes 8 | `test=bist`: `ret_clk` starting during BIST, and BIST packets at 32 delays across a calibration |
 | `rst_n` during a LOAD could write the word in flight at another address | The bank write address has no reset, so the reset can only cancel the write | specification 9.2, interface 4 | check-bank-write on the final database, failing on a live reset of one address register and on inverted strobes (check-own-cases); by hand it failed on the synthesized netlist of the RTL before the mend, 11 address registers per bank |
-| The `vclk` trunk rule skipped nets that also drive flip-flops | Every net that drives a tree buffer or clock gate carries the rule, which goes on after global routing | specification 12, runs/027 | check-trunk on the final database, failing on such a net at default width (check-own-cases) |
+| The `vclk` trunk rule skipped nets that also drive flip-flops | Every net that drives a tree buffer or clock gate carries the rule, which goes on after global routing and its repair; sinks move off the branch nets, and a trunk net's antenna diodes keep 6 um across from its cells in the next rows | specification 12, runs/027 and 031 | check-trunk on the final database, failing on such a net at default width (check-own-cases) |
 
-Release 1.3 is not signed off and has no release run. Run 028, `make
-signoff NUM_CORES=14` in the project's folder at commit eade805
-(runs/028_base_layers_2.rst), took its sources to a GDS: setup +0.168 ns,
-hold +0.030 ns (sign-off `slack` 60 of 60), DRC and LVS clean, bench 17 of
-17, check-trunk (923 trunk nets, 0 of 7,015 segments narrow) and
-check-bank-write passed. It ended SIGNOFF FAIL on three misses of its
-layout and one failure by construction:
+Release 1.3 is not signed off: it has no release run. The last layout
+that finished sign-off is release 1.2's, commit bda3d85, run 026. The
+latest layout of release 1.3 is run 031 (runs/031_sink_reach_trunk_diodes.rst):
+`make gds NUM_CORES=14` of the flow of commit 98e2afd in an empty build
+folder, from synthesis to the GDS, then the full sign-off without
+`--record` and every own check on its final database. It is no clean
+checkout, so it is not the release run.
 
-| Item | Result of run 028 | Cause as read from the reports |
-|------|-------------------|--------------------------------|
-| sign-off `antenna` | 1 net, a `vclk` net that drives a flip-flop and tree buffers, ratio 229.40 on Metal2 against 200 | the route stage's two repair rounds left it; the net now carries the wide trunk rule (not tested) |
-| sign-off `electrical` | 9 scan-enable pins per mode at 2.55 ns against the slow corner's 2.507 ns | a fanout buffer (sg13g2_buf_1, 8 loads) whose net the last ECO round's reroute lengthened after its repair |
-| check-clock, `vclk` insertion delay | 3.783 ns at the slow corner against 3.5 ns (release 1.1: 3.272 ns) | already 3.668 ns at the tree stage; the forwarded clock's gate gets three branch and eleven single balance delays, and the balance raises the tree to it |
-| sign-off `rebuilt` | 0 of 3 | the spare table and digests it compared with were release 1.1's; run 028's own are committed at 0f3d5c4 |
+| Item | Run 031 |
+|------|---------|
+| sign-off | SIGNOFF FAIL: 30 passed, among them DRC (3 of 3), LVS (26 of 26), bench 17 of 17, gatesim 24 of 24, clocks 33 of 33 (clock-pin slew 121.19 ps at the typical corner), electrical 28 of 28 and antenna; failed `record` alone, which compared with release 1.2's row since the run had no `--record`; open on the bond-pad routing row (`tool:`) |
+| setup, hold (sign-off `slack`) | +0.231 ns slow, +0.026 ns fast, 60 of 60; power 201.55 mW |
+| check-clock, `vclk` | insertion 3.401 ns slow, 1.712 ns fast; skew 0.405 ns slow, 0.370 ns fast; O registers to the gate 0.153 ns slow, 0.121 ns fast |
+| check-trunk | 405 trunk nets on the rule, 0 of 4,641 segments narrow |
+| own checks | all 12 of `make signoff`'s list passed, check-current 31 of 31 and check-io-current 49 of 49 among them |
 
-The bond-pad routing row stayed open (the `tool:` row). A clean clone of
-commit 0f3d5c4 was started with `make signoff` and stopped in global
-routing once run 028's sign-off had failed; its tree-stage databases are
-byte for byte those of run 028.
+The flow of commit 98e2afd moves a sink off a `vclk` branch net to a leaf
+net only within twice the leaf reach, and gives it a buffer of its own
+beyond; assigns the trunk rule after the repair on global routing
+parasitics; and moves each antenna diode of a trunk net that stands in the
+next row to another cell of its net, less than 6 um across, along its row
+until it keeps that gap. The spare table doc/spares.rst and the base and
+GDS layer digests in signoff/ are run 031's.
 
-Commit 33bd787 changed the flow for two of the misses (run 029,
-runs/029_clock_balance_slew.rst): the clock balance no longer delays the
-forwarded clock's gate with the branch it hangs on, and the slew repair
-lifts test_mode's case analysis, under which the scan-enable nets were
-constant and left alone. Commit 64c8fb8 takes the antenna net's cause
-away: the tree builder had hung flip-flops on the nets between its levels,
-which carry the twice-wide trunk rule, and each such sink now moves to a
-leaf net or gets a buffer of its own. It also keeps the output balance's
-mark from the start of each balance, since its own delay buffers had
-raised it.
+![Run 031's GDS](doc/images/routed_031.png)
 
-Run 030, `make gds NUM_CORES=14` of commit 64c8fb8 from run 029's
-placement, then part of sign-off and the own checks on its final
-database (runs/030_branch_sinks_output_mark.rst), closed run 028's three
-misses and found two new ones:
-
-| Item | Run 028 | Run 030 |
-|------|---------|---------|
-| sign-off `antenna` | 1 net, ratio 229.40 | passed, 0 nets |
-| sign-off `electrical` | 9 scan-enable pins over | passed, 28 of 28 |
-| check-clock, `vclk` insertion delay, slow | 3.783 ns, FAIL | 3.443 ns (skew 0.403 ns) |
-| sign-off `slack` | 60 of 60 (+0.168 / +0.030 ns) | 60 of 60 (flow: +0.088 / +0.031 ns) |
-| sign-off `rebuilt` | 0 of 3 | 3 of 3, with run 030's spare table and digests, committed with its record |
-| sign-off `clocks` | passed | FAIL: clock slew at the typical corner 156.69 ps against 150 ps at 2 O registers' clock pins, which the new sink move put on a leaf net about 700 um away |
-| check-trunk | passed (923 trunk nets) | FAIL: 1 of 4,388 segments narrow, a 5.04 um default-width Metal2 run between two antenna diodes of a trunk net |
-
-Run 030 ran sign-off with `--only layout,timing,rebuilt`: DRC, LVS and
-the function and logic groups did not run on its layout. Both new misses
-need a change to the flow (a reach for the sink move; the trunk's diode
-column), then a full flow and the release run. Release 1.3 is still not
-signed off.
-
-![Run 030's GDS](doc/images/routed_030.png)
-
-The picture is run 030's GDS (release 1.3, commit 64c8fb8, not signed off),
+The picture is run 031's GDS (release 1.3, commit 98e2afd, not signed off),
 drawn by `make image-final` (flow/gds_image.py at 1,600 pixels).
 
 Metal revision 1's scripts and patches (eco/, flow/eco_checks.mk,
@@ -307,18 +279,17 @@ sign-off passed but `tool:` rows, and every own check passed.
 
 Open:
 
-- Release 1.3 has no release run and is not signed off. Its first
-  layout, run 028, missed three targets (an antenna net, the slew of 9
-  scan-enable pins, the `vclk` insertion delay); run 030 of commit 64c8fb8
-  met all three and missed two others: the clock slew of 2 O registers at
-  the typical corner (156.69 ps against 150 ps) and one narrow segment of
-  a trunk net in check-trunk. Each is described with its cause in the
-  release 1.3 section and in runs/030. The spare table and digests of run
-  030 are committed; a flow change moves them again.
+- Release 1.3 has no release run and is not signed off. Its latest
+  layout, run 031 of the flow of commit 98e2afd, passed every sign-off
+  check but `record`, which a run without `--record` compares with
+  release 1.2's figures, and the bond-pad row below, and every own check. The
+  release run, `make signoff` from a clean checkout of the release
+  commit, which records them, has not been run; the targets table below
+  still gives release 1.1's figures.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
-  runs 010, 015, 020, 022, 026, 028 and 030: the same 72 ports); the floorplan
+  runs 010, 015, 020, 022, 026, 028, 030 and 031: the same 72 ports); the floorplan
   check's own test of every routed signal wire (Metal1 to Metal5) stands
   in. It is the one row in signoff/pending.
 - In a checkout outside the project's folder sign-off finds no lock to
@@ -352,9 +323,15 @@ Open:
   specification does not state them.
 - check-bank-write judges the four banks in `func` alone and finds the
   owner registers by name; the BIST port pins are not judged.
-- The trunk rule goes on after global routing (run 027), so global routing
-  does not reserve the rule's width; detailed routing draws it, and
-  check-trunk judges the routed widths.
+- The trunk rule goes on after global routing and its repair, so global
+  routing does not reserve the rule's width, and the antenna repair before
+  detailed routing judges the trunk at the default width; detailed routing
+  draws it, and the repair rounds after it placed 59 diodes on trunk nets
+  in run 031. check-trunk judges the routed widths.
+- The incremental global router of the installed OpenROAD stops on some
+  nets with GRT-0183 (heap underflow); the trunk rule is kept off every
+  net that an incremental global routing reroutes, and the diode move
+  routes every net globally again if it stops.
 - The spares are about 2.4% of the standard cells, over the 2% aimed at,
   since the arm of the L holds few cells but must be covered.
 - The host port's register read logic, with the revision ties, lies in the
