@@ -188,7 +188,8 @@ window in which the peak load runs.
 
 Release 1.3 has no sign-off yet, so the table below gives release 1.1's
 figures (run 022), which are not figures of release 1.3's layout; run
-028's flow figures for release 1.3 are in its record. Release 1.1's trunk
+031's figures for release 1.3 are in the release 1.3 section and its
+record. Release 1.1's trunk
 figure counts trunk nets by the narrower definition of its flow, under
 which a net that also drives a flip-flop was a leaf net.
 
@@ -282,15 +283,15 @@ Open:
 - Release 1.3 has no release run and is not signed off. Its latest
   layout, run 031 of the flow of commit 98e2afd, passed every sign-off
   check but `record`, which a run without `--record` compares with
-  release 1.2's figures, and the bond-pad row below, and every own check. The
-  release run, `make signoff` from a clean checkout of the release
-  commit, which records them, has not been run; the targets table below
+  release 1.2's figures, and the bond-pad row below, and every own
+  check. The release run, `make signoff` from a clean checkout of the release
+  commit, which records them, has not been run; the targets table above
   still gives release 1.1's figures.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
-  runs 010, 015, 020, 022, 026, 028, 030 and 031: the same 72 ports); the floorplan
-  check's own test of every routed signal wire (Metal1 to Metal5) stands
+  runs 010, 015, 020, 022, 026, 028, 030 and 031: the same 72 ports); the
+  floorplan check's own test of every routed signal wire (Metal1 to Metal5) stands
   in. It is the one row in signoff/pending.
 - In a checkout outside the project's folder sign-off finds no lock to
   compare and reports `lock` as N/A (runs 012, 015, 020, 022, 025 and
