@@ -162,6 +162,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-cases CASE_BASE=$(BUILD)/place/5_place.odb
 	$(MAKE) --no-print-directory sim-scan SCAN_ODB=$(BUILD)/place/5_place.odb
 	$(MAKE) --no-print-directory sim-four-state
+	$(MAKE) --no-print-directory check-antenna-gds-case
 	$(SIGNOFF) --early $(BUILD)/place/5_place.odb --out build/signoff/ci_early
 
 clean-layout:
@@ -198,7 +199,8 @@ $(BUILD)/cts/6_cts.odb: $(BUILD)/place/5_place.odb $(SDC_FILES) $(FLOW_LATE) \
 extract = EXTRACT_ODB=$(1) EXTRACT_DIR=$(2) EXTRACT_CORNERS="$(3)" $(OPENROAD) flow/extract.tcl \
               > $(BUILD)/logs/$(4).log 2>&1 || { tail -5 $(BUILD)/logs/$(4).log; exit 1; }
 
-$(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl flow/extract.tcl) $(SDC_FILES) \
+$(BUILD)/route/7_route.odb: $(BUILD)/cts/6_cts.odb $(call stamp,flow/route.tcl flow/macro_diodes.tcl flow/extract.tcl) \
+        $(SDC_FILES) \
         $(FLOW_LATE)
 	mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
@@ -221,7 +223,7 @@ ECO_DECAP_SETUP_MARGIN ?= 0.25
 ECO_MODES       := func shift mbist
 ECO_INPUTS      := $(SDC_FILES) $(FLOW_LATE) \
                    $(call stamp,flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/clock_balance.tcl \
-                                flow/route.tcl flow/net_pins.tcl $(patsubst %,constraints/%.sdc,$(ECO_MODES)))
+                                flow/route.tcl flow/macro_diodes.tcl flow/net_pins.tcl $(patsubst %,constraints/%.sdc,$(ECO_MODES)))
 
 # $(1) mode, $(2) corners, $(3) input, $(4) output, $(5) parasitics folder, $(6) log
 eco_hold = HOLD_MODE=$(1) CORNERS="$(2)" HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_INPUT=$(3) HOLD_OUTPUT=$(4) \
@@ -604,11 +606,14 @@ decap-report: $(BASE_ODB)
 # GDS layer digests
 include flow/gds_layers.mk
 
+# Antenna ratios of the GDS
+include flow/antenna_gds.mk
+
 # ==============================================================================
 # Sign-off
 # ==============================================================================
-# Builds the GDS from the sources, runs sign-off, then every own check on the
-# final database. Each check runs even when an earlier one fails, and the
+# Builds the GDS from the sources, runs sign-off with the strict antenna deck
+# on the GDS beside it, then every other own check on the final database. Each check runs even when an earlier one fails, and the
 # summary lists the verdict of each. Sign-off writes its figures to
 # runs/signoff.csv.
 FINAL_ODB   := $(BUILD)/final/final.odb
@@ -616,7 +621,8 @@ OWN_SUMMARY := $(OWN)/summary.txt
 
 OWN_CHECKS := "check-floorplan CHECK_ODB=$(FINAL_ODB)" "sim-scan SCAN_ODB=$(FINAL_ODB)" sim-four-state \
               "check-clock CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(BUILD)/final" check-trunk check-bank-write \
-              check-current check-io-current check-pinout check-own-cases check-pinout-case handoff
+              check-current check-io-current check-pinout check-own-cases check-pinout-case \
+              check-antenna-gds-case handoff
 
 .PHONY: signoff own-checks
 
@@ -624,8 +630,16 @@ signoff: $(BUILD)/final/final.gds $(SPARE_TABLE) $(BASE_DIGEST) $(BASE_TOOLS) $(
 	mkdir -p $(OWN)
 	status=0; \
 	: > $(OWN_SUMMARY); \
+	{ $(MAKE) --no-print-directory check-antenna-gds > $(OWN)/check-antenna-gds.log 2>&1; \
+	  echo $$? > $(OWN)/check-antenna-gds.status; } & antenna=$$!; \
 	signoff run signoff/zydeco_psq.toml -j $(NUM_CORES) --record --out build/signoff/zydeco_psq \
 	    > $(OWN)/signoff.log 2>&1 || status=1; \
+	wait $$antenna; \
+	if [ "$$(cat $(OWN)/check-antenna-gds.status)" = 0 ]; then \
+	    echo "PASS  zydeco_psq  check-antenna-gds" | tee -a $(OWN_SUMMARY); \
+	else \
+	    echo "FAIL  zydeco_psq  check-antenna-gds" | tee -a $(OWN_SUMMARY); status=1; \
+	fi; \
 	$(MAKE) --no-print-directory own-checks CHECKS='$(OWN_CHECKS)' CHECK_LOGS=$(OWN) LEVEL=zydeco_psq || status=1; \
 	echo "zydeco_psq: $$(tail -1 $(OWN)/signoff.log)" | tee -a $(OWN_SUMMARY); \
 	exit $$status

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 
 # The ECO stage routes its own database again, into a folder of its own.
 set input     [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$::env(BUILD)/cts/6_cts.odb"}]
@@ -91,6 +92,16 @@ if {[info exists ::env(ROUTE_PINS)]} {
     # and its new nets, lose their wires and are routed again, around the
     # wires of the others. Detailed routing then routes every net again
     # within its global route.
+    # The SRAM pin diodes that the ECO's repairs left wanting go into the
+    # free sites, with every other cell locked, before the changed nets are
+    # found.
+    remove_plain_fill
+    set placed [lock_cells]
+    if {[llength [place_macro_diodes]] > 0} {
+        detailed_placement
+    }
+    unlock_cells $placed
+    check_macro_diodes
     source $::env(FLOW_DIR)/net_pins.tcl
     set changed [changed_nets $::env(ROUTE_PINS)]
     foreach net $changed {
@@ -145,7 +156,9 @@ if {$repair} {
     repair_timing -hold -hold_margin $margin
 
     global_route -start_incremental
+    place_macro_diodes
     detailed_placement
+    check_macro_diodes
     # Hold buffers can leave a few global cells over capacity, which detailed
     # routing then resolves.
     global_route -end_incremental -allow_congestion -congestion_report_file ${report}_congestion_repair.rpt

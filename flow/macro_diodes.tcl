@@ -1,0 +1,153 @@
+# ============================================================================
+# macro_diodes.tcl  Antenna diodes at the SRAM pins
+# ============================================================================
+# A diode stands beside every input pin of an SRAM and beside every standard
+# cell input that an SRAM output drives. The router's antenna check sees
+# neither case whole: the SRAM's LEF gives an input's gate area but the
+# check leaves out the metal inside the macro, which takes up to 41% of the
+# cumulative ratio limit (ANTENNAMAXAREACAR 82.44 of 200 on the address
+# pins of the two-port macro), and an output's driver joins its pin only
+# through the macro's own metal. Every routing places the diodes that its
+# nets lack, since a repair buffer that splits a net can leave a pin and
+# its diode on different nets.
+
+# The pins of the SRAMs and of the cells that they drive, as
+# {iterm net x y}, in name order.
+proc macro_guarded_pins {} {
+    set block [ord::get_db_block]
+    set pins {}
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [list [$inst getName] $inst]
+        }
+    }
+    foreach pair [lsort -index 0 $macros] {
+        set inst [lindex $pair 1]
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {[$term isInputSignal]} {
+                lappend pins $term
+            } elseif {[$term isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {[$load isInputSignal] && [$master isCore]
+                        && [$master getType] ne "CORE_ANTENNACELL"} {
+                        lappend pins $load
+                    }
+                }
+            }
+        }
+    }
+    set result {}
+    foreach term $pins {
+        lassign [$term getAvgXY] ok x y
+        if {!$ok} {
+            utl::error FLW 130 "[[$term getInst] getName]/[[$term getMTerm] getName] has no pin shape"
+        }
+        lappend result [list $term [$term getNet] $x $y]
+    }
+    return $result
+}
+
+# A pin's own diode carries the pin's name, as instance/pin, in the
+# property macro_pin.
+proc guarded_pin_name {term} {
+    return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# The diodes of a net, as a dict of the pin name each guards to the diode
+proc net_pin_diodes {net} {
+    global macro_diode_cell
+    set diodes {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[[$inst getMaster] getName] eq $macro_diode_cell} {
+            set property [odb::dbStringProperty_find $inst macro_pin]
+            if {$property ne "NULL"} {
+                dict set diodes [$property getValue] $inst
+            }
+        }
+    }
+    return $diodes
+}
+
+# Places a diode of its own for each guarded pin whose net lacks it, at the
+# pin itself, for the detailed placer to legalize. Returns the new diodes.
+proc place_macro_diodes {} {
+    global macro_diode_cell
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $macro_diode_cell]
+    if {$master eq "NULL"} {
+        utl::error FLW 131 "no master $macro_diode_cell"
+    }
+    set input ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set input [$mterm getName]
+        }
+    }
+    set width  [$master getWidth]
+    set height [$master getHeight]
+
+    set index 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^MACRO_DIODE_([0-9]+)$} [$inst getName] -> n] && $n >= $index} {
+            set index [expr {$n + 1}]
+        }
+    }
+
+    set pins   [macro_guarded_pins]
+    set kept   0
+    set placed {}
+    set nets   {}
+    foreach pin $pins {
+        lassign $pin term net x y
+        if {![dict exists $nets $net]} {
+            dict set nets $net [net_pin_diodes $net]
+        }
+        if {[dict exists [dict get $nets $net] [guarded_pin_name $term]]} {
+            incr kept
+            continue
+        }
+        set inst [odb::dbInst_create $block $master MACRO_DIODE_$index]
+        incr index
+        [$inst findITerm $input] connect $net
+        odb::dbStringProperty_create $inst macro_pin [guarded_pin_name $term]
+        $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+        $inst setPlacementStatus PLACED
+        lappend placed $inst
+    }
+    puts "SRAM pin diodes: [llength $pins] pins, $kept with their diode, [llength $placed] placed"
+    return $placed
+}
+
+# After detailed placement, each pin's distance to its own diode: the
+# farthest, and the pins beyond macro_diode_reach.
+proc check_macro_diodes {} {
+    global macro_diode_reach
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set worst 0
+    set far   0
+    set pins  [macro_guarded_pins]
+    foreach pin $pins {
+        lassign $pin term net x y
+        set diodes [net_pin_diodes $net]
+        set name   [guarded_pin_name $term]
+        if {![dict exists $diodes $name]} {
+            utl::error FLW 132 "$name on [$net getName] has no diode of its own"
+        }
+        set box [[dict get $diodes $name] getBBox]
+        set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        set worst [expr {max($worst, $d)}]
+        if {$d > $macro_diode_reach * $dbu} {
+            incr far
+        }
+    }
+    puts [format "SRAM pin diodes: %d pins, farthest diode %.2f um from its pin, %d beyond %.1f um" \
+        [llength $pins] [expr {$worst / double($dbu)}] $far $macro_diode_reach]
+}
