@@ -75,8 +75,10 @@ proc net_pin_diodes {net} {
     return $diodes
 }
 
-# Places a diode of its own for each guarded pin whose net lacks it, at the
-# pin itself, for the detailed placer to legalize. Returns the new diodes.
+# Gives each guarded pin whose net lacks its diode that diode, at the pin
+# itself for the detailed placer to legalize: the pin's own diode from the
+# net where a repair buffer left it, or else a new one. Returns the diodes
+# placed.
 proc place_macro_diodes {} {
     global macro_diode_cell
     set block  [ord::get_db_block]
@@ -100,8 +102,20 @@ proc place_macro_diodes {} {
         }
     }
 
+    # Each diode by the pin that it guards, wherever its net
+    set guards {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $macro_diode_cell} {
+            set property [odb::dbStringProperty_find $inst macro_pin]
+            if {$property ne "NULL"} {
+                dict set guards [$property getValue] $inst
+            }
+        }
+    }
+
     set pins   [macro_guarded_pins]
     set kept   0
+    set moved  0
     set placed {}
     set nets   {}
     foreach pin $pins {
@@ -113,22 +127,29 @@ proc place_macro_diodes {} {
             incr kept
             continue
         }
-        set inst [odb::dbInst_create $block $master MACRO_DIODE_$index]
-        incr index
+        if {[dict exists $guards [guarded_pin_name $term]]} {
+            set inst [dict get $guards [guarded_pin_name $term]]
+            [$inst findITerm $input] disconnect
+            incr moved
+        } else {
+            set inst [odb::dbInst_create $block $master MACRO_DIODE_$index]
+            incr index
+            odb::dbStringProperty_create $inst macro_pin [guarded_pin_name $term]
+        }
         [$inst findITerm $input] connect $net
-        odb::dbStringProperty_create $inst macro_pin [guarded_pin_name $term]
-        $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
         $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
         lappend placed $inst
     }
-    puts "SRAM pin diodes: [llength $pins] pins, $kept with their diode, [llength $placed] placed"
+    puts "SRAM pin diodes: [llength $pins] pins, $kept with their diode, $moved moved to their pin's net,\
+          [expr {[llength $placed] - $moved}] new"
     return $placed
 }
 
 # After detailed placement, each pin's distance to its own diode: the
 # farthest, and the pins beyond macro_diode_reach.
 proc check_macro_diodes {} {
-    global macro_diode_reach
+    global macro_diode_reach macro_diode_fanout
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set worst 0
@@ -148,6 +169,19 @@ proc check_macro_diodes {} {
             incr far
         }
     }
-    puts [format "SRAM pin diodes: %d pins, farthest diode %.2f um from its pin, %d beyond %.1f um" \
-        [llength $pins] [expr {$worst / double($dbu)}] $far $macro_diode_reach]
+    set over 0
+    foreach net [lsort -unique [lmap pin $pins {lindex $pin 1}]] {
+        set loads 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > $macro_diode_fanout} {
+            incr over
+        }
+    }
+    puts [format "SRAM pin diodes: %d pins, farthest diode %.2f um from its pin, %d beyond %.1f um;\
+                  %d of their nets over a fanout of %d" \
+        [llength $pins] [expr {$worst / double($dbu)}] $far $macro_diode_reach $over $macro_diode_fanout]
 }

@@ -79,9 +79,11 @@ set antenna_rounds        2
 set trunk_diode_gap       6.0
 set trunk_diode_search    40.0
 # Each SRAM pin, and each input that an SRAM output drives, has a diode of
-# its own; the routing log counts those placed beyond macro_diode_reach.
+# its own; the routing log counts those placed beyond macro_diode_reach, and
+# their nets over the Liberty's fanout limit.
 set macro_diode_cell      sg13g2_antennanp
 set macro_diode_reach     40.0
+set macro_diode_fanout    8
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Decap fills the free sites before detailed routing, but for a window of
