@@ -75,12 +75,14 @@ proc net_pin_diodes {net} {
     return $diodes
 }
 
-# Gives each guarded pin whose net lacks its diode that diode, at the pin
-# itself for the detailed placer to legalize: the pin's own diode from the
-# net where a repair buffer left it, or else a new one. Returns the diodes
-# placed.
-proc place_macro_diodes {} {
-    global macro_diode_cell
+# Gives each guarded pin whose net lacks its diode a diode, moved to the pin
+# itself for the detailed placer to legalize: a diode of the net that
+# guards none of its pins, else the pin's own diode from the net where a
+# repair buffer left it, else a new one, as long as the net stays within the
+# Liberty's fanout limit unless keep_fanout is 0, for a repair to follow.
+# Returns the diodes placed.
+proc place_macro_diodes {{keep_fanout 1}} {
+    global macro_diode_cell macro_diode_fanout
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $macro_diode_cell]
     if {$master eq "NULL"} {
@@ -114,53 +116,101 @@ proc place_macro_diodes {} {
     }
 
     set pins   [macro_guarded_pins]
-    set kept   0
-    set moved  0
-    set placed {}
-    set nets   {}
+    set by_net {}
     foreach pin $pins {
-        lassign $pin term net x y
-        if {![dict exists $nets $net]} {
-            dict set nets $net [net_pin_diodes $net]
-        }
-        if {[dict exists [dict get $nets $net] [guarded_pin_name $term]]} {
-            incr kept
-            continue
-        }
-        if {[dict exists $guards [guarded_pin_name $term]]} {
-            set inst [dict get $guards [guarded_pin_name $term]]
-            [$inst findITerm $input] disconnect
-            incr moved
-        } else {
-            set inst [odb::dbInst_create $block $master MACRO_DIODE_$index]
-            incr index
-            odb::dbStringProperty_create $inst macro_pin [guarded_pin_name $term]
-        }
-        [$inst findITerm $input] connect $net
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-        lappend placed $inst
+        dict lappend by_net [lindex $pin 1] $pin
     }
-    puts "SRAM pin diodes: [llength $pins] pins, $kept with their diode, $moved moved to their pin's net,\
-          [expr {[llength $placed] - $moved}] new"
+    set kept       0
+    set relabelled 0
+    set moved      0
+    set added      0
+    set left       {}
+    set placed     {}
+    dict for {net net_pins} $by_net {
+        set names [lmap pin $net_pins {guarded_pin_name [lindex $pin 0]}]
+        set own   [net_pin_diodes $net]
+        # The net's diodes that guard no pin of it, left by a repair that
+        # split their pins' net, serve its pins that lack their own.
+        set stray {}
+        dict for {name inst} $own {
+            if {$name ni $names} {
+                lappend stray $inst
+            }
+        }
+        set loads 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                incr loads
+            }
+        }
+        foreach pin $net_pins name $names {
+            lassign $pin term net x y
+            if {[dict exists $own $name]} {
+                incr kept
+                continue
+            }
+            if {[llength $stray] > 0} {
+                set stray [lassign $stray inst]
+                [odb::dbStringProperty_find $inst macro_pin] setValue $name
+                incr relabelled
+            } elseif {$keep_fanout && $loads >= $macro_diode_fanout} {
+                # A diode more would break the Liberty's fanout limit, which
+                # no later repair follows; the log lists the pin, and the
+                # GDS check judges it.
+                lappend left "$name on [$net getName]"
+                continue
+            } else {
+                set inst ""
+                if {[dict exists $guards $name]} {
+                    set inst [dict get $guards $name]
+                    if {[[odb::dbStringProperty_find $inst macro_pin] getValue] ne $name} {
+                        set inst ""
+                    }
+                }
+                if {$inst ne ""} {
+                    [$inst findITerm $input] disconnect
+                    incr moved
+                } else {
+                    set inst [odb::dbInst_create $block $master MACRO_DIODE_$index]
+                    incr index
+                    odb::dbStringProperty_create $inst macro_pin $name
+                    incr added
+                }
+                [$inst findITerm $input] connect $net
+                incr loads
+            }
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+            lappend placed $inst
+        }
+    }
+    puts "SRAM pin diodes: [llength $pins] pins, $kept with their diode; $relabelled taken from the net's\
+          other diodes, $moved moved to their pin's net, $added new; [llength $left] left without, their\
+          nets at a fanout of $macro_diode_fanout"
+    foreach pin [lrange $left 0 19] {
+        puts "SRAM pin without its diode: $pin"
+    }
     return $placed
 }
 
-# After detailed placement, each pin's distance to its own diode: the
-# farthest, and the pins beyond macro_diode_reach.
+# After detailed placement: the pins without their diode, each pin's
+# distance to its own diode, the farthest and those beyond
+# macro_diode_reach, and the nets over the fanout limit.
 proc check_macro_diodes {} {
     global macro_diode_reach macro_diode_fanout
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set worst 0
     set far   0
+    set bare  0
     set pins  [macro_guarded_pins]
     foreach pin $pins {
         lassign $pin term net x y
         set diodes [net_pin_diodes $net]
         set name   [guarded_pin_name $term]
         if {![dict exists $diodes $name]} {
-            utl::error FLW 132 "$name on [$net getName] has no diode of its own"
+            incr bare
+            continue
         }
         set box [[dict get $diodes $name] getBBox]
         set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
@@ -181,7 +231,7 @@ proc check_macro_diodes {} {
             incr over
         }
     }
-    puts [format "SRAM pin diodes: %d pins, farthest diode %.2f um from its pin, %d beyond %.1f um;\
-                  %d of their nets over a fanout of %d" \
-        [llength $pins] [expr {$worst / double($dbu)}] $far $macro_diode_reach $over $macro_diode_fanout]
+    puts [format "SRAM pin diodes: %d pins, %d without their diode; farthest diode %.2f um from its pin,\
+                  %d beyond %.1f um; %d of their nets over a fanout of %d" \
+        [llength $pins] $bare [expr {$worst / double($dbu)}] $far $macro_diode_reach $over $macro_diode_fanout]
 }

@@ -82,11 +82,11 @@ while {[llength $pending] > 0} {
 # SRAM pin diodes
 # ----------------------------------------------------------------------------
 # The diodes go in before global routing, so that its repair counts their
-# load and fanout, and again after the repair for the pins whose nets it
-# split. An ECO's reroute places those that its edits left wanting, before
-# it finds the nets that changed.
+# load and fanout, and again after the repair, within the fanout limit, for
+# the pins whose nets it split. An ECO's reroute places those that its edits
+# left wanting in the same way, before it finds the nets that changed.
 if {![info exists ::env(ROUTE_PINS)]} {
-    if {[llength [place_macro_diodes]] > 0} {
+    if {[llength [place_macro_diodes 0]] > 0} {
         detailed_placement
     }
     check_macro_diodes
