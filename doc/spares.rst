@@ -44,19 +44,19 @@ spare_01_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_01_tielo_1  L_LO = 0                                         sg13g2_tielo    01     2229.600  1644.300  MX
 spare_01_tielo_2  L_LO = 0                                         sg13g2_tielo    01     2258.400  1636.740  MX
 spare_01_tiehi    L_HI = 1                                         sg13g2_tiehi    01     2252.640  1640.520  R0
-spare_02_inv_a    Y = !(A)                                         sg13g2_inv_2    02     2615.520  1640.520  R0
+spare_02_inv_a    Y = !(A)                                         sg13g2_inv_2    02     2618.400  1640.520  R0
 spare_02_inv_b    Y = !(A)                                         sg13g2_inv_2    02     2612.640  1629.180  MX
-spare_02_nand2    Y = !(A & B)                                     sg13g2_nand2_2  02     2612.160  1644.300  MX
-spare_02_nor2     Y = !(A | B)                                     sg13g2_nor2_2   02     2620.800  1629.180  MX
-spare_02_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  02     2620.800  1636.740  MX
+spare_02_nand2    Y = !(A & B)                                     sg13g2_nand2_2  02     2615.520  1640.520  R0
+spare_02_nor2     Y = !(A | B)                                     sg13g2_nor2_2   02     2620.800  1636.740  MX
+spare_02_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  02     2620.320  1640.520  R0
 spare_02_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  02     2627.040  1632.960  R0
 spare_02_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   02     2628.960  1644.300  MX
 spare_02_xor2     X = (A ^ B)                                      sg13g2_xor2_1   02     2607.360  1640.520  R0
 spare_02_buf      X = A                                            sg13g2_buf_4    02     2611.200  1640.520  R0
 spare_02_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  02     2615.040  1644.300  MX
-spare_02_tielo_0  L_LO = 0                                         sg13g2_tielo    02     2607.360  1648.080  R0
+spare_02_tielo_0  L_LO = 0                                         sg13g2_tielo    02     2607.360  1644.300  MX
 spare_02_tielo_1  L_LO = 0                                         sg13g2_tielo    02     2602.080  1640.520  R0
-spare_02_tielo_2  L_LO = 0                                         sg13g2_tielo    02     2637.120  1621.620  MX
+spare_02_tielo_2  L_LO = 0                                         sg13g2_tielo    02     2633.280  1621.620  MX
 spare_02_tiehi    L_HI = 1                                         sg13g2_tiehi    02     2641.920  1636.740  MX
 spare_03_inv_a    Y = !(A)                                         sg13g2_inv_2    03     551.520   2139.480  R0
 spare_03_inv_b    Y = !(A)                                         sg13g2_inv_2    03     553.440   2139.480  R0
@@ -240,22 +240,22 @@ spare_15_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_15_tielo_1  L_LO = 0                                         sg13g2_tielo    15     1589.280  1175.580  MX
 spare_15_tielo_2  L_LO = 0                                         sg13g2_tielo    15     1603.680  1156.680  R0
 spare_15_tiehi    L_HI = 1                                         sg13g2_tiehi    15     1627.200  1171.800  R0
-spare_16_inv_a    Y = !(A)                                         sg13g2_inv_2    16     1961.280  1175.580  MX
-spare_16_inv_b    Y = !(A)                                         sg13g2_inv_2    16     1963.200  1175.580  MX
-spare_16_nand2    Y = !(A & B)                                     sg13g2_nand2_2  16     1975.200  1183.140  MX
-spare_16_nor2     Y = !(A | B)                                     sg13g2_nor2_2   16     1972.320  1183.140  MX
-spare_16_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  16     1980.960  1179.360  R0
-spare_16_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  16     1984.800  1171.800  R0
+spare_16_inv_a    Y = !(A)                                         sg13g2_inv_2    16     1952.160  1175.580  MX
+spare_16_inv_b    Y = !(A)                                         sg13g2_inv_2    16     1958.880  1175.580  MX
+spare_16_nand2    Y = !(A & B)                                     sg13g2_nand2_2  16     1971.360  1183.140  MX
+spare_16_nor2     Y = !(A | B)                                     sg13g2_nor2_2   16     1968.480  1183.140  MX
+spare_16_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  16     1974.720  1179.360  R0
+spare_16_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  16     1984.800  1168.020  MX
 spare_16_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   16     1987.200  1183.140  MX
 spare_16_xor2     X = (A ^ B)                                      sg13g2_xor2_1   16     1967.520  1175.580  MX
 spare_16_buf      X = A                                            sg13g2_buf_4    16     1971.360  1175.580  MX
 spare_16_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  16     1975.200  1175.580  MX
-spare_16_tielo_0  L_LO = 0                                         sg13g2_tielo    16     1959.360  1175.580  MX
-spare_16_tielo_1  L_LO = 0                                         sg13g2_tielo    16     1960.800  1179.360  R0
+spare_16_tielo_0  L_LO = 0                                         sg13g2_tielo    16     1959.360  1164.240  R0
+spare_16_tielo_1  L_LO = 0                                         sg13g2_tielo    16     1956.480  1179.360  R0
 spare_16_tielo_2  L_LO = 0                                         sg13g2_tielo    16     1989.120  1168.020  MX
-spare_16_tiehi    L_HI = 1                                         sg13g2_tiehi    16     1991.040  1171.800  R0
-spare_17_inv_a    Y = !(A)                                         sg13g2_inv_2    17     2405.760  1878.660  MX
-spare_17_inv_b    Y = !(A)                                         sg13g2_inv_2    17     2401.920  1878.660  MX
+spare_16_tiehi    L_HI = 1                                         sg13g2_tiehi    16     1992.960  1171.800  R0
+spare_17_inv_a    Y = !(A)                                         sg13g2_inv_2    17     2403.840  1878.660  MX
+spare_17_inv_b    Y = !(A)                                         sg13g2_inv_2    17     2398.080  1878.660  MX
 spare_17_nand2    Y = !(A & B)                                     sg13g2_nand2_2  17     2388.480  1901.340  MX
 spare_17_nor2     Y = !(A | B)                                     sg13g2_nor2_2   17     2398.080  1890.000  R0
 spare_17_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  17     2396.640  1901.340  MX
@@ -264,9 +264,9 @@ spare_17_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_17_xor2     X = (A ^ B)                                      sg13g2_xor2_1   17     2384.160  1897.560  R0
 spare_17_buf      X = A                                            sg13g2_buf_4    17     2391.360  1901.340  MX
 spare_17_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  17     2388.000  1897.560  R0
-spare_17_tielo_0  L_LO = 0                                         sg13g2_tielo    17     2400.000  1878.660  MX
-spare_17_tielo_1  L_LO = 0                                         sg13g2_tielo    17     2390.400  1878.660  MX
-spare_17_tielo_2  L_LO = 0                                         sg13g2_tielo    17     2421.120  1874.880  R0
+spare_17_tielo_0  L_LO = 0                                         sg13g2_tielo    17     2396.160  1878.660  MX
+spare_17_tielo_1  L_LO = 0                                         sg13g2_tielo    17     2382.240  1878.660  MX
+spare_17_tielo_2  L_LO = 0                                         sg13g2_tielo    17     2419.200  1874.880  R0
 spare_17_tiehi    L_HI = 1                                         sg13g2_tiehi    17     2424.960  1874.880  R0
 spare_18_inv_a    Y = !(A)                                         sg13g2_inv_2    18     2671.200  1183.140  MX
 spare_18_inv_b    Y = !(A)                                         sg13g2_inv_2    18     2675.520  1171.800  R0
@@ -325,19 +325,19 @@ spare_21_tielo_1  L_LO = 0                                         sg13g2_tielo 
 spare_21_tielo_2  L_LO = 0                                         sg13g2_tielo    21     2728.800  1874.880  R0
 spare_21_tiehi    L_HI = 1                                         sg13g2_tiehi    21     2730.720  1874.880  R0
 spare_22_inv_a    Y = !(A)                                         sg13g2_inv_2    22     2025.600  1992.060  MX
-spare_22_inv_b    Y = !(A)                                         sg13g2_inv_2    22     2045.760  1984.500  MX
+spare_22_inv_b    Y = !(A)                                         sg13g2_inv_2    22     2041.920  1984.500  MX
 spare_22_nand2    Y = !(A & B)                                     sg13g2_nand2_2  22     2039.040  1999.620  MX
 spare_22_nor2     Y = !(A | B)                                     sg13g2_nor2_2   22     2031.840  1999.620  MX
-spare_22_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  22     2041.920  1984.500  MX
+spare_22_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  22     2038.560  1992.060  MX
 spare_22_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  22     2045.280  2007.180  MX
 spare_22_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   22     2050.560  1995.840  R0
 spare_22_xor2     X = (A ^ B)                                      sg13g2_xor2_1   22     2027.520  1992.060  MX
 spare_22_buf      X = A                                            sg13g2_buf_4    22     2031.360  1992.060  MX
 spare_22_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  22     2036.640  1995.840  R0
 spare_22_tielo_0  L_LO = 0                                         sg13g2_tielo    22     2014.560  2007.180  MX
-spare_22_tielo_1  L_LO = 0                                         sg13g2_tielo    22     2037.600  2018.520  R0
-spare_22_tielo_2  L_LO = 0                                         sg13g2_tielo    22     2066.880  1984.500  MX
-spare_22_tiehi    L_HI = 1                                         sg13g2_tiehi    22     2074.560  1988.280  R0
+spare_22_tielo_1  L_LO = 0                                         sg13g2_tielo    22     2045.280  2010.960  R0
+spare_22_tielo_2  L_LO = 0                                         sg13g2_tielo    22     2064.960  1984.500  MX
+spare_22_tiehi    L_HI = 1                                         sg13g2_tiehi    22     2072.640  1988.280  R0
 spare_23_inv_a    Y = !(A)                                         sg13g2_inv_2    23     1851.360  2320.920  R0
 spare_23_inv_b    Y = !(A)                                         sg13g2_inv_2    23     1853.280  2320.920  R0
 spare_23_nand2    Y = !(A & B)                                     sg13g2_nand2_2  23     1855.200  2320.920  R0
@@ -394,10 +394,10 @@ spare_26_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_26_tielo_1  L_LO = 0                                         sg13g2_tielo    26     389.760   2381.400  R0
 spare_26_tielo_2  L_LO = 0                                         sg13g2_tielo    26     408.960   2377.620  MX
 spare_26_tiehi    L_HI = 1                                         sg13g2_tiehi    26     410.880   2377.620  MX
-spare_27_inv_a    Y = !(A)                                         sg13g2_inv_2    27     2231.520  680.400   R0
-spare_27_inv_b    Y = !(A)                                         sg13g2_inv_2    27     2233.440  680.400   R0
-spare_27_nand2    Y = !(A & B)                                     sg13g2_nand2_2  27     2235.360  680.400   R0
-spare_27_nor2     Y = !(A | B)                                     sg13g2_nor2_2   27     2238.240  680.400   R0
+spare_27_inv_a    Y = !(A)                                         sg13g2_inv_2    27     2228.160  684.180   MX
+spare_27_inv_b    Y = !(A)                                         sg13g2_inv_2    27     2239.200  680.400   R0
+spare_27_nand2    Y = !(A & B)                                     sg13g2_nand2_2  27     2232.480  680.400   R0
+spare_27_nor2     Y = !(A | B)                                     sg13g2_nor2_2   27     2229.600  680.400   R0
 spare_27_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  27     2241.120  680.400   R0
 spare_27_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  27     2244.960  680.400   R0
 spare_27_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   27     2247.360  680.400   R0
@@ -405,7 +405,7 @@ spare_27_xor2     X = (A ^ B)                                      sg13g2_xor2_1
 spare_27_buf      X = A                                            sg13g2_buf_4    27     2231.040  676.620   MX
 spare_27_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  27     2234.880  676.620   MX
 spare_27_tielo_0  L_LO = 0                                         sg13g2_tielo    27     2227.680  680.400   R0
-spare_27_tielo_1  L_LO = 0                                         sg13g2_tielo    27     2229.600  680.400   R0
+spare_27_tielo_1  L_LO = 0                                         sg13g2_tielo    27     2225.760  680.400   R0
 spare_27_tielo_2  L_LO = 0                                         sg13g2_tielo    27     2255.040  676.620   MX
 spare_27_tiehi    L_HI = 1                                         sg13g2_tiehi    27     2252.640  680.400   R0
 spare_28_inv_a    Y = !(A)                                         sg13g2_inv_2    28     2691.360  899.640   R0
@@ -646,18 +646,18 @@ spare_44_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_44_tielo_1  L_LO = 0                                         sg13g2_tielo    44     1509.600  2101.680  R0
 spare_44_tielo_2  L_LO = 0                                         sg13g2_tielo    44     1528.800  2097.900  MX
 spare_44_tiehi    L_HI = 1                                         sg13g2_tiehi    44     1530.720  2097.900  MX
-spare_45_inv_a    Y = !(A)                                         sg13g2_inv_2    45     2458.560  1481.760  R0
+spare_45_inv_a    Y = !(A)                                         sg13g2_inv_2    45     2458.560  1485.540  MX
 spare_45_inv_b    Y = !(A)                                         sg13g2_inv_2    45     2474.880  1470.420  MX
-spare_45_nand2    Y = !(A & B)                                     sg13g2_nand2_2  45     2481.120  1481.760  R0
+spare_45_nand2    Y = !(A & B)                                     sg13g2_nand2_2  45     2481.120  1470.420  MX
 spare_45_nor2     Y = !(A | B)                                     sg13g2_nor2_2   45     2477.760  1485.540  MX
 spare_45_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  45     2481.120  1477.980  MX
-spare_45_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  45     2501.280  1489.320  R0
+spare_45_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  45     2497.440  1485.540  MX
 spare_45_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   45     2487.360  1489.320  R0
 spare_45_xor2     X = (A ^ B)                                      sg13g2_xor2_1   45     2467.200  1470.420  MX
 spare_45_buf      X = A                                            sg13g2_buf_4    45     2471.040  1470.420  MX
 spare_45_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  45     2475.840  1474.200  R0
-spare_45_tielo_0  L_LO = 0                                         sg13g2_tielo    45     2462.400  1481.760  R0
-spare_45_tielo_1  L_LO = 0                                         sg13g2_tielo    45     2460.480  1481.760  R0
+spare_45_tielo_0  L_LO = 0                                         sg13g2_tielo    45     2457.120  1477.980  MX
+spare_45_tielo_1  L_LO = 0                                         sg13g2_tielo    45     2460.480  1477.980  MX
 spare_45_tielo_2  L_LO = 0                                         sg13g2_tielo    45     2489.760  1474.200  R0
 spare_45_tiehi    L_HI = 1                                         sg13g2_tiehi    45     2491.680  1474.200  R0
 spare_46_inv_a    Y = !(A)                                         sg13g2_inv_2    46     2131.680  1644.300  MX
@@ -667,8 +667,8 @@ spare_46_nor2     Y = !(A | B)                                     sg13g2_nor2_2
 spare_46_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  46     2141.280  1648.080  R0
 spare_46_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  46     2138.400  1640.520  R0
 spare_46_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   46     2145.120  1648.080  R0
-spare_46_xor2     X = (A ^ B)                                      sg13g2_xor2_1   46     2121.600  1629.180  MX
-spare_46_buf      X = A                                            sg13g2_buf_4    46     2134.080  1629.180  MX
+spare_46_xor2     X = (A ^ B)                                      sg13g2_xor2_1   46     2124.000  1629.180  MX
+spare_46_buf      X = A                                            sg13g2_buf_4    46     2132.160  1629.180  MX
 spare_46_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  46     2137.440  1632.960  R0
 spare_46_tielo_0  L_LO = 0                                         sg13g2_tielo    46     2131.200  1640.520  R0
 spare_46_tielo_1  L_LO = 0                                         sg13g2_tielo    46     2129.760  1644.300  MX
@@ -754,22 +754,22 @@ spare_52_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_52_xor2     X = (A ^ B)                                      sg13g2_xor2_1   52     2547.840  774.900   MX
 spare_52_buf      X = A                                            sg13g2_buf_4    52     2551.200  771.120   R0
 spare_52_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  52     2555.040  771.120   R0
-spare_52_tielo_0  L_LO = 0                                         sg13g2_tielo    52     2544.960  778.680   R0
-spare_52_tielo_1  L_LO = 0                                         sg13g2_tielo    52     2545.440  771.120   R0
+spare_52_tielo_0  L_LO = 0                                         sg13g2_tielo    52     2544.480  778.680   R0
+spare_52_tielo_1  L_LO = 0                                         sg13g2_tielo    52     2544.960  771.120   R0
 spare_52_tielo_2  L_LO = 0                                         sg13g2_tielo    52     2569.440  774.900   MX
 spare_52_tiehi    L_HI = 1                                         sg13g2_tiehi    52     2571.360  774.900   MX
-spare_53_inv_a    Y = !(A)                                         sg13g2_inv_2    53     2812.320  1134.000  R0
-spare_53_inv_b    Y = !(A)                                         sg13g2_inv_2    53     2815.200  1145.340  MX
+spare_53_inv_a    Y = !(A)                                         sg13g2_inv_2    53     2815.200  1134.000  R0
+spare_53_inv_b    Y = !(A)                                         sg13g2_inv_2    53     2817.120  1145.340  MX
 spare_53_nand2    Y = !(A & B)                                     sg13g2_nand2_2  53     2815.200  1141.560  R0
 spare_53_nor2     Y = !(A | B)                                     sg13g2_nor2_2   53     2818.080  1141.560  R0
 spare_53_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  53     2820.960  1141.560  R0
 spare_53_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  53     2824.800  1141.560  R0
 spare_53_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   53     2827.200  1141.560  R0
-spare_53_xor2     X = (A ^ B)                                      sg13g2_xor2_1   53     2807.520  1137.780  MX
-spare_53_buf      X = A                                            sg13g2_buf_4    53     2811.360  1137.780  MX
+spare_53_xor2     X = (A ^ B)                                      sg13g2_xor2_1   53     2810.880  1137.780  MX
+spare_53_buf      X = A                                            sg13g2_buf_4    53     2811.360  1134.000  R0
 spare_53_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  53     2815.200  1137.780  MX
-spare_53_tielo_0  L_LO = 0                                         sg13g2_tielo    53     2810.880  1141.560  R0
-spare_53_tielo_1  L_LO = 0                                         sg13g2_tielo    53     2812.800  1141.560  R0
+spare_53_tielo_0  L_LO = 0                                         sg13g2_tielo    53     2807.040  1145.340  MX
+spare_53_tielo_1  L_LO = 0                                         sg13g2_tielo    53     2809.440  1134.000  R0
 spare_53_tielo_2  L_LO = 0                                         sg13g2_tielo    53     2829.120  1137.780  MX
 spare_53_tiehi    L_HI = 1                                         sg13g2_tiehi    53     2831.040  1137.780  MX
 spare_54_inv_a    Y = !(A)                                         sg13g2_inv_2    54     891.360   2358.720  R0
@@ -800,20 +800,20 @@ spare_55_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_55_tielo_1  L_LO = 0                                         sg13g2_tielo    55     1089.600  2680.020  MX
 spare_55_tielo_2  L_LO = 0                                         sg13g2_tielo    55     1108.800  2676.240  R0
 spare_55_tiehi    L_HI = 1                                         sg13g2_tiehi    55     1110.720  2676.240  R0
-spare_56_inv_a    Y = !(A)                                         sg13g2_inv_2    56     2312.640  1115.100  MX
-spare_56_inv_b    Y = !(A)                                         sg13g2_inv_2    56     2321.280  1107.540  MX
-spare_56_nand2    Y = !(A & B)                                     sg13g2_nand2_2  56     2315.520  1107.540  MX
-spare_56_nor2     Y = !(A | B)                                     sg13g2_nor2_2   56     2318.400  1107.540  MX
+spare_56_inv_a    Y = !(A)                                         sg13g2_inv_2    56     2310.720  1115.100  MX
+spare_56_inv_b    Y = !(A)                                         sg13g2_inv_2    56     2315.520  1096.200  R0
+spare_56_nand2    Y = !(A & B)                                     sg13g2_nand2_2  56     2316.960  1111.320  R0
+spare_56_nor2     Y = !(A | B)                                     sg13g2_nor2_2   56     2322.720  1107.540  MX
 spare_56_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  56     2321.280  1099.980  MX
 spare_56_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  56     2325.120  1099.980  MX
 spare_56_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   56     2327.520  1099.980  MX
 spare_56_xor2     X = (A ^ B)                                      sg13g2_xor2_1   56     2299.680  1092.420  MX
 spare_56_buf      X = A                                            sg13g2_buf_4    56     2311.200  1107.540  MX
 spare_56_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  56     2315.040  1092.420  MX
-spare_56_tielo_0  L_LO = 0                                         sg13g2_tielo    56     2317.440  1103.760  R0
-spare_56_tielo_1  L_LO = 0                                         sg13g2_tielo    56     2306.880  1107.540  MX
-spare_56_tielo_2  L_LO = 0                                         sg13g2_tielo    56     2333.760  1107.540  MX
-spare_56_tiehi    L_HI = 1                                         sg13g2_tiehi    56     2340.000  1115.100  MX
+spare_56_tielo_0  L_LO = 0                                         sg13g2_tielo    56     2303.520  1107.540  MX
+spare_56_tielo_1  L_LO = 0                                         sg13g2_tielo    56     2305.440  1103.760  R0
+spare_56_tielo_2  L_LO = 0                                         sg13g2_tielo    56     2341.920  1115.100  MX
+spare_56_tiehi    L_HI = 1                                         sg13g2_tiehi    56     2343.840  1115.100  MX
 spare_57_inv_a    Y = !(A)                                         sg13g2_inv_2    57     1851.360  2419.200  R0
 spare_57_inv_b    Y = !(A)                                         sg13g2_inv_2    57     1853.280  2419.200  R0
 spare_57_nand2    Y = !(A & B)                                     sg13g2_nand2_2  57     1855.200  2419.200  R0
@@ -828,8 +828,8 @@ spare_57_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_57_tielo_1  L_LO = 0                                         sg13g2_tielo    57     1849.440  2419.200  R0
 spare_57_tielo_2  L_LO = 0                                         sg13g2_tielo    57     1869.120  2415.420  MX
 spare_57_tiehi    L_HI = 1                                         sg13g2_tiehi    57     1871.040  2415.420  MX
-spare_58_inv_a    Y = !(A)                                         sg13g2_inv_2    58     2313.120  1825.740  MX
-spare_58_inv_b    Y = !(A)                                         sg13g2_inv_2    58     2323.200  1852.200  R0
+spare_58_inv_a    Y = !(A)                                         sg13g2_inv_2    58     2311.200  1833.300  MX
+spare_58_inv_b    Y = !(A)                                         sg13g2_inv_2    58     2315.520  1844.640  R0
 spare_58_nand2    Y = !(A & B)                                     sg13g2_nand2_2  58     2317.440  1840.860  MX
 spare_58_nor2     Y = !(A | B)                                     sg13g2_nor2_2   58     2318.400  1844.640  R0
 spare_58_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  58     2321.280  1840.860  MX
@@ -838,8 +838,8 @@ spare_58_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2
 spare_58_xor2     X = (A ^ B)                                      sg13g2_xor2_1   58     2307.360  1833.300  MX
 spare_58_buf      X = A                                            sg13g2_buf_4    58     2311.200  1829.520  R0
 spare_58_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  58     2315.040  1837.080  R0
-spare_58_tielo_0  L_LO = 0                                         sg13g2_tielo    58     2312.640  1837.080  R0
-spare_58_tielo_1  L_LO = 0                                         sg13g2_tielo    58     2315.040  1829.520  R0
+spare_58_tielo_0  L_LO = 0                                         sg13g2_tielo    58     2313.600  1844.640  R0
+spare_58_tielo_1  L_LO = 0                                         sg13g2_tielo    58     2321.280  1844.640  R0
 spare_58_tielo_2  L_LO = 0                                         sg13g2_tielo    58     2328.960  1837.080  R0
 spare_58_tiehi    L_HI = 1                                         sg13g2_tiehi    58     2330.880  1837.080  R0
 spare_59_inv_a    Y = !(A)                                         sg13g2_inv_2    59     1891.680  2086.560  R0
@@ -884,8 +884,8 @@ spare_61_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_61_tielo_1  L_LO = 0                                         sg13g2_tielo    61     1008.480  1118.880  R0
 spare_61_tielo_2  L_LO = 0                                         sg13g2_tielo    61     1029.120  1115.100  MX
 spare_61_tiehi    L_HI = 1                                         sg13g2_tiehi    61     1031.040  1115.100  MX
-spare_62_inv_a    Y = !(A)                                         sg13g2_inv_2    62     2098.560  1099.980  MX
-spare_62_inv_b    Y = !(A)                                         sg13g2_inv_2    62     2093.280  1107.540  MX
+spare_62_inv_a    Y = !(A)                                         sg13g2_inv_2    62     2109.120  1103.760  R0
+spare_62_inv_b    Y = !(A)                                         sg13g2_inv_2    62     2100.480  1107.540  MX
 spare_62_nand2    Y = !(A & B)                                     sg13g2_nand2_2  62     2091.840  1103.760  R0
 spare_62_nor2     Y = !(A | B)                                     sg13g2_nor2_2   62     2098.560  1103.760  R0
 spare_62_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  62     2100.960  1099.980  MX
@@ -895,9 +895,9 @@ spare_62_xor2     X = (A ^ B)                                      sg13g2_xor2_1
 spare_62_buf      X = A                                            sg13g2_buf_4    62     2091.360  1092.420  MX
 spare_62_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  62     2095.200  1096.200  R0
 spare_62_tielo_0  L_LO = 0                                         sg13g2_tielo    62     2103.360  1103.760  R0
-spare_62_tielo_1  L_LO = 0                                         sg13g2_tielo    62     2091.360  1107.540  MX
-spare_62_tielo_2  L_LO = 0                                         sg13g2_tielo    62     2114.400  1084.860  MX
-spare_62_tiehi    L_HI = 1                                         sg13g2_tiehi    62     2124.960  1084.860  MX
+spare_62_tielo_1  L_LO = 0                                         sg13g2_tielo    62     2098.560  1107.540  MX
+spare_62_tielo_2  L_LO = 0                                         sg13g2_tielo    62     2125.440  1084.860  MX
+spare_62_tiehi    L_HI = 1                                         sg13g2_tiehi    62     2121.120  1099.980  MX
 spare_63_inv_a    Y = !(A)                                         sg13g2_inv_2    63     391.680   1901.340  MX
 spare_63_inv_b    Y = !(A)                                         sg13g2_inv_2    63     393.600   1901.340  MX
 spare_63_nand2    Y = !(A & B)                                     sg13g2_nand2_2  63     395.520   1901.340  MX
@@ -913,33 +913,33 @@ spare_63_tielo_1  L_LO = 0                                         sg13g2_tielo 
 spare_63_tielo_2  L_LO = 0                                         sg13g2_tielo    63     408.960   1897.560  R0
 spare_63_tiehi    L_HI = 1                                         sg13g2_tiehi    63     410.880   1897.560  R0
 spare_64_inv_a    Y = !(A)                                         sg13g2_inv_2    64     2193.120  1115.100  MX
-spare_64_inv_b    Y = !(A)                                         sg13g2_inv_2    64     2186.400  1118.880  R0
+spare_64_inv_b    Y = !(A)                                         sg13g2_inv_2    64     2194.560  1111.320  R0
 spare_64_nand2    Y = !(A & B)                                     sg13g2_nand2_2  64     2195.520  1103.760  R0
 spare_64_nor2     Y = !(A | B)                                     sg13g2_nor2_2   64     2192.640  1103.760  R0
 spare_64_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  64     2200.800  1103.760  R0
-spare_64_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  64     2205.600  1107.540  MX
+spare_64_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  64     2210.400  1107.540  MX
 spare_64_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   64     2208.960  1099.980  MX
 spare_64_xor2     X = (A ^ B)                                      sg13g2_xor2_1   64     2187.360  1096.200  R0
 spare_64_buf      X = A                                            sg13g2_buf_4    64     2191.200  1099.980  MX
 spare_64_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  64     2195.040  1099.980  MX
-spare_64_tielo_0  L_LO = 0                                         sg13g2_tielo    64     2190.240  1088.640  R0
+spare_64_tielo_0  L_LO = 0                                         sg13g2_tielo    64     2181.600  1099.980  MX
 spare_64_tielo_1  L_LO = 0                                         sg13g2_tielo    64     2191.200  1115.100  MX
-spare_64_tielo_2  L_LO = 0                                         sg13g2_tielo    64     2230.560  1088.640  R0
-spare_64_tiehi    L_HI = 1                                         sg13g2_tiehi    64     2234.400  1088.640  R0
-spare_65_inv_a    Y = !(A)                                         sg13g2_inv_2    65     2402.880  1111.320  R0
-spare_65_inv_b    Y = !(A)                                         sg13g2_inv_2    65     2400.960  1111.320  R0
+spare_64_tielo_2  L_LO = 0                                         sg13g2_tielo    64     2231.520  1088.640  R0
+spare_64_tiehi    L_HI = 1                                         sg13g2_tiehi    64     2233.440  1088.640  R0
+spare_65_inv_a    Y = !(A)                                         sg13g2_inv_2    65     2405.280  1118.880  R0
+spare_65_inv_b    Y = !(A)                                         sg13g2_inv_2    65     2400.960  1122.660  MX
 spare_65_nand2    Y = !(A & B)                                     sg13g2_nand2_2  65     2415.360  1099.980  MX
-spare_65_nor2     Y = !(A | B)                                     sg13g2_nor2_2   65     2415.840  1092.420  MX
-spare_65_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  65     2418.720  1092.420  MX
+spare_65_nor2     Y = !(A | B)                                     sg13g2_nor2_2   65     2417.280  1084.860  MX
+spare_65_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  65     2423.040  1092.420  MX
 spare_65_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  65     2428.800  1096.200  R0
 spare_65_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   65     2427.360  1103.760  R0
-spare_65_xor2     X = (A ^ B)                                      sg13g2_xor2_1   65     2409.600  1096.200  R0
-spare_65_buf      X = A                                            sg13g2_buf_4    65     2411.040  1099.980  MX
+spare_65_xor2     X = (A ^ B)                                      sg13g2_xor2_1   65     2419.200  1092.420  MX
+spare_65_buf      X = A                                            sg13g2_buf_4    65     2415.360  1092.420  MX
 spare_65_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  65     2414.880  1096.200  R0
-spare_65_tielo_0  L_LO = 0                                         sg13g2_tielo    65     2419.680  1084.860  MX
-spare_65_tielo_1  L_LO = 0                                         sg13g2_tielo    65     2408.160  1118.880  R0
-spare_65_tielo_2  L_LO = 0                                         sg13g2_tielo    65     2434.560  1092.420  MX
-spare_65_tiehi    L_HI = 1                                         sg13g2_tiehi    65     2435.520  1088.640  R0
+spare_65_tielo_0  L_LO = 0                                         sg13g2_tielo    65     2409.120  1118.880  R0
+spare_65_tielo_1  L_LO = 0                                         sg13g2_tielo    65     2411.040  1118.880  R0
+spare_65_tielo_2  L_LO = 0                                         sg13g2_tielo    65     2435.520  1088.640  R0
+spare_65_tiehi    L_HI = 1                                         sg13g2_tiehi    65     2437.440  1088.640  R0
 spare_66_inv_a    Y = !(A)                                         sg13g2_inv_2    66     2811.360  1840.860  MX
 spare_66_inv_b    Y = !(A)                                         sg13g2_inv_2    66     2813.280  1840.860  MX
 spare_66_nand2    Y = !(A & B)                                     sg13g2_nand2_2  66     2815.200  1840.860  MX
@@ -968,19 +968,19 @@ spare_67_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_67_tielo_1  L_LO = 0                                         sg13g2_tielo    67     669.600   1118.880  R0
 spare_67_tielo_2  L_LO = 0                                         sg13g2_tielo    67     688.800   1115.100  MX
 spare_67_tiehi    L_HI = 1                                         sg13g2_tiehi    67     690.720   1115.100  MX
-spare_68_inv_a    Y = !(A)                                         sg13g2_inv_2    68     2029.920  1266.300  MX
-spare_68_inv_b    Y = !(A)                                         sg13g2_inv_2    68     2043.360  1273.860  MX
+spare_68_inv_a    Y = !(A)                                         sg13g2_inv_2    68     2020.800  1273.860  MX
+spare_68_inv_b    Y = !(A)                                         sg13g2_inv_2    68     2041.920  1273.860  MX
 spare_68_nand2    Y = !(A & B)                                     sg13g2_nand2_2  68     2032.320  1285.200  R0
-spare_68_nor2     Y = !(A | B)                                     sg13g2_nor2_2   68     2038.080  1277.640  R0
+spare_68_nor2     Y = !(A | B)                                     sg13g2_nor2_2   68     2040.000  1277.640  R0
 spare_68_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  68     2047.680  1285.200  R0
 spare_68_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  68     2051.520  1285.200  R0
 spare_68_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   68     2049.120  1281.420  MX
 spare_68_xor2     X = (A ^ B)                                      sg13g2_xor2_1   68     2027.520  1277.640  R0
 spare_68_buf      X = A                                            sg13g2_buf_4    68     2031.360  1277.640  R0
 spare_68_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  68     2035.200  1281.420  MX
-spare_68_tielo_0  L_LO = 0                                         sg13g2_tielo    68     2018.400  1281.420  MX
-spare_68_tielo_1  L_LO = 0                                         sg13g2_tielo    68     2014.080  1281.420  MX
-spare_68_tielo_2  L_LO = 0                                         sg13g2_tielo    68     2048.160  1270.080  R0
+spare_68_tielo_0  L_LO = 0                                         sg13g2_tielo    68     2012.640  1281.420  MX
+spare_68_tielo_1  L_LO = 0                                         sg13g2_tielo    68     2017.920  1277.640  R0
+spare_68_tielo_2  L_LO = 0                                         sg13g2_tielo    68     2045.760  1273.860  MX
 spare_68_tiehi    L_HI = 1                                         sg13g2_tiehi    68     2054.400  1281.420  MX
 spare_69_inv_a    Y = !(A)                                         sg13g2_inv_2    69     851.520   1980.720  R0
 spare_69_inv_b    Y = !(A)                                         sg13g2_inv_2    69     853.440   1980.720  R0
@@ -996,8 +996,8 @@ spare_69_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_69_tielo_1  L_LO = 0                                         sg13g2_tielo    69     849.600   1980.720  R0
 spare_69_tielo_2  L_LO = 0                                         sg13g2_tielo    69     868.800   1976.940  MX
 spare_69_tiehi    L_HI = 1                                         sg13g2_tiehi    69     870.720   1976.940  MX
-spare_70_inv_a    Y = !(A)                                         sg13g2_inv_2    70     2394.240  1920.240  R0
-spare_70_inv_b    Y = !(A)                                         sg13g2_inv_2    70     2395.200  1890.000  R0
+spare_70_inv_a    Y = !(A)                                         sg13g2_inv_2    70     2421.600  1976.940  MX
+spare_70_inv_b    Y = !(A)                                         sg13g2_inv_2    70     2394.240  1920.240  R0
 spare_70_nand2    Y = !(A & B)                                     sg13g2_nand2_2  70     2395.200  1988.280  R0
 spare_70_nor2     Y = !(A | B)                                     sg13g2_nor2_2   70     2385.120  1980.720  R0
 spare_70_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  70     2400.960  1988.280  R0
@@ -1007,9 +1007,9 @@ spare_70_xor2     X = (A ^ B)                                      sg13g2_xor2_1
 spare_70_buf      X = A                                            sg13g2_buf_4    70     2391.840  1976.940  MX
 spare_70_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  70     2395.200  1973.160  R0
 spare_70_tielo_0  L_LO = 0                                         sg13g2_tielo    70     2380.800  1992.060  MX
-spare_70_tielo_1  L_LO = 0                                         sg13g2_tielo    70     2414.880  1976.940  MX
-spare_70_tielo_2  L_LO = 0                                         sg13g2_tielo    70     2451.360  1973.160  R0
-spare_70_tiehi    L_HI = 1                                         sg13g2_tiehi    70     2476.800  1984.500  MX
+spare_70_tielo_1  L_LO = 0                                         sg13g2_tielo    70     2411.040  1973.160  R0
+spare_70_tielo_2  L_LO = 0                                         sg13g2_tielo    70     2438.400  1984.500  MX
+spare_70_tiehi    L_HI = 1                                         sg13g2_tiehi    70     2451.360  1973.160  R0
 spare_71_inv_a    Y = !(A)                                         sg13g2_inv_2    71     1611.360  2181.060  MX
 spare_71_inv_b    Y = !(A)                                         sg13g2_inv_2    71     1613.280  2181.060  MX
 spare_71_nand2    Y = !(A & B)                                     sg13g2_nand2_2  71     1615.200  2181.060  MX
@@ -1083,7 +1083,7 @@ spare_75_tiehi    L_HI = 1                                         sg13g2_tiehi 
 spare_76_inv_a    Y = !(A)                                         sg13g2_inv_2    76     2478.240  1111.320  R0
 spare_76_inv_b    Y = !(A)                                         sg13g2_inv_2    76     2473.440  1111.320  R0
 spare_76_nand2    Y = !(A & B)                                     sg13g2_nand2_2  76     2475.360  1111.320  R0
-spare_76_nor2     Y = !(A | B)                                     sg13g2_nor2_2   76     2484.960  1107.540  MX
+spare_76_nor2     Y = !(A | B)                                     sg13g2_nor2_2   76     2484.960  1103.760  R0
 spare_76_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  76     2481.120  1103.760  R0
 spare_76_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  76     2484.960  1096.200  R0
 spare_76_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   76     2487.360  1096.200  R0
@@ -1093,7 +1093,7 @@ spare_76_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_
 spare_76_tielo_0  L_LO = 0                                         sg13g2_tielo    76     2469.600  1111.320  R0
 spare_76_tielo_1  L_LO = 0                                         sg13g2_tielo    76     2471.520  1111.320  R0
 spare_76_tielo_2  L_LO = 0                                         sg13g2_tielo    76     2492.640  1096.200  R0
-spare_76_tiehi    L_HI = 1                                         sg13g2_tiehi    76     2496.480  1096.200  R0
+spare_76_tiehi    L_HI = 1                                         sg13g2_tiehi    76     2499.360  1096.200  R0
 spare_77_inv_a    Y = !(A)                                         sg13g2_inv_2    77     1971.360  2358.720  R0
 spare_77_inv_b    Y = !(A)                                         sg13g2_inv_2    77     1973.280  2358.720  R0
 spare_77_nand2    Y = !(A & B)                                     sg13g2_nand2_2  77     1975.200  2358.720  R0
@@ -1136,18 +1136,18 @@ spare_79_tielo_0  L_LO = 0                                         sg13g2_tielo 
 spare_79_tielo_1  L_LO = 0                                         sg13g2_tielo    79     389.760   400.680   R0
 spare_79_tielo_2  L_LO = 0                                         sg13g2_tielo    79     408.960   396.900   MX
 spare_79_tiehi    L_HI = 1                                         sg13g2_tiehi    79     410.880   396.900   MX
-spare_80_inv_a    Y = !(A)                                         sg13g2_inv_2    80     2212.320  1115.100  MX
-spare_80_inv_b    Y = !(A)                                         sg13g2_inv_2    80     2214.240  1115.100  MX
+spare_80_inv_a    Y = !(A)                                         sg13g2_inv_2    80     2215.200  1115.100  MX
+spare_80_inv_b    Y = !(A)                                         sg13g2_inv_2    80     2217.120  1115.100  MX
 spare_80_nand2    Y = !(A & B)                                     sg13g2_nand2_2  80     2215.200  1107.540  MX
 spare_80_nor2     Y = !(A | B)                                     sg13g2_nor2_2   80     2218.080  1107.540  MX
 spare_80_aoi21    Y = !((A1 & A2) | B1)                            sg13g2_a21oi_2  80     2220.960  1107.540  MX
 spare_80_oai21    Y = !((A1 | A2) & B1)                            sg13g2_o21ai_1  80     2224.800  1107.540  MX
 spare_80_mux2     X = (!S & A0) | (S & A1)                         sg13g2_mux2_2   80     2227.200  1103.760  R0
 spare_80_xor2     X = (A ^ B)                                      sg13g2_xor2_1   80     2208.480  1088.640  R0
-spare_80_buf      X = A                                            sg13g2_buf_4    80     2216.160  1088.640  R0
+spare_80_buf      X = A                                            sg13g2_buf_4    80     2214.240  1084.860  MX
 spare_80_dff      Q = D at rising CLK, 0 while !RESET_B, Q_N = !Q  sg13g2_dfrbp_1  80     2215.200  1092.420  MX
-spare_80_tielo_0  L_LO = 0                                         sg13g2_tielo    80     2210.400  1107.540  MX
-spare_80_tielo_1  L_LO = 0                                         sg13g2_tielo    80     2216.160  1115.100  MX
+spare_80_tielo_0  L_LO = 0                                         sg13g2_tielo    80     2205.600  1118.880  R0
+spare_80_tielo_1  L_LO = 0                                         sg13g2_tielo    80     2209.920  1122.660  MX
 spare_80_tielo_2  L_LO = 0                                         sg13g2_tielo    80     2229.120  1092.420  MX
 spare_80_tiehi    L_HI = 1                                         sg13g2_tiehi    80     2233.440  1096.200  R0
 ================  ===============================================  ==============  =====  ========  ========  ===========

@@ -806,6 +806,26 @@ Release 1.2 was built as an ECO on release 1.1's final database by the
 scripts and patches in eco/, which run at commit e7ef620. Release 1.3 is
 laid out from its RTL by the flow alone.
 
+10.7 Antenna protection
+-----------------------
+
+Every input pin of an SRAM, and every standard cell input that an SRAM
+output drives, has an antenna diode (``sg13g2_antennanp``) of its own,
+placed at the pin before global routing and legalized beside it. The
+router's antenna check leaves out the metal inside an SRAM, which takes up
+to 82 of the limit of 200 on an address pin of the two-port macro, and the
+gates that an SRAM output drives have no driver but the one inside the
+macro. The global routing's repair counts the diodes' load and fanout.
+After that repair, and in the reroute of each ECO round, a pin that a
+repair buffer put on another net than its diode takes that diode back onto
+its own net, or a new one. The router's antenna repair covers every other
+gate.
+
+The GDS is judged with the macros' layouts by the kit's antenna deck, made
+strict so that a driver or diode protects a gate only from the metal layer
+that joins them, and no gate may reach the deck's limits, 200 for the
+cumulative metal ratio (check-antenna-gds).
+
 11. Power grid
 ==============
 

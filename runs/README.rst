@@ -62,4 +62,5 @@ Run   Commit   Stage reached        WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell
 029   33bd787  route stage          -1.006  -5.005  -0.059   0         0    --                 029
 030   64c8fb8  GDS, part sign-off   +0.088  0.000   +0.031   0         0    --                 030
 031   98e2afd  GDS, sign-off        +0.231  0.000   +0.026   0         0    --                 031
+032   18c412a  GDS, own checks      +0.220  0.000   +0.045   0         0    --                 032
 ====  =======  ===================  ======  ======  =======  ========  ===  =================  ======

@@ -34,33 +34,39 @@ below, each with the test or check that fails without the mend.
 | `rst_n` during a LOAD could write the word in flight at another address | The bank write address has no reset, so the reset can only cancel the write | specification 9.2, interface 4 | check-bank-write on the final database, failing on a live reset of one address register and on inverted strobes (check-own-cases); by hand it failed on the synthesized netlist of the RTL before the mend, 11 address registers per bank |
 | The `vclk` trunk rule skipped nets that also drive flip-flops | Every net that drives a tree buffer or clock gate carries the rule, which goes on after global routing and its repair; sinks move off the branch nets, and a trunk net's antenna diodes keep 6 um across from its cells in the next rows | specification 12, runs/027 and 031 | check-trunk on the final database, failing on such a net at default width (check-own-cases) |
 
+The layout of commit 11c14aa, release 1.3's before this mend, had one
+antenna fault that sign-off does not measure: on the GDS, with the metal
+and gates inside the macros, `B_ADDR[7]` of the first checkpoint SRAM
+(net17160) reached a cumulative ratio of 238 on Metal4 against 200. The
+router's check leaves out the SRAM's own metal, up to 82 of the 200 on an
+address pin. Every SRAM input, and every input that an SRAM output drives,
+now has a diode of its own (specification 10.7), and check-antenna-gds
+runs the kit's antenna deck, made strict, on the whole GDS; it fails on an
+SRAM pin with a 120 um Metal2 wire (238) and passes once a diode joins the
+wire (check-antenna-gds-case).
+
 Release 1.3 is not signed off: it has no release run. The last layout
 that finished sign-off is release 1.2's, commit bda3d85, run 026. The
-latest layout of release 1.3 is run 031 (runs/031_sink_reach_trunk_diodes.rst):
-`make gds NUM_CORES=14` of the flow of commit 98e2afd in an empty build
-folder, from synthesis to the GDS, then the full sign-off without
-`--record` and every own check on its final database. It is no clean
-checkout, so it is not the release run.
+latest layout of release 1.3 is run 032 (runs/032_sram_pin_diodes.rst),
+the flow of commit 18c412a from synthesis to the GDS at 14 threads in a
+clone; its synthesis and tree-stage databases were built from the same
+inputs by the two starts before it in the same build folder. It is no clean
+checkout and had no sign-off run, so it is not the release run. The spare
+table doc/spares.rst and the base and GDS layer digests in signoff/ are
+run 032's.
 
-| Item | Run 031 |
+| Item | Run 032 |
 |------|---------|
-| sign-off | SIGNOFF FAIL: 30 passed, among them DRC (3 of 3), LVS (26 of 26), bench 17 of 17, gatesim 24 of 24, clocks 33 of 33 (clock-pin slew 121.19 ps at the typical corner), electrical 28 of 28 and antenna; failed `record` alone, which compared with release 1.2's row since the run had no `--record`; open on the bond-pad routing row (`tool:`) |
-| setup, hold (sign-off `slack`) | +0.231 ns slow, +0.026 ns fast, 60 of 60; power 201.55 mW |
-| check-clock, `vclk` | insertion 3.401 ns slow, 1.712 ns fast; skew 0.405 ns slow, 0.370 ns fast; O registers to the gate 0.153 ns slow, 0.121 ns fast |
-| check-trunk | 405 trunk nets on the rule, 0 of 4,641 segments narrow |
-| own checks | all 12 of `make signoff`'s list passed, check-current 31 of 31 and check-io-current 49 of 49 among them |
+| flow timing (extracted, sign-off derates) | setup +0.220 ns slow, hold +0.045 ns fast; 0 nets over the router's antenna rule, 0 detailed routing markers |
+| SRAM pin diodes | 2,903 guarded pins, 2,850 with a diode of their own, 53 without (their nets at the fanout of 8); 3,122 diodes in all |
+| check-antenna-gds | started on the GDS; not finished at this commit |
+| check-clock, `vclk` | insertion 3.294 ns slow, 1.641 ns fast; skew 0.510 ns slow, 0.367 ns fast; O registers to the gate 0.123 ns slow, 0.088 ns fast |
+| check-trunk, check-floorplan | 385 trunk nets on the rule, 0 of 4,486 segments narrow; floorplan 69 of 69, utilization 51.39% placed and 54.53% routed, every cell within 183.4 um of a spare group |
+| not run | sign-off, and the own checks but these four |
 
-The flow of commit 98e2afd moves a sink off a `vclk` branch net to a leaf
-net only within twice the leaf reach, and gives it a buffer of its own
-beyond; assigns the trunk rule after the repair on global routing
-parasitics; and moves each antenna diode of a trunk net that stands in the
-next row to another cell of its net, less than 6 um across, along its row
-until it keeps that gap. The spare table doc/spares.rst and the base and
-GDS layer digests in signoff/ are run 031's.
+![Run 032's GDS](doc/images/routed_032.png)
 
-![Run 031's GDS](doc/images/routed_031.png)
-
-The picture is run 031's GDS (release 1.3, commit 98e2afd, not signed off),
+The picture is run 032's GDS (release 1.3, commit 18c412a, not signed off),
 drawn by `make image-final` (flow/gds_image.py at 1,600 pixels).
 
 Metal revision 1's scripts and patches (eco/, flow/eco_checks.mk,
@@ -188,8 +194,9 @@ window in which the peak load runs.
 
 Release 1.3 has no sign-off yet, so the table below gives release 1.1's
 figures (run 022), which are not figures of release 1.3's layout; run
-031's figures for release 1.3 are in the release 1.3 section and its
-record. Release 1.1's trunk
+032's figures for release 1.3's latest layout are in the release 1.3
+section and its record, and run 031's sign-off of the layout before the
+SRAM pin diodes in runs/031. Release 1.1's trunk
 figure counts trunk nets by the narrower definition of its flow, under
 which a net that also drives a flip-flop was a leaf net.
 
@@ -281,12 +288,15 @@ sign-off passed but `tool:` rows, and every own check passed.
 Open:
 
 - Release 1.3 has no release run and is not signed off. Its latest
-  layout, run 031 of the flow of commit 98e2afd, passed every sign-off
-  check but `record`, which a run without `--record` compares with
-  release 1.2's figures, and the bond-pad row below, and every own
-  check. The release run, `make signoff` from a clean checkout of the release
-  commit, which records them, has not been run; the targets table above
-  still gives release 1.1's figures.
+  layout, run 032 of the flow of commit 18c412a, with a diode at every SRAM
+  pin, has had no sign-off run, and its check-antenna-gds had not finished at
+  this commit. The release run, `make
+  signoff` from a clean checkout of the release commit, has not been run;
+  the targets table above still gives release 1.1's figures.
+- The SRAM pin diodes stand up to 111 um from their pins (767 of 2,903
+  beyond 40 um in run 032), and 53 `A_BIST_DIN` pins have no diode of
+  their own, since one more would put their net over the Liberty's fanout
+  of 8; their nets hold three diodes of other pins.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
@@ -327,8 +337,8 @@ Open:
 - The trunk rule goes on after global routing and its repair, so global
   routing does not reserve the rule's width, and the antenna repair before
   detailed routing judges the trunk at the default width; detailed routing
-  draws it, and the repair rounds after it placed 59 diodes on trunk nets
-  in run 031. check-trunk judges the routed widths.
+  draws it, and the repair rounds after it placed 60 diodes on trunk nets
+  in run 032. check-trunk judges the routed widths.
 - The incremental global router of the installed OpenROAD stops on some
   nets with GRT-0183 (heap underflow); the trunk rule is kept off every
   net that an incremental global routing reroutes, and the diode move
@@ -348,8 +358,8 @@ sign-off and is needed to run the tests.
 
 | Command | What it does |
 |---------|--------------|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the floorplan check and its failing cases, the scan shift and four-state simulations, and the early sign-off of the placed database |
-| `make signoff` | builds the GDS from the sources, its spare table, instance digest and GDS layer digest, runs `signoff run` in full, then every own check, the pad list check and the hand-off build on the final database, and lists each verdict |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the flow through detailed placement with the floorplan check and its failing cases, the scan shift and four-state simulations, the strict antenna deck's failing case, and the early sign-off of the placed database |
+| `make signoff` | builds the GDS from the sources, its spare table, instance digest and GDS layer digest, runs `signoff run` in full with check-antenna-gds beside it, then every other own check, the pad list check and the hand-off build on the final database, and lists each verdict |
 | `make gds-layers`, `check-gds-layers`, `check-gds-layers-case` | a GDS's layer digest (`gds-layers-doc` copies it to signoff/gds_layers_digest.txt), its comparison with the committed digest, and the comparison failing on one moved Metal4 shape |
 | `make synth` | synthesis with OpenROAD-flow-scripts into `build/zydeco_psq/synth/1_synth.v` |
 | `make place` | floorplan, scan, power grid, global and detailed placement, one database per stage |
@@ -360,6 +370,7 @@ sign-off and is needed to run the tests.
 | `make check-clock`, `check-trunk`, `check-current` | `vclk` skew and insertion delay, the trunk rule on the routed database, current density from sign-off's drop analysis |
 | `make check-bank-write` | on a layout database, that no register driving a host-owned bank's address or data pins has a live asynchronous clear or set, and that a reset of a write strobe register can only end a write |
 | `make check-floorplan-cases`, `check-own-cases` | show each own check failing on its input in tests/cases |
+| `make check-antenna-gds`, `check-antenna-gds-case` | the kit's antenna deck, made strict at run time, on the whole GDS with the macros' layouts, failing on any marker; and the deck failing on an SRAM pin with a 120 um Metal2 wire and passing once a diode joins it |
 | `make handoff` | the hand-off views of the final database: GDS, abstract LEF, Liberty models at three corners, netlists, SPEF and each mode's SDC |
 | `make check-pinout`, `check-pinout-case` | compare doc/pinout.rst with the final database, and show the comparison failing on two swapped pads |
 | `make check-io-current` | current density of the pad ring's supply buses and the I/O supply pad connections, from sign-off's power |
