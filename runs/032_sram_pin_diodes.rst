@@ -109,9 +109,10 @@ The final database holds 3,122 ``sg13g2_antennanp``, 2,964 of them placed
 as SRAM pin diodes; 114 of those guard a pin that a repair took off their
 net, or that is gone.
 
-check-antenna-gds (``make check-antenna-gds ANTENNA_THREADS=12``) was
-started on the GDS at 03:07 and had not finished at this record's
-commit.
+check-antenna-gds (``make check-antenna-gds ANTENNA_THREADS=12``) on the
+GDS, from 03:07 to 04:19 (1 h 12 min; the deck ran on one core): passed,
+with all 31 rules of the deck in the report and 0 markers on 0 gates. The
+53 pins without a diode of their own raised no marker.
 
 The spare table and the base and GDS layer digests of this run are
 committed (doc/spares.rst, signoff/base_layers_digest.txt, 240,040

@@ -59,7 +59,7 @@ run 032's.
 |------|---------|
 | flow timing (extracted, sign-off derates) | setup +0.220 ns slow, hold +0.045 ns fast; 0 nets over the router's antenna rule, 0 detailed routing markers |
 | SRAM pin diodes | 2,903 guarded pins, 2,850 with a diode of their own, 53 without (their nets at the fanout of 8); 3,122 diodes in all |
-| check-antenna-gds | started on the GDS; not finished at this commit |
+| check-antenna-gds | PASS: 0 markers on 0 gates, all 31 rules of the strict deck in the report (1 h 12 min, one thread) |
 | check-clock, `vclk` | insertion 3.294 ns slow, 1.641 ns fast; skew 0.510 ns slow, 0.367 ns fast; O registers to the gate 0.123 ns slow, 0.088 ns fast |
 | check-trunk, check-floorplan | 385 trunk nets on the rule, 0 of 4,486 segments narrow; floorplan 69 of 69, utilization 51.39% placed and 54.53% routed, every cell within 183.4 um of a spare group |
 | not run | sign-off, and the own checks but these four |
@@ -289,8 +289,8 @@ Open:
 
 - Release 1.3 has no release run and is not signed off. Its latest
   layout, run 032 of the flow of commit 18c412a, with a diode at every SRAM
-  pin, has had no sign-off run, and its check-antenna-gds had not finished at
-  this commit. The release run, `make
+  pin, has had no sign-off run; its check-antenna-gds passed with no marker.
+  The release run, `make
   signoff` from a clean checkout of the release commit, has not been run;
   the targets table above still gives release 1.1's figures.
 - The SRAM pin diodes stand up to 111 um from their pins (767 of 2,903
@@ -380,10 +380,10 @@ sign-off and is needed to run the tests.
 
 `NUM_CORES` sets the thread count (4 by default); compare figures at one
 thread count. A stage is redone when the content of one of its inputs
-changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 18
-min 53 s on a clean checkout of commit 0ee44bf, beside a 14-thread flow
-run (run 028) on the same 15 cores; the commits after it change documents
-and run records only. Release 1.2's `make ci`, with the ECO's checks,
+changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 16
+min 36 s on a clean checkout of commit 21952eb, beside the single-threaded
+check-antenna-gds of run 032 on the same 15 cores; the commits after it
+change documents and run records only. Release 1.2's `make ci`, with the ECO's checks,
 passed in 10 min 54 s on a clean checkout of a556b0f. In run 022 (`make signoff
 NUM_CORES=14` on a clean checkout of commit b302958) the flow took 1 h 53
 min to the GDS: synthesis to the placed database 3 min, the clock trees 2
