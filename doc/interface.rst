@@ -91,7 +91,8 @@ Status  Name        Meaning
 4'h0    OK          executed; READ_REG adds 8 data nibbles, READ_LOG 16
 4'h1    ERROR       unknown command, cut packet, or a packet cut by
                     ``rst_n``
-4'h2    REFUSED     not allowed now (see 4); nothing was changed
+4'h2    REFUSED     not allowed now (see 4); nothing was changed, except the
+                    words of a LOAD written to host-owned banks
 4'h3    BUSY        READ_LOG found no free cycle of the fail log
 4'h4    IN_RESET    the vector domain is in reset; nothing was executed
 ======  ==========  =========================================================
@@ -104,7 +105,7 @@ and WRITE_REG. Unused bits read 0 and ignore writes. A read of an unlisted
 address returns 0 with status OK, and a write to it or to a read-only
 register is ignored with status OK. All registers reset with ``rst_n`` only,
 except REVISION, which is fixed (section 3.3). The registers are listed
-below.
+below. CONTROL reads 0.
 
 =======  ===============  ====  ==========  ================================
 Address  Name             Type  Reset       Content
@@ -126,7 +127,8 @@ Address  Name             Type  Reset       Content
 8'h0A    LAST_ADDR        RO    0           bits 12:0, last issued address
 8'h0B    VECTOR_COUNT     RO    0           vectors issued since START
 8'h0C    MATCH_COUNT      RO    0           bits 15:0 matches, 31:16
-                                            timeouts, since START
+                                            timeouts, since START; each
+                                            field saturates at 65535
 8'h0D    BIST_STATUS      RO    0           bits 7:0 fail per macro, bit 8
                                             DONE, bit 9 BUSY
 8'h0E    CONFIG           RO    (build)     bits 7:0 WINDOW_ENTRIES, bits
@@ -161,12 +163,13 @@ Bit  Action      Allowed and effect
                  ERROR_CODE and ``stat_fail``, ``stat_err``, and the log's
                  full and wrapped flags; a return-path error is raised
                  again at once until ``rst_n``
-3    CALIBRATE   while halted with an empty window and no BIST; clears
-                 ``CAL_DONE`` at once and runs calibration again
+3    CALIBRATE   while halted with an empty window, no calibration running
+                 and no BIST; clears ``CAL_DONE`` at once and runs
+                 calibration again
 0    START       while halted with an empty window, ``CAL_DONE`` set and no
                  BIST, and never in a write that also sets CALIBRATE;
-                 clears as CLEAR, zeroes VECTOR_COUNT and the
-                 cycle count, and starts the sequencer at START_ADDR
+                 clears as CLEAR, zeroes VECTOR_COUNT, MATCH_TIMEOUT and
+                 the cycle count, and starts the sequencer at START_ADDR
 1    STOP        always; halts the sequencer at the next vector boundary
 ===  ==========  ============================================================
 
@@ -191,7 +194,8 @@ Bit  Name            Set while
 10   MATCH_TIMEOUT   the last decided match loop timed out
 ===  ==============  ========================================================
 
-``stat_run`` is RUNNING or WINDOW_BUSY.
+``stat_run`` is RUNNING or WINDOW_BUSY. ``stat_run``, ``stat_fail`` and
+``stat_err`` follow their STATUS bits one ``vclk`` cycle later.
 
 3.3 REVISION
 ------------
@@ -247,8 +251,8 @@ READ_LOG of an unwritten record        Returns the macro's content; the host
                                        valid.
 BIST against a pattern                 Refused while RUNNING, WINDOW_BUSY, a
                                        LOAD is active or a calibration runs;
-                                       START, CALIBRATE, LOAD and READ_LOG
-                                       are refused while BIST_BUSY.
+                                       START, CALIBRATE, LOAD, READ_LOG and
+                                       BIST are refused while BIST_BUSY.
 WRITE_REG against a running pattern    START_ADDR applies at the next START;
                                        TIMEOUT and FAIL_CTRL from the next
                                        cycle; BANK_OWNER as above. A write
@@ -262,7 +266,9 @@ rst_n against a packet                 Cut packet answered ERROR; packets
                                        the word under way may change, at its
                                        own address.
 host_rst_n against a packet            Packet dropped with no response; a
-                                       LOAD stops after the last whole word;
+                                       LOAD stops on a word boundary: a
+                                       prefix of its words is written,
+                                       possibly fewer than were received;
                                        no register write is half applied.
 host_rst_n against a pattern           No effect on the pattern.
 Two packets                            One at a time; a packet that starts

@@ -123,7 +123,9 @@ Addresses are 13 bits. Sequential fetch wraps from 8191 to 0. Address bits
 Every taken change of flow (JUMP, CALL, RETURN, a taken ENDLOOP, and the loop
 back of MATCH) issues the next sequential vector first. The vector at a+1 is
 the delay slot, and it is issued in every case. It must not itself be a
-change of flow; a branch opcode in a delay slot is executed as NEXT.
+change of flow. In a delay slot JUMP, CALL, RETURN, ENDLOOP and MATCH execute
+as NEXT; LOOP, REPEAT, MSTART and HALT act as usual. The word after a not-taken
+ENDLOOP is no delay slot.
 
 As an example, the program ``10: JUMP 40``, ``11: NEXT``, ``40: NEXT`` issues
 addresses 10, 11, 40 in three consecutive cycles.
@@ -153,19 +155,21 @@ the match target T in its operand, and ends with MATCH at address M, with S
 in its operand, followed by the delay-slot vector at M+1, which belongs to
 the block. Every vector issued from MSTART onward carries the match-loop flag.
 The sequencer repeats the block (S to M+1) without waiting for results.
+MATCH's operand must be its block's MSTART address.
 
 A returned result of a flagged vector of the current epoch *matches* when at
 least one channel of that vector is compared and every compared channel
 passes. A vector that compares no channel (drive codes only, for example)
 never matches. One pass of the block ends with the result of its delay-slot
 vector; when that result returns and no result of the block has matched, the
-count of unmatched passes increments.
+count of unmatched passes increments. A pass ends with the last copy of its
+delay-slot vector.
 
 The loop is decided by the first of these events, in result order:
 
 - a match: the sequencer restores the checkpoint of the matching vector and
   continues at T;
-- a timeout, when the count of unmatched passes reaches register
+- a timeout, when the count of unmatched passes reaches or exceeds register
   ``TIMEOUT``: the sequencer restores the checkpoint of that delay-slot vector
   and continues at M+2.
 
@@ -177,9 +181,10 @@ decisions of each kind.
 Vectors that were issued after the deciding vector still leave the chip. Their
 results carry the old epoch and are ignored by compare, fail counting and fail
 logging. The flag is cleared for the vectors fetched from the branch on. A
-REPEAT whose copies are being issued when the branch takes effect ends there,
-and its remaining copies are dropped, so that a long REPEAT in the block cannot
-delay the branch beyond the bound of section 4.5.
+REPEAT being issued when the branch takes effect ends with its current copy,
+so that a long REPEAT in the block cannot delay the branch beyond the bound of
+section 4.5, and the words already fetched behind it are issued once each,
+before the target, without executing their opcodes.
 
 Inside a match block only NEXT, REPEAT, MATCH and the block's own MSTART may
 stand. LOOP, ENDLOOP, CALL, RETURN, JUMP, HALT and any other MSTART raise
@@ -196,8 +201,9 @@ HALT is issued, and the vector fetched after it is discarded. A write of
 already past stage C are issued, and the rest are discarded. An error halts
 the sequencer at once; the vector that raised it is not issued. After a halt
 the results of issued vectors still return and are compared, counted and
-logged. Status bit ``RUNNING`` clears at the halt and ``WINDOW_BUSY`` when
-the last result has returned.
+logged, and a match loop that they decide is recorded in ``MATCH_COUNT`` and
+``MATCH_TIMEOUT``, with no branch. Status bit ``RUNNING`` clears at the halt
+and ``WINDOW_BUSY`` when the last result has returned.
 
 The error codes are listed below. The first error is kept in register
 ``ERROR_CODE`` until the next START or CLEAR, and drives ``stat_err``. One
@@ -205,7 +211,9 @@ later error replaces it: a lost ``ret_clk`` underflows the return FIFO a few
 cycles after the clock stops, long before the clock-lost detector fires, so
 ``RETURN_CLOCK`` replaces ``RETURN_FIFO`` when it comes. Both return-path
 conditions hold until ``rst_n``, because the round trip is lost with them;
-they are raised again at once after a START or CLEAR.
+they are raised again at once after a START or CLEAR. A START then answers OK
+and halts at once with no vector issued; ``ERROR`` and ``stat_err`` read 0 for
+one cycle before the error is raised again.
 
 ====  =================  ==================================================
 Code  Name               Cause
@@ -220,8 +228,9 @@ Code  Name               Cause
 7     HOST_BANK          a word of a host-owned bank would be issued
 8     RETURN_FIFO        return FIFO overflow or underflow
 9     RETURN_CLOCK       no ``ret_clk`` edge for 64 ``vclk`` cycles
-10    CALIBRATION        no marker result within 255 cycles, or D out of
-                         range
+10    CALIBRATION        no run of 1,023 zero results within 4,095 cycles
+                         of the request, no marker result within 255
+                         cycles, or D out of range
 11    BIST_FAIL          memory BIST found a faulty macro
 ====  =================  ==================================================
 
@@ -378,9 +387,13 @@ Bits     Field
 
 In stop mode (``FAIL_CTRL.WRAP`` = 0) the log stops after 512 records and sets
 ``LOG_FULL``; later fails are counted but not logged. In wrap mode the log
-writes on at record 0 and sets ``LOG_WRAPPED``; the record written last is at
-index (``LOG_COUNT`` - 1) mod 512. ``LOG_COUNT`` holds the number of records
-written since START, up to 1023 in wrap mode (it saturates there).
+writes on at record 0 and sets ``LOG_WRAPPED``. The record written last is at
+index (``LOG_COUNT`` - 1) mod 512 while ``LOG_COUNT`` is below 1023; beyond
+that, logging goes on and the newest record is the one with the largest cycle
+count. ``LOG_COUNT`` holds the number of records written since START, up to
+1023 in wrap mode (it saturates there). A change of ``WRAP`` applies from the
+next fail: with 512 or more records, wrap mode writes on round the log and
+stop mode writes no more records.
 
 A fail write has priority over a host read of the log. A read waits for a
 cycle with no write, for at most 64 ``vclk`` cycles, and is answered BUSY if
@@ -524,12 +537,12 @@ reads 8'h20 (base layers 2, metal 0).
 A BIST packet starts March C- (solid background, ten operations per word) on
 all eight macros at once through their BIST ports, at speed. It is accepted
 only while the sequencer is halted, the window is empty, no bank load is
-active and no calibration runs; otherwise the packet is answered REFUSED and
-nothing changes. The run
-takes about 20,500 cycles. Register ``BIST_STATUS`` then holds a fail bit per
-macro (banks 0 to 3 in bits 3:0, fail log 0 and 1 in bits 5:4, checkpoint 0
-and 1 in bits 7:6) and ``BIST_DONE``. A failure raises ``BIST_FAIL``. BIST
-overwrites every macro, so the banks must be loaded again afterwards.
+active, no calibration runs and no BIST runs; otherwise the packet is answered
+REFUSED and nothing changes. The run takes about 20,500 cycles. Register
+``BIST_STATUS`` then holds a fail bit per macro (banks 0 to 3 in bits 3:0,
+fail log 0 and 1 in bits 5:4, checkpoint 0 and 1 in bits 7:6) and
+``BIST_DONE``. A failure raises ``BIST_FAIL``. BIST overwrites every macro, so
+the banks must be loaded again afterwards.
 
 Every SRAM's ``*_BIST_CLK`` pin is on the net of its ``*_CLK`` pin, since
 ``*_BIST_EN`` selects the macro's clock. ``*_BIST_EN`` is driven by the BIST
@@ -595,13 +608,14 @@ Each reset acts alone as follows.
 - ``rst_n`` low: the pattern stops, the pins show the idle vector, and every
   vector-domain register returns to its reset value. The host port keeps
   running. A packet in progress is answered ERROR, and every packet that
-  starts while the vector domain is in reset is answered IN_RESET. Once the
-  release has been seen in ``hclk``, packets are executed again. The banks
-  are not reset. A LOAD cut by ``rst_n`` leaves every word that it wrote
-  before the cut as written. The word whose write is under way when
-  ``rst_n`` falls may be written, left as it was, or written in part, at its
-  own address only, and no other word of any bank changes. The bank write
-  address has no reset, so the reset can only cancel the write in flight.
+  starts while the vector domain is in reset is answered IN_RESET. The first
+  packet that starts on or after the fifth ``host_clk`` rising edge after
+  ``rst_n`` rises is executed. The banks are not reset. A LOAD cut by
+  ``rst_n`` leaves every word that it wrote before the cut as written. The
+  word whose write is under way when ``rst_n`` falls may be written, left as
+  it was, or written in part, at its own address only, and no other word of
+  any bank changes. The bank write address has no reset, so the reset can only
+  cancel the write in flight.
 - ``host_rst_n`` low: the receiver, parser and transmitter clear, a packet in
   progress is dropped with no response, and a response in progress is cut.
   The bank loader and fail-log reader stop. The pattern, registers and banks
