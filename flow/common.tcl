@@ -364,6 +364,72 @@ proc repair_macro_outputs {margin prefix} {
     return $added
 }
 
+# Drivers over their Liberty max_capacitance on the extracted parasitics.
+# repair_design judges its own estimate of a net, not the parasitics read
+# from SPEF: in run 033 it reported one capacitance violation in every ECO
+# round and left it, a sg13g2_buf_1 (place10802) with 310.1 fF on a 390 um
+# net against 300 fF, which failed sign-off's electrical check at the slow
+# corner. Each such driver takes the next drive strength of its cell, until
+# the timer, on the parasitics loaded, finds none over; pads are left to
+# their own rule. The timer's report is kept in the folder given.
+proc repair_extracted_capacitance {folder} {
+    set block [ord::get_db_block]
+    set sizes {1 2 4 8 16}
+    set resized 0
+    for {set pass 0} {$pass < [llength $sizes]} {incr pass} {
+        set file [file join $folder max_capacitance_$pass.rpt]
+        report_check_types -max_capacitance -violators > $file
+        set stream [open $file]
+        set text [read $stream]
+        close $stream
+        set over 0
+        foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+            set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+            if {$sta_pin eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
+            set master [$inst getMaster]
+            if {[$master isPad]} {
+                continue
+            }
+            incr over
+            if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> base size]} {
+                utl::warn FLW 112 "$pin over its capacitance limit on a cell without a drive strength, [$master getName]"
+                continue
+            }
+            set stronger ""
+            foreach candidate $sizes {
+                if {$candidate <= $size || [get_lib_cells -quiet $base$candidate] eq ""} {
+                    continue
+                }
+                set allowed 1
+                foreach pattern $::dont_use_cells {
+                    if {[string match $pattern $base$candidate]} {
+                        set allowed 0
+                    }
+                }
+                if {$allowed} {
+                    set stronger $base$candidate
+                    break
+                }
+            }
+            if {$stronger eq ""} {
+                utl::warn FLW 113 "$pin over its capacitance limit, and [$master getName] has no stronger size"
+                continue
+            }
+            puts "Capacitance: $pin over its limit on the extracted parasitics, [$master getName] to $stronger"
+            replace_cell [get_cells -of_objects $sta_pin] $stronger
+            incr resized
+        }
+        if {$over == 0} {
+            break
+        }
+    }
+    puts "Capacitance on the extracted parasitics: $resized drivers resized, $over over the limit after"
+    return $over
+}
+
 # Slew, capacitance and fanout repair with test_mode's case analysis lifted.
 # Under it the scan-enable nets are constant, and repair_design leaves
 # constant nets alone, while sign-off judges their slew in every mode: run

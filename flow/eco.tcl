@@ -80,6 +80,7 @@ foreach pad $clock_pads {
 # times its typical slew at the slow corner, so 0.17 ns there.
 set eco_sink_slew 0.17
 set strays {}
+set leaf_strays {}
 if {!$eco_clocks} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -96,12 +97,13 @@ if {!$eco_clocks} {
                 set drives_buffer 1
             }
         }
-        if {!$drives_buffer} {
-            continue
-        }
         foreach term $sink_terms {
             if {[get_property [get_pins [$term getName]] slew_max] > $eco_sink_slew} {
-                lappend strays [list $term $net]
+                if {$drives_buffer} {
+                    lappend strays [list $term $net]
+                } else {
+                    dict lappend leaf_strays [$net getName] $term
+                }
             }
         }
     }
@@ -296,10 +298,67 @@ foreach stray $strays {
         [$best getName] [expr {$best_distance / double($dbu)}]]
     incr stray_moved
 }
-if {$stray_moved > 0} {
+
+# Sinks over eco_sink_slew on a leaf net. The tree builder gave one leaf
+# buffer of window stage 5's gated tree two flip-flops 240 um above its two
+# others, and in run 033 two of their clock pins had 173.6 ps of slew at the
+# typical corner (limit 150 ps), behind a buffer that the first round had
+# moved toward the centre of the four. A leaf's slow sinks get a buffer of
+# their own, a copy of the leaf buffer on the same upper net, at their
+# centre, so that they stay at the leaf's level of the tree; where the upper
+# net has no room within the fanout, the new buffer stands between the leaf
+# buffer and them.
+set leaf_split 0
+dict for {name terms} $leaf_strays {
+    set net [$block findNet $name]
+    set driver "NULL"
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        utl::warn FLW 111 "[llength $terms] sinks over the slew limit on $name, which no clock buffer drives: left in place"
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set master [$driver getMaster]
+    set upper [[$driver findITerm A] getNet]
+    set split_name clock_split_$leaf_split
+    set split_net [odb::dbNet_create $block clock_split_net_$leaf_split]
+    $split_net setSigType CLOCK
+    set split [odb::dbInst_create $block $master $split_name]
+    $split setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $split setPlacementStatus PLACED
+    if {[llength [clock_loads $upper]] < $cts_cluster_size} {
+        [$split findITerm A] connect $upper
+        set where "beside $name on [$upper getName]"
+    } else {
+        [$split findITerm A] connect $net
+        set where "behind [$driver getName]"
+    }
+    [$split findITerm X] connect $split_net
+    foreach term $terms {
+        $term disconnect
+        $term connect $split_net
+    }
+    puts [format "Leaf split: %d sinks of %s to %s, %s, at %.1f %.1f um" [llength $terms] $name \
+        $split_name $where [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr leaf_split
+}
+if {$stray_moved > 0 || $leaf_split > 0} {
     estimate_parasitics -placement
 }
 puts "Stray sinks: [llength $strays] over [expr {$eco_sink_slew * 1000}] ps at the slow corner, $stray_moved moved to leaf nets"
+puts "Leaf sinks: [llength [concat {*}[dict values $leaf_strays]]] over [expr {$eco_sink_slew * 1000}] ps at the slow corner, on [dict size $leaf_strays] leaf nets, $leaf_split new leaf buffers"
 
 if {$eco_clocks} {
     foreach pad $clock_pads {
@@ -323,6 +382,7 @@ repair_design_rules
 if {[repair_macro_outputs $repair_margin sram_[file tail $eco_dir]] > 0} {
     repair_design_rules
 }
+repair_extracted_capacitance $eco_dir
 # The round whose reroute places the decap keeps a wider margin, the make
 # variable ECO_DECAP_SETUP_MARGIN: run 019's decap slowed every stage of a
 # ten-stage host-port path by 1 to 3% and took 0.150 ns from its slack.
