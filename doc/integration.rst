@@ -176,8 +176,9 @@ Every clock carries 0.33 ns of setup and 0.05 ns of hold uncertainty in
 every mode, and timing is derated by 0.95 (early) and 1.05 (late). The board
 clocks' jitter must fit within the setup uncertainty. Every input, clocks
 included, was timed with 0.5 ns edges at its pad. The ``vclk`` tree's
-insertion delay, pad to sink, is 3.272 ns at the slow and 1.565 ns at the
-fast corner (check-clock, run 022). In shift mode every clock pad runs at 20 MHz.
+insertion delay, pad to sink, is 3.294 ns at the slow and 1.641 ns at the
+fast corner (check-clock, run 033). In shift mode every clock pad runs at 20
+MHz.
 
 6. Interfaces at the board
 ==========================
@@ -225,7 +226,7 @@ no lockup latches, on functional pads. ``test_mode`` is held at 1 for the
 whole test, and ``host_rx_valid`` is the scan enable: 1 shifts, 0 captures.
 Both resets are held high while shifting. Clock gates take the scan enable
 on their test pin, so they are open during shift. The chains and their pads
-are listed below, with the lengths of the final netlist of run 028.
+are listed below, with the lengths of the final netlist of run 033.
 
 =====  ============  ===========  ==========================  ==========================
 Chain  Clock pad     Flip-flops   Scan in, pad                Scan out, pad
@@ -248,9 +249,9 @@ together, as the ``shift`` constraints time it, so a full load of the
 longest chain takes 562 cycles (28.1 us). A scan-in bit is taken on the
 rising edge of its chain's clock, and the scan outputs change after it.
 Every chain shifted correctly in the simulation of the final netlist (runs
-007, 008, 015 and 022). Shift is the only test-mode timing mode in sign-off. Capture
-with ``test_mode`` at 1 has no constraints of its own, and the project
-delivers no test patterns.
+007, 008, 015, 022 and 033). Shift is the only test-mode timing mode in
+sign-off. Capture with ``test_mode`` at 1 has no constraints of its own, and
+the project delivers no test patterns.
 
 8. Memory BIST
 ==============
@@ -294,7 +295,7 @@ kept empty for the next revision's time-interval measurement circuit. It
 holds no cell, wire or strap, and the row below it is left empty too. The
 layout database carries a routing obstruction over it on every routing
 layer, and the floorplan check confirmed no cell, wire or strap inside it
-(runs 007, 015 and 022). The pad sites facing it (pads 79 to 82) carry only an
+(runs 007, 015, 022 and 033). The pad sites facing it (pads 79 to 82) carry only an
 ``IOVDD``/``IOVSS`` pair on each of the east and north sides. In the
 abstract the notch lies under the die's obstructions like the rest of the
 chip.
@@ -344,8 +345,8 @@ also join its ``CLK`` to a leaf of the clock tree and check hold.
 Decap cells fill the free sites of the rows, except for a window of 12 um
 in every 48 um of each row that holds plain fill (specification, section
 10.4). The windows take the antenna diodes and ECO cells of a later
-base-layer change. In release 1.1 (run 022) the decap takes 73.7% of the
-free sites, 136,846 cells of 4.78 nF in all, with 21.8 to 186.5 pF within
+base-layer change. In release 1.3 (run 033) the decap takes 73.6% of the
+free sites, 135,288 cells of 4.73 nF in all, with 12.1 to 181.8 pF within
 50 um of each SRAM (decap report, ``make decap-report``).
 
 12. Release 1.2
@@ -362,31 +363,41 @@ the flow alone.
 ==========================
 
 The design is not signed off in the sense of the sign-off command, whose
-only signed-off verdict is SIGNOFF PASS. Release 1.3's layout has had no
-sign-off yet, so the figures of these notes that name run 022 are release
-1.1's, and the hand-off views of section 2 were last built for release
-1.1. Run 022, ``make signoff`` from a
-clean checkout of commit b302958 (release 1.1), ended SIGNOFF OPEN: every
-check passed but the one item on its list of open items (signoff/pending),
-listed below. Setup, hold, output setup and hold, removal, slew,
-capacitance, fanout, port skew and the clock items pass in every mode and
-corner, and the GDS with seal ring, fill, spares, revision ties and decap
-has no DRC marker and is LVS clean. The hand-off views above are those of
-run 022's final database. Release 1.0 (commit b5b4a0d, run 015) ended with
-the same one open item.
+only signed-off verdict is SIGNOFF PASS. Release 1.3's release run, run 033
+(``make signoff`` from a clean checkout of commit 0f6fbe8), ended SIGNOFF
+FAIL on the first two items below, besides the one item on its list of open
+items (signoff/pending). The flow mends both in its ECO rounds from commit
+5bfdb37, which no flow run has carried yet. The figures of these notes that
+name run 033 are of that layout, and the hand-off views of section 2 are
+built from its final database by ``make handoff``. Every other check of
+sign-off passed on it, and the kit's antenna deck, made strict, finds no
+marker on its GDS with the macros' layouts (check-antenna-gds). The
+last layout that finished sign-off is release 1.2's (commit bda3d85, run
+026, below); releases 1.0 (commit b5b4a0d, run 015) and 1.1 (commit
+b302958, run 022) ended with the routing item alone.
 
-=====================  ===================================================================  ========
+=====================  ===================================================================  ============
 Item                   Figure and cause                                                     Runs
-=====================  ===================================================================  ========
-routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    015, 022
-                       signal routing above Metal5; no signal wire lies above Metal5
+=====================  ===================================================================  ============
+electrical,            one driver, ``place10802/X`` (sg13g2_buf_1), at 310.1 fF against     033
+capacitance            300 fF at the slow corner in every mode, on a 390 um net; the
+                       flow's repair judged its own estimate of the net and left it
+clocks, clock-pin      2 of 5,088 flip-flop clock pins over 150 ps at the typical corner,   033
+slew                   worst ``u_core.u_window.g_stage[5].held[19]`` at 173.58 ps, on a
+                       leaf net of window stage 5 whose four flip-flops stand 240 um apart
+routing, top layer     the 72 bond-pad ports lie on TopMetal2, which the check counts as    015, 022,
+                       signal routing above Metal5; no signal wire lies above Metal5        033
                        (floorplan check)
-=====================  ===================================================================  ========
+=====================  ===================================================================  ============
 
-The core current density at 1.25 times the peak window's power is 69% of
-half the DC limit at worst, and the I/O supply current 75% (Zydeco-PSQ
-power report, section 4). The fast-corner hold margin is +0.047 ns
-(run 022).
+Fifty-three SRAM inputs ``A_BIST_DIN`` have no antenna diode of their own,
+since one more would put their nets over the Liberty's fanout of 8; each of
+their nets holds two or three diodes of other pins (run 033).
+
+The core current density at 1.25 times the peak window's power is 68% of
+half the DC limit at worst, and the I/O supply current 75% (check-current
+and check-io-current, run 033). The fast-corner hold margin is +0.045 ns
+(sign-off, run 033).
 
 Metal revision 1 (release 1.2, level ``zydeco_psq_eco1``) ended its
 release run, ``make signoff`` from a clean checkout of commit bda3d85 (run

@@ -18,8 +18,9 @@ core rail, the current density of the core grid and of the pad ring at 1.25
 times the peak-load power, and the routed width and spacing of the ``vclk``
 trunk. Every figure names the run that produced it. Run 022 is ``make
 signoff`` from a clean checkout of commit b302958, the release run of
-release 1.1, whose final database, with its spares, revision ties and
-decap, the hand-off views come from; it is described in its run record.
+release 1.1, described in its run record. The power, drop and current
+density of release 1.3's release run, run 033, are in the targets table of the
+project's README.
 The power and drop tables come from run 022's sign-off, the current density
 and trunk tables from the own checks on its final database. Run 015 is the
 release run of release 1.0 (commit b5b4a0d); the figures of it and of the

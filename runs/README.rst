@@ -63,4 +63,5 @@ Run   Commit   Stage reached        WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell
 030   64c8fb8  GDS, part sign-off   +0.088  0.000   +0.031   0         0    --                 030
 031   98e2afd  GDS, sign-off        +0.231  0.000   +0.026   0         0    --                 031
 032   18c412a  GDS, own checks      +0.220  0.000   +0.045   0         0    --                 032
+033   0f6fbe8  make signoff, clean  +0.220  0.000   +0.045   0         0    --                 033
 ====  =======  ===================  ======  ======  =======  ========  ===  =================  ======

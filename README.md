@@ -11,63 +11,61 @@ level, `zydeco_psq`, with 98 pads and eight SRAMs.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture shows the routed chip of run 022 (release 1.1, commit b302958),
-drawn from its GDS by `make image-final`: the seal ring, the pad ring with
-its bond pads and the core supply pads' straps in one or two pieces each,
-the TopMetal core ring and mesh, whose horizontal TopMetal1 straps alternate
-between those that run on to the ring and those that end at the core's
-edge, the four banks and the east macros under their Metal5 grids, and the
-empty north-east notch of the L-shaped core. The placed chip of run 004 is
-in doc/images/placed.png.
+The picture shows the routed chip of run 033 (release 1.3, commit 0f6fbe8),
+drawn from its GDS by `make image-final` (flow/gds_image.py at 1,600 pixels):
+the seal ring, the pad ring with its bond pads and the core supply pads'
+straps in one or two pieces each, the TopMetal core ring and mesh, whose
+horizontal TopMetal1 straps alternate between those that run on to the ring
+and those that end at the core's edge, the four banks and the east macros
+under their Metal5 grids, and the empty north-east notch of the L-shaped
+core. The placed chip of run 004 is in doc/images/placed.png.
 
 ## Release 1.3, base layers 2
 
 Release 1.3 is a new base-layer build of release 1.2's function, laid out
 from its RTL by the flow alone. REVISION reads 8'h20. It mends the faults
-below, each with the test or check that fails without the mend.
+below, of release 1.2 and of release 1.3's own earlier layout, each with the
+test or check that fails without the mend.
 
-| Fault of release 1.2 | Mend | Documents | Test or check |
+| Fault | Mend | Documents | Test or check |
 |------|------|-----------|----------|
 | Calibration after `rst_n` or CALIBRATE could take a stale result, of a vector or marker sent before, for the marker's | The marker leaves only after 1,023 consecutive zero results and outside BIST; a request clears `CAL_DONE` at once, and one that finds no quiet run within 4,095 cycles ends with CALIBRATION | specification 6.3, integration notes 4.1 | `test=resets`: `rst_n` 300 cycles into a pattern that fails every channel at P = 193 and 159, and 10 to 93 cycles after a marker at P = 186; `test=phase`: P = 301 and 313 with CALIBRATE and CLEAR written until taken, a stray fail bit every 600 results, CALIBRATE with `ret_clk` stopped |
 | CONTROL with CALIBRATE and START started the pattern during the calibration | START is refused beside CALIBRATE and until `CAL_DONE` | interface 3.1 | `test=phase`: CONTROL = 9 after the round trip grew from 29 to 50 is REFUSED, with nothing done |
 | The automatic calibration's marker left while BIST ran, and a BIST accepted just after the marker left ran behind it | The marker waits for BIST's end, and BIST is refused while a calibration runs | specification 6.3, 8; interface 4; integration notes 8 | `test=bist`: `ret_clk` starting during BIST, and BIST packets at 32 delays across a calibration |
 | `rst_n` during a LOAD could write the word in flight at another address | The bank write address has no reset, so the reset can only cancel the write | specification 9.2, interface 4 | check-bank-write on the final database, failing on a live reset of one address register and on inverted strobes (check-own-cases); by hand it failed on the synthesized netlist of the RTL before the mend, 11 address registers per bank |
 | The `vclk` trunk rule skipped nets that also drive flip-flops | Every net that drives a tree buffer or clock gate carries the rule, which goes on after global routing and its repair; sinks move off the branch nets, and a trunk net's antenna diodes keep 6 um across from its cells in the next rows | specification 12, runs/027 and 031 | check-trunk on the final database, failing on such a net at default width (check-own-cases) |
+| The layout of commit 11c14aa had an antenna fault that sign-off does not measure: on the GDS, with the metal and gates inside the macros, `B_ADDR[7]` of the first checkpoint SRAM reached a cumulative ratio of 238 on Metal4 against 200 | Every SRAM input, and every input that an SRAM output drives, has an antenna diode of its own | specification 10.7 | check-antenna-gds: the kit's antenna deck, made strict, on the whole GDS with the macros' layouts; it fails on an SRAM pin with a 120 um Metal2 wire (238.1) and passes once a diode joins the wire (check-antenna-gds-case) |
 
-The layout of commit 11c14aa, release 1.3's before this mend, had one
-antenna fault that sign-off does not measure: on the GDS, with the metal
-and gates inside the macros, `B_ADDR[7]` of the first checkpoint SRAM
-(net17160) reached a cumulative ratio of 238 on Metal4 against 200. The
-router's check leaves out the SRAM's own metal, up to 82 of the 200 on an
-address pin. Every SRAM input, and every input that an SRAM output drives,
-now has a diode of its own (specification 10.7), and check-antenna-gds
-runs the kit's antenna deck, made strict, on the whole GDS; it fails on an
-SRAM pin with a 120 um Metal2 wire (238) and passes once a diode joins the
-wire (check-antenna-gds-case).
+Release 1.3 is not signed off. Its release run, run 033 (`make signoff
+NUM_CORES=14` on a clean checkout of commit 0f6fbe8 in one command;
+runs/033_release_run.rst), built the layout with every mend above from the
+sources and ended SIGNOFF FAIL on two checks of sign-off, each on a fault
+that the flow left in the layout:
 
-Release 1.3 is not signed off: it has no release run. The last layout
-that finished sign-off is release 1.2's, commit bda3d85, run 026. The
-latest layout of release 1.3 is run 032 (runs/032_sram_pin_diodes.rst),
-the flow of commit 18c412a from synthesis to the GDS at 14 threads in a
-clone; its synthesis and tree-stage databases were built from the same
-inputs by the two starts before it in the same build folder. It is no clean
-checkout and had no sign-off run, so it is not the release run. The spare
-table doc/spares.rst and the base and GDS layer digests in signoff/ are
-run 032's.
+- `electrical`, 25 of 28: one driver over its capacitance limit at the
+  slow corner in every mode, `place10802/X` (sg13g2_buf_1) at 310.1 fF
+  against 300 fF, on a 390 um net;
+- `clocks`, 30 of 33: 2 of 5,088 flip-flop clock pins over the slew limit
+  at the typical corner in every mode, worst
+  `u_core.u_window.g_stage[5].held[19]` at 173.58 ps against 150 ps, on a
+  leaf net of window stage 5 whose four flip-flops stand 240 um apart.
 
-| Item | Run 032 |
-|------|---------|
-| flow timing (extracted, sign-off derates) | setup +0.220 ns slow, hold +0.045 ns fast; 0 nets over the router's antenna rule, 0 detailed routing markers |
-| SRAM pin diodes | 2,903 guarded pins, 2,850 with a diode of their own, 53 without (their nets at the fanout of 8); 3,122 diodes in all |
-| check-antenna-gds | PASS: 0 markers on 0 gates, all 31 rules of the strict deck in the report (1 h 12 min, one thread) |
-| check-clock, `vclk` | insertion 3.294 ns slow, 1.641 ns fast; skew 0.510 ns slow, 0.367 ns fast; O registers to the gate 0.123 ns slow, 0.088 ns fast |
-| check-trunk, check-floorplan | 385 trunk nets on the rule, 0 of 4,486 segments narrow; floorplan 69 of 69, utilization 51.39% placed and 54.53% routed, every cell within 183.4 um of a spare group |
-| not run | sign-off, and the own checks but these four |
+Every other check of sign-off passed but the bond-pad routing row, the
+`tool:` row of signoff/pending (tried again: the same 72 ports), and
+check-antenna-gds, run beside sign-off on the same GDS, found no marker of
+the strict deck's 31 rules. The
+flow now mends both faults in its ECO rounds (commit 5bfdb37, under Open);
+no flow run has carried the mends, so release 1.3 has no layout that passed
+sign-off. The last layout that finished sign-off is release 1.2's, commit
+bda3d85, run 026. The figures of run 033 fill the targets table below.
 
-![Run 032's GDS](doc/images/routed_032.png)
-
-The picture is run 032's GDS (release 1.3, commit 18c412a, not signed off),
-drawn by `make image-final` (flow/gds_image.py at 1,600 pixels).
+Run 033 repeated run 032's layout (the spare table, instance digest of
+240,040 instances and GDS layer digest equal the committed ones: sign-off
+`rebuilt`, 3 of 3). The SRAM pin diodes of its final database: 2,903 guarded
+pins, 2,850 with a diode of their own placed up to 111 um from the pin, and
+53 `A_BIST_DIN` pins without one, whose nets are at the Liberty's fanout of
+8 (listed under Open). The flow took 4 h 35 min from synthesis to the GDS at
+14 threads on 15 cores.
 
 Metal revision 1's scripts and patches (eco/, flow/eco_checks.mk,
 signoff/zydeco_psq_eco1.toml) are outside the build and CI; they run at
@@ -192,52 +190,46 @@ window in which the peak load runs.
 
 ## Targets and results
 
-Release 1.3 has no sign-off yet, so the table below gives release 1.1's
-figures (run 022), which are not figures of release 1.3's layout; run
-032's figures for release 1.3's latest layout are in the release 1.3
-section and its record, and run 031's sign-off of the layout before the
-SRAM pin diodes in runs/031. Release 1.1's trunk
-figure counts trunk nets by the narrower definition of its flow, under
-which a net that also drives a flip-flop was a leaf net.
-
 Run records are in runs/. Run 007 is the first full `signoff run`; run 010
-the first GDS that passed DRC and LVS. Run 022 is `make signoff` from a
-clean checkout of commit b302958 (release 1.1) in one command, at 14
+the first GDS that passed DRC and LVS. Run 033 is `make signoff` from a
+clean checkout of commit 0f6fbe8 (release 1.3) in one command, at 14
 threads: the flow from synthesis to the GDS with seal ring and fill (three
-ECO rounds, decap in the last), then `signoff run --record` in full and
-every own check. Its figures fill the table below unless another run is
-named; release 1.0's (run 015, commit b5b4a0d) are given beside setup and
-hold.
+ECO rounds, decap in the last), then `signoff run --record` in full with
+check-antenna-gds beside it, and every own check. It ended SIGNOFF FAIL on
+the two targets marked missed below, so release 1.3 is not signed off. Its
+figures fill the table unless another run is named; release 1.1's (run 022,
+commit b302958) are given beside setup and hold.
 
 | Target | Required | Result | Run, commit |
 |--------|----------|--------|-----|
-| Vector clock | 90 MHz, slow corner, OCV 5%, uncertainty 0.33 ns | setup +0.281 ns (sign-off, every mode); release 1.0: +0.115 ns | 022, b302958 |
-| Hold | met at every corner | +0.047 ns fast, +0.084 ns typical, +0.118 ns slow, every mode; release 1.0: +0.032, +0.108, +0.179 ns | 022, b302958 |
-| Output hold | met in every mode | met at every corner and mode; worst +0.154 ns (`stat_err`) at the fast corner | 022, b302958 |
-| Output setup, removal, slew, fanout, port skew | met | met at every corner and mode; `vclk` port skew 0.176 ns | 022, b302958 |
-| Capacitance | within every pin's limit | met at every corner and mode (28 of 28 electrical items) | 022, b302958 |
-| Flow against sign-off | flow slack within 50 ps | within 1 ps: setup +0.281 ns slow, hold +0.047 ns fast in both | 022, b302958 |
-| Issue rate at peak load | at least 90 Mvectors/s | 90.001 Mvectors/s (`test=workload`, sign-off `bench`) | 022, b302958 |
+| Vector clock | 90 MHz, slow corner, OCV 5%, uncertainty 0.33 ns | setup +0.220 ns (sign-off, every mode); release 1.1: +0.281 ns | 033, 0f6fbe8 |
+| Hold | met at every corner | +0.045 ns fast, +0.097 ns typical, +0.168 ns slow, every mode; release 1.1: +0.047, +0.084, +0.118 ns | 033, 0f6fbe8 |
+| Output hold | met in every mode | met at every corner and mode; worst +0.147 ns (`vec_out[8]`, shift) at the fast corner | 033, 0f6fbe8 |
+| Output setup, removal, slew, fanout, port skew | met | met at every corner and mode; `vclk` port skew 0.167 ns | 033, 0f6fbe8 |
+| Capacitance | within every pin's limit | **missed**: `place10802/X` (sg13g2_buf_1) at 310.1 fF against 300 fF at the slow corner, every mode; every other pin within its limit (`electrical` 25 of 28) | 033, 0f6fbe8 |
+| Flow against sign-off | flow slack within 50 ps | within 1 ps: setup +0.220 ns slow, hold +0.045 ns fast in both | 033, 0f6fbe8 |
+| Issue rate at peak load | at least 90 Mvectors/s | 90.001 Mvectors/s (`test=workload`, sign-off `bench`) | 033, 0f6fbe8 |
 | Branch latency, R0 to output registers | at most 8 cycles | 7 cycles in every decision of every run | 005 |
 | Window entries | 32 to 48 | 48 | 001 |
-| Size | at most 36,000 cells | 17,785 cells by sign-off's count (sign-off `size`) | 022, b302958 |
-| Die area | at most 10.64 mm2 | 10.50 mm2, 3,240 um square (sign-off `goals`) | 022, b302958 |
-| Core utilization over the L | 52%, placed database within 2 points | 51.34% on the placed database (spares and ties 0.28 points); 54.12% on the final database, fill and decap left out (check-floorplan) | 022, b302958 |
-| Spare groups | every standard cell within 200 um of a group | 81 groups, 810 spares (2.44% of the final database's 33,159 standard cells); worst cell 187.1 um from a group (check-floorplan) | 022, b302958 |
-| `vclk` skew | 0.6 ns, slow and fast | 0.374 ns slow, 0.331 ns fast (check-clock) | 022, b302958 |
-| `vclk` insertion delay, pad to sink | 3.5 ns | 3.272 ns slow, 1.565 ns fast (check-clock) | 022, b302958 |
-| O registers to forwarded clock gate | within 0.3 ns | 0.103 ns slow, 0.070 ns fast (check-clock) | 022, b302958 |
-| Clock buffer fanout | at most 8 | 6 at most, every mode and corner | 022, b302958 |
-| Clock-pin slew, typical corner | 150 ps | 110.82 ps, 0 of 5,064 pins over | 022, b302958 |
-| Static IR drop at peak load | 1.6% per rail | 0.22% on VDD, 0.28% on VSS over the peak window (sign-off `ir`) | 022, b302958 |
-| Current density at 1.25 x peak | half the LEF's DC limit | worst 69% of it, a VSS Metal1 rail (check-current, 31 of 31) | 022, b302958 |
-| I/O supply current density at 1.25 x peak | half the LEF's DC limit | worst 75%, the VDD and VSS ring segments west to south (check-io-current, 49 of 49) | 022, b302958 |
-| `vclk` trunk | twice minimum width and spacing | 451 trunk nets on the rule, 0 of 4,831 segments narrow (check-trunk) | 022, b302958 |
-| Scan | every chain shifts | all 11 chains shift in the simulation of the final netlist (sim-scan) | 022, b302958 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 caught (sign-off `mutants`); survivors 13 and 16, named under Status | 022, b302958 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches (sign-off `coverage`) | 022, b302958 |
-| Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`, 22 of 22) | 022, b302958 |
-| GDS with seal ring and fill | DRC and LVS clean | DRC with no marker besides the 1,256 Pad.fR markers inside the kit's pad cells; LVS clean (26 of 26 items) | 022, b302958 |
+| Size | at most 36,000 cells | 17,805 cells by sign-off's count (sign-off `size`) | 033, 0f6fbe8 |
+| Die area | at most 10.64 mm2 | 10.50 mm2, 3,240 um square (sign-off `goals`) | 033, 0f6fbe8 |
+| Core utilization over the L | 52%, placed database within 2 points | 51.39% on the placed database (spares and ties 0.28 points); 54.53% on the final database, fill and decap left out (check-floorplan) | 033, 0f6fbe8 |
+| Spare groups | every standard cell within 200 um of a group | 81 groups, 810 spares (2.22% of the final database's 36,530 standard cells); worst cell 183.4 um from a group (check-floorplan) | 033, 0f6fbe8 |
+| `vclk` skew | 0.6 ns, slow and fast | 0.510 ns slow, 0.367 ns fast (check-clock) | 033, 0f6fbe8 |
+| `vclk` insertion delay, pad to sink | 3.5 ns | 3.294 ns slow, 1.641 ns fast (check-clock) | 033, 0f6fbe8 |
+| O registers to forwarded clock gate | within 0.3 ns | 0.123 ns slow, 0.088 ns fast (check-clock) | 033, 0f6fbe8 |
+| Clock buffer fanout | at most 8 | 5 at most, every mode and corner (sign-off `electrical`, antenna diodes not counted) | 033, 0f6fbe8 |
+| Clock-pin slew, typical corner | 150 ps | **missed**: 173.58 ps at `u_core.u_window.g_stage[5].held[19]`, 2 of 5,088 pins over, every mode (`clocks` 30 of 33) | 033, 0f6fbe8 |
+| Static IR drop at peak load | 1.6% per rail | 0.21% on VDD, 0.26% on VSS over the peak window (sign-off `ir`) | 033, 0f6fbe8 |
+| Current density at 1.25 x peak | half the LEF's DC limit | worst 68% of it, a VSS Metal1 rail (check-current, 31 of 31) | 033, 0f6fbe8 |
+| I/O supply current density at 1.25 x peak | half the LEF's DC limit | worst 75%, the VDD and VSS ring segments west to south (check-io-current, 49 of 49) | 033, 0f6fbe8 |
+| `vclk` trunk | twice minimum width and spacing | 385 trunk nets on the rule, 0 of 4,486 segments narrow (check-trunk) | 033, 0f6fbe8 |
+| Antenna ratios on the GDS, macros included | the technology LEF's limits | no marker of the kit's antenna deck, made strict, on the whole GDS (check-antenna-gds, 31 rules); 0 nets over the rule in sign-off `antenna` | 033, 0f6fbe8 |
+| Scan | every chain shifts | all 11 chains shift in the simulation of the final netlist (sim-scan) | 033, 0f6fbe8 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 caught (sign-off `mutants`); survivors 13 and 16, named under Status | 033, 0f6fbe8 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches (sign-off `coverage`) | 033, 0f6fbe8 |
+| Memory BIST | passes on all eight macros, final netlist | passed (sign-off `gatesim`, 24 of 24) | 033, 0f6fbe8 |
+| GDS with seal ring and fill | DRC and LVS clean | DRC with no marker besides the 1,256 Pad.fR markers inside the kit's pad cells; LVS clean (26 of 26 items) | 033, 0f6fbe8 |
 
 The same targets at the ECO level, metal revision 1 (`zydeco_psq_eco1`),
 are given below from its sign-off in run 026 (commit bda3d85), the release
@@ -287,25 +279,32 @@ sign-off passed but `tool:` rows, and every own check passed.
 
 Open:
 
-- Release 1.3 has no release run and is not signed off. Its latest
-  layout, run 032 of the flow of commit 18c412a, with a diode at every SRAM
-  pin, has had no sign-off run; its check-antenna-gds passed with no marker.
-  The release run, `make
-  signoff` from a clean checkout of the release commit, has not been run;
-  the targets table above still gives release 1.1's figures.
+- Release 1.3 is not signed off. Its release run, run 033 on commit
+  0f6fbe8, failed sign-off's `electrical` (one driver at 310.1 fF against
+  300 fF) and `clocks` (2 clock pins at up to 173.58 ps against 150 ps at
+  the typical corner). Commit 5bfdb37 mends both in the ECO rounds: every
+  round resizes a driver that the timer finds over its capacitance limit on
+  the extracted parasitics, and the repair round gives a leaf net's sinks
+  over 170 ps at the slow corner a copy of the leaf buffer at their centre.
+  Each was tried only on run 033's databases (the resize on its final
+  database, the split in the repair round's edits on its second round's
+  database); no flow run has carried them, and the release run has to be
+  made again. The committed spare table and digests are run 033's layout,
+  so `make signoff` on commit 5bfdb37 or later fails sign-off's `rebuilt`
+  until a flow run with the mends commits its own.
 - The SRAM pin diodes stand up to 111 um from their pins (767 of 2,903
-  beyond 40 um in run 032), and 53 `A_BIST_DIN` pins have no diode of
+  beyond 40 um in run 033), and 53 `A_BIST_DIN` pins have no diode of
   their own, since one more would put their net over the Liberty's fanout
-  of 8; their nets hold three diodes of other pins.
+  of 8; each of their nets holds two or three diodes of other pins.
 - The 72 signal ports are the bond pads, which the kit draws on TopMetal2,
   and sign-off's routing check counts them as nets above Metal5. This is a
   limit of the command for a padded die (tried again with signoff 1.6d on
-  runs 010, 015, 020, 022, 026, 028, 030 and 031: the same 72 ports); the
+  runs 010, 015, 020, 022, 026, 028, 030, 031 and 033: the same 72 ports); the
   floorplan check's own test of every routed signal wire (Metal1 to Metal5) stands
   in. It is the one row in signoff/pending.
 - In a checkout outside the project's folder sign-off finds no lock to
-  compare and reports `lock` as N/A (runs 012, 015, 020, 022, 025 and
-  026); in the project's folder it compared the limits and passed.
+  compare and reports `lock` as N/A (runs 012, 015, 020, 022, 025, 026
+  and 033); in the project's folder it compared the limits and passed.
 - Two mutants survive (28 of 30 caught against a bar of 26, 20 of 20 in
   control logic against 14), and no output within the specification shows
   them, so no test was added (run 016 gives the trace of each):
@@ -338,7 +337,7 @@ Open:
   routing does not reserve the rule's width, and the antenna repair before
   detailed routing judges the trunk at the default width; detailed routing
   draws it, and the repair rounds after it placed 60 diodes on trunk nets
-  in run 032. check-trunk judges the routed widths.
+  in run 033. check-trunk judges the routed widths.
 - The incremental global router of the installed OpenROAD stops on some
   nets with GRT-0183 (heap underflow); the trunk rule is kept off every
   net that an incremental global routing reroutes, and the diode move
@@ -380,10 +379,10 @@ sign-off and is needed to run the tests.
 
 `NUM_CORES` sets the thread count (4 by default); compare figures at one
 thread count. A stage is redone when the content of one of its inputs
-changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 16
-min 36 s on a clean checkout of commit 21952eb, beside the single-threaded
-check-antenna-gds of run 032 on the same 15 cores; the commits after it
-change documents and run records only. Release 1.2's `make ci`, with the ECO's checks,
+changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 19
+min 19 s on a clean checkout of commit 5bfdb37, beside run 033's sign-off
+on the same 15 cores; the commits after it change documents and run
+records only. Release 1.2's `make ci`, with the ECO's checks,
 passed in 10 min 54 s on a clean checkout of a556b0f. In run 022 (`make signoff
 NUM_CORES=14` on a clean checkout of commit b302958) the flow took 1 h 53
 min to the GDS: synthesis to the placed database 3 min, the clock trees 2
@@ -396,4 +395,9 @@ In run 025 (commit 0dcb09c) the flow took 1 h 45 min to the GDS, release
 (commit bda3d85, release 1.2) `make signoff` took 3 h 32 min in all: the
 flow 1 h 32 min to the GDS, the ECO 16 min beside release 1.1's sign-off
 (53 min), the ECO's sign-off after it 52 min, and the 24 own checks 14 min.
+In run 033 (commit 0f6fbe8, release 1.3) the flow took 4 h 35 min to the
+GDS: synthesis to the placed database 4 min, the clock trees 3 min, routing
+57 min, the three ECO rounds 52, 47 and 81 min, and the final stage, the
+GDS with fill and the digests 32 min; sign-off took 1 h 55 min, the DRC
+last, with check-antenna-gds beside it (1 h 11 min).
 Make `build/` a link to a folder outside the checkout before long runs.
