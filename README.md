@@ -51,10 +51,10 @@ that the flow left in the layout:
   leaf net of window stage 5 whose four flip-flops stand 240 um apart.
 
 Every other check of sign-off passed but the bond-pad routing row, the
-`tool:` row of signoff/pending (tried again: the same 72 ports), and
-check-antenna-gds, run beside sign-off on the same GDS, found no marker of
-the strict deck's 31 rules. The
-flow now mends both faults in its ECO rounds (commit 5bfdb37, under Open);
+`tool:` row of signoff/pending (tried again: the same 72 ports). Every own
+check passed on the final database, and check-antenna-gds, run beside
+sign-off on the same GDS, found no marker of the strict deck's 31 rules.
+The flow now mends both faults in its ECO rounds (commit 5bfdb37, under Open);
 no flow run has carried the mends, so release 1.3 has no layout that passed
 sign-off. The last layout that finished sign-off is release 1.2's, commit
 bda3d85, run 026. The figures of run 033 fill the targets table below.
