@@ -64,4 +64,5 @@ Run   Commit   Stage reached        WNS ns  TNS ns  Hold ns  Overflow  DRC  Cell
 031   98e2afd  GDS, sign-off        +0.231  0.000   +0.026   0         0    --                 031
 032   18c412a  GDS, own checks      +0.220  0.000   +0.045   0         0    --                 032
 033   0f6fbe8  make signoff, clean  +0.220  0.000   +0.045   0         0    --                 033
+034   26822cc  GDS, part sign-off   +0.227  0.000   +0.044   0         0    --                 034
 ====  =======  ===================  ======  ======  =======  ========  ===  =================  ======

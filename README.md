@@ -11,8 +11,8 @@ level, `zydeco_psq`, with 98 pads and eight SRAMs.
 
 ![Routed chip](doc/images/routed.png)
 
-The picture shows the routed chip of run 033 (release 1.3, commit 0f6fbe8),
-drawn from its GDS by `make image-final` (flow/gds_image.py at 1,600 pixels):
+The picture shows the routed chip of run 034 (release 1.3's flow with the
+mends of its ECO rounds, commit 26822cc), drawn from its GDS by `make image-final` (flow/gds_image.py at 1,600 pixels):
 the seal ring, the pad ring with its bond pads and the core supply pads'
 straps in one or two pieces each, the TopMetal core ring and mesh, whose
 horizontal TopMetal1 straps alternate between those that run on to the ring
@@ -54,13 +54,26 @@ Every other check of sign-off passed but the bond-pad routing row, the
 `tool:` row of signoff/pending (tried again: the same 72 ports). Every own
 check passed on the final database, and check-antenna-gds, run beside
 sign-off on the same GDS, found no marker of the strict deck's 31 rules.
-The flow now mends both faults in its ECO rounds (commit 5bfdb37, under Open);
-no flow run has carried the mends, so release 1.3 has no layout that passed
-sign-off. The last layout that finished sign-off is release 1.2's, commit
-bda3d85, run 026. The figures of run 033 fill the targets table below.
+The figures of run 033 fill the targets table below.
 
-Run 033 repeated run 032's layout (the spare table, instance digest of
-240,040 instances and GDS layer digest equal the committed ones: sign-off
+The flow now mends both faults in its ECO rounds (commit 5bfdb37): each
+round resizes a driver that the timer finds over its capacitance limit on
+the extracted parasitics, and the repair round gives a leaf net's sinks
+over 170 ps at the slow corner a copy of the leaf buffer at their centre.
+Run 034 (commit 26822cc, runs/034_capacitance_leaf_split.rst) built the
+layout with them: setup +0.227 ns, hold +0.044 ns. Part of sign-off on it
+passed `electrical` 28 of 28 and `clocks` 33 of 33 (clock-pin slew 111.19
+ps at worst), with `slack`, `ir`, `gatesim`, `rebuilt` and 17 other checks;
+`drc`, `lvs`, `routing`, `rtl`, the bench, coverage, mutants and
+check-antenna-gds did not run on it. check-trunk **failed** on its final
+database: one segment of a trunk net, 5.25 um at the default width where
+the router runs the trunk straight over its driver's output pin, against
+the check's 5 um for a pin taper. So release 1.3 has no layout that passed
+sign-off; the last layout that finished sign-off is release 1.2's, commit
+bda3d85, run 026. The committed spare table and digests are run 034's.
+
+Run 033 repeated run 032's layout (its spare table, instance digest of
+240,040 instances and GDS layer digest equalled those of run 032: sign-off
 `rebuilt`, 3 of 3). The SRAM pin diodes of its final database: 2,903 guarded
 pins, 2,850 with a diode of their own placed up to 111 um from the pin, and
 53 `A_BIST_DIN` pins without one, whose nets are at the Liberty's fanout of
@@ -282,16 +295,16 @@ Open:
 - Release 1.3 is not signed off. Its release run, run 033 on commit
   0f6fbe8, failed sign-off's `electrical` (one driver at 310.1 fF against
   300 fF) and `clocks` (2 clock pins at up to 173.58 ps against 150 ps at
-  the typical corner). Commit 5bfdb37 mends both in the ECO rounds: every
-  round resizes a driver that the timer finds over its capacitance limit on
-  the extracted parasitics, and the repair round gives a leaf net's sinks
-  over 170 ps at the slow corner a copy of the leaf buffer at their centre.
-  Each was tried only on run 033's databases (the resize on its final
-  database, the split in the repair round's edits on its second round's
-  database); no flow run has carried them, and the release run has to be
-  made again. The committed spare table and digests are run 033's layout,
-  so `make signoff` on commit 5bfdb37 or later fails sign-off's `rebuilt`
-  until a flow run with the mends commits its own.
+  the typical corner). Commit 5bfdb37 mends both in the ECO rounds, and
+  run 034's layout with the mends passed both in part of sign-off, but
+  failed check-trunk: the third round's detailed routing drew
+  `clknet_6_21_0_u_core.g_bank[0].u_ram.clk_regs` at the default width for
+  5.25 um on Metal2, straight over the output pin of its driver, a
+  sg13g2_buf_16 whose pin is 2.55 um tall. The flow has no step yet that
+  finds such a run on a trunk net and draws it at the rule's width. After
+  that mend, a flow run has to commit its spare table and digests, and the
+  release run has to be made again; `drc`, `lvs` and check-antenna-gds
+  have not run on a layout with the mends.
 - The SRAM pin diodes stand up to 111 um from their pins (767 of 2,903
   beyond 40 um in run 033), and 53 `A_BIST_DIN` pins have no diode of
   their own, since one more would put their net over the Liberty's fanout
@@ -381,8 +394,9 @@ sign-off and is needed to run the tests.
 thread count. A stage is redone when the content of one of its inputs
 changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 19
 min 19 s on a clean checkout of commit 5bfdb37, beside run 033's sign-off
-on the same 15 cores; the commits after it change documents and run
-records only. Release 1.2's `make ci`, with the ECO's checks,
+on the same 15 cores; the commits after it change documents, run
+records, the picture, and the spare table and digests that sign-off's
+`rebuilt` compares. Release 1.2's `make ci`, with the ECO's checks,
 passed in 10 min 54 s on a clean checkout of a556b0f. In run 022 (`make signoff
 NUM_CORES=14` on a clean checkout of commit b302958) the flow took 1 h 53
 min to the GDS: synthesis to the placed database 3 min, the clock trees 2
@@ -399,5 +413,7 @@ In run 033 (commit 0f6fbe8, release 1.3) the flow took 4 h 35 min to the
 GDS: synthesis to the placed database 4 min, the clock trees 3 min, routing
 57 min, the three ECO rounds 52, 47 and 81 min, and the final stage, the
 GDS with fill and the digests 32 min; sign-off took 1 h 55 min, the DRC
-last, with check-antenna-gds beside it (1 h 11 min).
+last, with check-antenna-gds beside it (1 h 11 min). In run 034 (commit
+26822cc) the flow took 4 h 9 min to the GDS, the three ECO rounds 54, 47
+and 46 min.
 Make `build/` a link to a folder outside the checkout before long runs.
