@@ -63,8 +63,9 @@ over 170 ps at the slow corner a copy of the leaf buffer at their centre.
 Run 034 (commit 26822cc, runs/034_capacitance_leaf_split.rst) built the
 layout with them: setup +0.227 ns, hold +0.044 ns. Part of sign-off on it
 passed `electrical` 28 of 28 and `clocks` 33 of 33 (clock-pin slew 111.19
-ps at worst), with `slack`, `ir`, `gatesim`, `rebuilt` and 17 other checks;
-`drc`, `lvs`, `routing`, `rtl`, the bench, coverage, mutants and
+ps at worst), with `slack`, `ir`, `gatesim`, `rebuilt` and 15 other checks;
+`goals` failed there only for want of the bench's figure, and `drc`,
+`lvs`, `routing`, `rtl`, the bench, coverage, mutants and
 check-antenna-gds did not run on it. check-trunk **failed** on its final
 database: one segment of a trunk net, 5.25 um at the default width where
 the router runs the trunk straight over its driver's output pin, against
