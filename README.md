@@ -393,11 +393,9 @@ sign-off and is needed to run the tests.
 
 `NUM_CORES` sets the thread count (4 by default); compare figures at one
 thread count. A stage is redone when the content of one of its inputs
-changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 19
-min 19 s on a clean checkout of commit 5bfdb37, beside run 033's sign-off
-on the same 15 cores; the commits after it change documents, run
-records, the picture, and the spare table and digests that sign-off's
-`rebuilt` compares. Release 1.2's `make ci`, with the ECO's checks,
+changes. `make ci` (through .ci/run, with an empty `HOME`) passed in 14
+min 47 s on a clean checkout of commit 1585891, alone on the 15 cores; the
+commits after it change documents only. Release 1.2's `make ci`, with the ECO's checks,
 passed in 10 min 54 s on a clean checkout of a556b0f. In run 022 (`make signoff
 NUM_CORES=14` on a clean checkout of commit b302958) the flow took 1 h 53
 min to the GDS: synthesis to the placed database 3 min, the clock trees 2
